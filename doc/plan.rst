@@ -1,0 +1,641 @@
+Boxer-EDPRX specification
+=========================
+
+Boxer-EDPRX is the receive link layer of a tiled-panel timing controller. The
+source stripes one video stream over two eDP 1.4b links, A and B, of four HBR2
+lanes each. Every lane delivers four unaligned 10-bit symbols per link clock.
+Each link is aligned, decoded, descrambled, deskewed and unpacked in its own
+clock domain and written into its half of an elastic deskew buffer. The core
+clock reads both halves in word lockstep, restores the pixel order and delivers
+eight pixels per cycle on a valid/ready output, with sync flags and a CRC of
+each color over each frame. Registers sit behind a request/acknowledge port.
+
+The block is one flat level, ``edprx``, in IHP SG13G2. Ports and registers are
+specified in the interface document (doc/interface.rst); this document gives
+the data formats, the units, the clocking and resets, the memories, the
+floorplan and the budgets from which they are sized.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk_core``
+     - chip PLL
+     - 6.25 ns (160 MHz)
+     - buffer read side, reinterleaver, output stage, frame CRC
+   * - ``clk_lnka``
+     - PHY A recovered clock, 135 MHz with 0.5% down-spread
+     - 7.407 ns (shortest)
+     - link A receive path and buffer write
+   * - ``clk_lnkb``
+     - PHY B recovered clock, asynchronous to link A
+     - 7.407 ns
+     - link B
+   * - ``clk_reg``
+     - register bridge
+     - 20 ns (50 MHz)
+     - register bank
+
+All four clocks are mutually asynchronous. Down-spread only lowers the link
+frequency, so 7.407 ns is the shortest link period. A link clock can stop or
+glitch while its PHY retrains. The PHY guarantees eight clean cycles after it
+lowers ``lnkX_lock`` and before the clock may misbehave.
+
+There are two modes. In ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) the
+clocks run as above. In ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) every
+clock port runs at 25 MHz, every clock gate is open, every synchronized reset
+is replaced by its port, and the flip-flops form 16 scan chains.
+
+Each link domain has a root part and a gated part. The root part (lock
+synchronizer, link control, control copy and register channel) runs on the
+port clock. Everything else in the link runs on the output of one root clock
+gate (``sg13g2_slgcp_1`` behind the clock gate wrapper), which link control
+closes on lock loss.
+
+Data formats
+------------
+
+Link data
+~~~~~~~~~
+
+``lnkX_data[159:0]`` carries lane l, symbol s at bits ``40*l + 10*s``. Within a
+10-bit field, bit 0 is the first bit on the wire (8b/10b bit ``a``), bit 9 the
+last (``j``). Symbol 0 of a cycle precedes symbol 1 on the wire, and symbol 3 of
+one cycle precedes symbol 0 of the next. Symbol boundaries are unknown to the
+receiver, so a symbol can start at any of the 40 bit positions of a cycle.
+
+Symbols are 8b/10b coded with running disparity per lane. The control symbols
+used are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Code
+     - Decoded value
+     - Use
+   * - BS
+     - K28.5
+     - 0xBC
+     - blanking start, the comma on which lanes lock
+   * - SR
+     - K28.0
+     - 0x1C
+     - scrambler reset, takes the place of a BS
+   * - BE
+     - K27.7
+     - 0xFB
+     - blanking end, active data follows
+   * - FS
+     - K30.7
+     - 0xFE
+     - fill start inside a transfer unit
+   * - FE
+     - K23.7
+     - 0xF7
+     - fill end
+
+Any other control symbol is an unexpected symbol.
+
+Line structure on a lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source sends the same control structure on all four lanes of a link in
+the same symbol time, and its lane skew is at most ``4 * (LANE_FIFO_DEPTH - 2)``
+symbols. Every BS and SR stands in symbol slot 0 of the source's four-symbol
+group, and is followed in slots 1, 2 and 3 by three data symbols: VB-ID, Mvid
+and Maud. Bit 0 of VB-ID is the vertical blanking flag. The rest of the
+blanking period consists of data symbols, which are ignored, and ends with BE.
+BE, FS and FE may stand in any slot.
+
+After BE, data symbols are pixel bytes until the next BS or SR. Between FS and
+the following FE, data symbols are transfer-unit fill and are dropped. A line
+ends at the BS or SR that follows its data. A frame starts with the first line
+whose BE follows a VB-ID with the vertical blanking flag set, and ends with the
+line after which a VB-ID with the flag set is sent. Vertical blanking consists
+of BS (or SR), VB-ID, Mvid, Maud and blanking symbols without BE.
+
+Each line carries at least one byte per lane, and its width in pixels is a
+multiple of 8. The source sends an SR in place of a BS at least once every 512
+blanking starts. Test sources send SR at the start of every frame's vertical
+blanking.
+
+Scrambling
+~~~~~~~~~~
+
+Data symbols are scrambled and control symbols are not. The scrambler is a
+16-bit linear feedback shift register ``S``. Each of the eight bits of a
+symbol, bit 0 first, is XORed with ``S[15]``, after which ``S`` steps to
+``{S[14:0], S[15]^S[4]^S[3]^S[2]}``. An SR sets ``S`` to 0xFFFF and does not
+step it. Every other symbol, data or control, steps ``S`` eight times. The
+register CTRL_LINKx.SCRAMBLE can turn descrambling off for a link, in which
+case data bytes pass unchanged and the link needs no SR to become ready.
+
+Pixel bytes on a lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The source maps pixel p of a line to link ``(p / 4) mod 2`` and lane ``p mod 4``.
+Each lane carries its pixels as one bit stream in pixel order, most significant
+bit first. In 24-bit format a pixel is R[7:0], G[7:0], B[7:0]; in 30-bit format
+R[9:0], G[9:0], B[9:0]. Bytes are cut from the stream eight bits at a time,
+the first bit being the byte's bit 7. The last byte of a line is padded with
+zero bits.
+
+Words in the buffer
+~~~~~~~~~~~~~~~~~~~
+
+The unpacker packs each lane's bytes into 32-bit words, the first byte in bits
+31:24. The four lanes of a link always hold the same number of bytes, so a
+word is written to all four data banks of its link at one address. A 16-bit
+marker is written at the same address of the marker bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - FRAME_START
+     - first word of the first line of a frame
+   * - 1
+     - LINE_START
+     - first word of a line
+   * - 2
+     - LINE_END
+     - last word of a line
+   * - 3
+     - FRAME_END
+     - last word of the last line of a frame
+   * - 5:4
+     - LAST_BYTES
+     - with LINE_END: valid bytes per lane in this word, minus one
+   * - 6
+     - ERROR
+     - a code, disparity or lane-vote error fell in this word's bytes
+   * - 7
+     - (zero)
+     - written as 0
+   * - 15:8
+     - LINE
+     - line number within the frame, modulo 256, first line 0
+
+Output beats
+~~~~~~~~~~~~
+
+Each output beat carries eight consecutive pixels of one line, 8k to 8k+7,
+taken from lanes A0, A1, A2, A3, B0, B1, B2, B3 in that order. Pixel i of the
+beat occupies ``pix_data[30*i +: 30]`` as R in bits 29:20, G in 19:10 and B in
+9:0. In 24-bit format each 8-bit component is placed in the upper eight bits of
+its 10-bit field and the lower two bits are zero. A lane's residual bits at the
+end of a line, fewer than one pixel, are discarded.
+
+Frame CRC
+~~~~~~~~~
+
+Each color has a CRC-16 with the polynomial x^16 + x^15 + x^2 + 1, reset to 0
+at the first beat of a frame. Every pixel of the frame is fed in output order,
+its component's 8 or 10 bits most significant first (the upper bits only in
+24-bit format). The three values are latched when the frame's last beat is
+produced and are read in CRC_RG and CRC_B.
+
+Receive path
+------------
+
+Lane receiver
+~~~~~~~~~~~~~
+
+There are eight lane receivers, four per link. Each has five register stages.
+
+1. Input register at the pins.
+2. Comma search. The previous and current 40 bits form an 80-bit window. A
+   comma (``abcdeif`` = 0011111 or 1100000) is looked for at each of the 40
+   start positions 0 to 39 of the window.
+3. Boundary lock and shift. The lowest position with a comma is the candidate.
+   Two commas in a row at the same position lock the lane to that position;
+   while locked, two commas in a row at another position relock to it. The
+   locked position selects 40 bits of the window, so that a BS lands in slot 0
+   (a 10-to-1 bit shift followed by a 4-to-1 symbol rotation with the previous
+   word's three symbols as carry).
+4. Four 8b/10b decoders with a running disparity chained through the four
+   slots. A code error marks the symbol; a disparity error marks it and the
+   running disparity takes the symbol's own.
+5. Descrambler, which advances 32 bits a cycle and restarts at an SR in slot 0.
+
+Each symbol leaves the lane receiver as 10 bits: the byte, a control flag and
+an error flag. The lane is ready once locked, and its descrambler once an SR
+has been seen since lock (or at once with scrambling off). A relock clears
+both.
+
+Lane aligner
+~~~~~~~~~~~~
+
+Each link has four lane FIFOs of ``LANE_FIFO_DEPTH`` entries of four symbols,
+in flip-flops. A lane's FIFO starts writing with the first entry that holds BS
+or SR in slot 0 and then writes every cycle. Reading starts, on all four at
+once, in the cycle after every lane has started. From then on every read must
+show either BS or SR in slot 0 on all four lanes or on none. A read that
+breaks this, a FIFO that would overflow, or a lane that loses lock restarts
+the aligner, which flushes all four FIFOs and waits for the next marker. The
+link is ready when all four lanes are locked, the aligner reads, and each
+descrambler is ready.
+
+The FIFO holds a lane skew of up to ``LANE_FIFO_DEPTH - 2`` entries. The depth
+is the sizing parameter of the design (4 to 48); throughput does not depend
+on it. Its value is chosen from the first full synthesis, see Size.
+
+Unpacker
+~~~~~~~~
+
+The unpacker reads the aligned lanes four slots at a time and decides each
+slot by vote: a control symbol counts when at least three lanes hold the same
+one. A slot where the lanes disagree is treated as data on each lane and marks
+the word with ERROR. Its states are HUNT (before the first BS or SR), BLANK,
+ACTIVE and FILL.
+
+- BS or SR in slot 0 ends the current line. VB-ID in slot 1 gives the vertical
+  blanking flag; a set flag ends the frame and arms the next frame start.
+- BE moves BLANK to ACTIVE. Its line is a new line, and the first line after
+  an armed frame start is a frame start.
+- FS moves ACTIVE to FILL and FE moves FILL to ACTIVE.
+- Data bytes in ACTIVE are kept. Everything else is dropped. An unexpected
+  symbol (for example BE in ACTIVE) is counted and dropped.
+
+Kept bytes are packed into one 32-bit word per lane. A completed word is held
+until the next kept byte, or the end of its line, shows whether it is the last
+word of a line or a frame, and is then passed to the buffer writer. A line's
+last partial word is padded with zero bytes and passed with LINE_END and
+LAST_BYTES. At most one word leaves the unpacker per cycle.
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+Each link writes its half of the buffer: four 256x32 data banks and one
+256x16 marker bank, all at one address per word. The core reads both halves at
+once, one word of each per read, in lockstep.
+
+Pointers are nine bits: eight address bits and a wrap bit. The writer's pointer
+crosses to the core and the reader's to the link in Gray code through
+two-stage synchronizers, with every bit within 6.0 ns of the first stage. A
+pointer is published one cycle after the SRAM edge that wrote (or read) its
+last word, because the macro does not resolve a read and a write of one
+address close together. The reader therefore never reads a word before its
+write edge has passed, and the writer never overwrites a word before its read
+edge has passed. The writer is full when its pointer is 256 ahead of the
+synchronized read pointer. A word that arrives while full is dropped, the
+overflow is counted and the writer stops writing (HOLD) until the next
+realignment.
+
+Half handshake
+~~~~~~~~~~~~~~
+
+The two sides of a half are never reset at once. Their states are tied by
+levels that each side holds and the other synchronizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``live``
+     - writer
+     - the writer is out of reset and its published pointer is valid
+   * - ``clear``
+     - reader
+     - the reader's side of the half is down and does not use the writer's
+       pointer
+   * - ``realign``
+     - reader
+     - the writer shall hold, then drop to a frame start
+   * - ``hold``
+     - writer
+     - the writer is in HOLD with its pointer frozen
+
+The writer's published Gray pointer has no reset. It only changes while the
+writer writes, and it is cleared to zero, on the writer's clock, only while
+``clear`` is seen high. The sequence is:
+
+1. A link reset or lock loss drops ``live`` at once (asynchronous reset) and
+   leaves the published pointer frozen.
+2. The reader sees ``live`` low, stops using the half, clears its read pointer
+   on its own clock and raises ``clear``.
+3. When the link clock runs again, the writer sees ``clear``, zeroes its
+   published pointer, and link control lets the link domain leave reset.
+4. The writer raises ``live`` two cycles after its pointer is zero. The reader
+   sees ``live`` with a zero pointer, takes the half up and drops ``clear``.
+5. The writer leaves CLEAR only when it sees ``clear`` low, and starts in HOLD.
+
+A core reset alone resets the reader side, which comes out with ``clear``
+high. A writer that sees ``clear`` high while live drops ``live``, zeroes its
+pointer and goes through steps 4 and 5 again. A core-side state therefore
+never changes because another domain's reset arrived, and a writer pointer is
+never read while it changes at reset.
+
+Realignment
+~~~~~~~~~~~
+
+The reader's states are DOWN (a half is down, or CTRL.ENABLE is 0), REQUEST,
+FLUSH, ARM, START and RUN.
+
+1. REQUEST raises ``realign`` to both writers, which enter HOLD, freeze their
+   pointers and raise ``hold`` two cycles later.
+2. When both halves are up and both ``hold`` levels are high, FLUSH waits for
+   the read pipeline to drain, then moves each read pointer to its half's
+   synchronized write pointer, which no longer moves. Both halves are now
+   empty, whatever either writer had stored.
+3. ARM drops ``realign``. Each writer, once its link is ready, drops ``hold``
+   and drops words until one with FRAME_START, which it writes. From then on
+   it writes every word.
+4. START waits for both ``hold`` levels low and both halves non-empty. The
+   first word of each is a frame start. RUN begins.
+5. RUN reads both halves in lockstep while both are non-empty and the word
+   FIFO has room. Each read compares the two markers' bits 3:0 and 15:8.
+
+Any of these starts a new REQUEST from RUN, START or ARM, and counts a
+realignment error: a marker mismatch; a ``hold`` level raised by a writer
+(overflow); one half holding more than CTRL.SKEW words while the other is
+empty; a half going down. A half that goes down stops reading at once and
+the state becomes DOWN, which holds ``realign`` high. A change of
+CTRL.ENABLE from 0 to 1 starts a REQUEST. A realignment that pairs wrong
+frames, because the two writers saw ``realign`` fall on either side of a frame
+start, is found by the skew or overflow rule within one frame and repeated.
+
+While a half is down the other writer holds, so nothing is stored and nothing
+needs draining. Output stops at the next beat boundary; a frame cut by a
+realignment ends without ``pix_eof``.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - issue decision from registered occupancy and credits (no ``pix_ready``
+       term), registered as ``issue``
+   * - 1
+     - each bank's own pointer copy and read enable, at its pins, load
+   * - 2
+     - SRAM read edge
+   * - 3
+     - capture flip-flops at DOUT
+   * - 4
+     - transport register toward the centre
+   * - 5
+     - marker comparison; word FIFO write
+
+The read pointer is published one cycle after the read edge, at edge 3. The
+credit loop from the decision to the word FIFO write and back to the credit
+counter is seven cycles, so the word FIFO holds 8 words and sustains a read
+every cycle. A read costs one credit and a word taken by the gearbox returns
+one.
+
+Reinterleaver and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gearbox holds up to 62 bits per lane. It takes a word from the word FIFO
+when it holds fewer bits than one pixel and the line has not ended, and
+produces a beat of eight pixels when it holds at least one pixel and the
+output FIFO has room. At a word with LINE_END it produces the line's last
+pixels and then discards the rest. The flags of a beat are ``pix_sof`` (first
+beat of a frame), ``pix_sol`` (first of a line), ``pix_eol`` (last of a line)
+and ``pix_eof`` (last of a frame).
+
+The output FIFO holds four beats. Its head drives ``pix_valid``,
+``pix_data`` and the flags from registers; a beat moves on each edge at which
+``pix_valid`` and ``pix_ready`` are both high. The gearbox runs from a
+registered count of free entries, so the loop from the gearbox to the FIFO is
+two cycles, and four entries keep a beat per cycle moving.
+
+A 24-bit beat takes 24 bits per lane, so three words give four beats; 30-bit
+beats take 15 words for 16. At the sustained 5K rate of 938 Mpixel/s the
+output is busy 73% of cycles, and reads run at 55% (24-bit) or 69% (30-bit).
+
+Link control and lock loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Link control runs on the root clock. ``lnkX_lock`` passes two synchronizer
+flip-flops, and the second stage, ANDed with the state's gate-open bit (a
+register), drives the root clock gate's enable. The gate's latch therefore
+only sees register outputs. After lock falls, at most three gated edges pass
+(one for the first stage, one more when it resolves late, and the edge that
+the latch already let through), within the four that the requirements allow
+and the eight that the PHY guarantees. The domain reset is asserted by a root
+register one edge after the enable falls, with the gated clock already
+stopped.
+
+Its states are OFF, WAIT, OPEN and RUN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Gate
+     - Domain reset
+     - Leaves when
+   * - OFF
+     - closed
+     - asserted
+     - lock seen high
+   * - WAIT
+     - closed
+     - asserted
+     - lock held high for 16 root cycles (a clean clock)
+   * - OPEN
+     - open
+     - asserted
+     - 8 gated cycles have passed, the control copy is valid and the half's
+       ``clear`` is seen high
+   * - RUN
+     - open
+     - released
+     - lock falls (to OFF)
+
+Lock falling in any state closes the gate and returns to OFF. The control
+copy and the register channel sit in the root part and keep their state
+through lock loss.
+
+Registers and control copies
+----------------------------
+
+The register bank runs on ``clk_reg``. Each of the core and the two links
+holds a copy of its control fields, and the bank collects a status snapshot
+from each. One channel per domain repeats a four-phase handshake without end:
+the bank raises ``req`` with the control word held; the other side, on seeing
+``req``, loads its copy, captures its status word into a held register and
+raises ``ack``; the bank, on seeing ``ack``, takes the status word and drops
+``req``; the other side drops ``ack``. Both words are held while the level
+that qualifies them is high. A round takes about 0.3 us.
+
+So every control write reaches its domain within two rounds, and a domain
+that leaves reset gets a full copy in its first round. The core starts no
+realignment, and link control releases no domain reset, before its copy is
+valid. After a register reset, the bank's defaults are copied out in the same
+way, so the core and the links always follow what the registers read.
+
+Resets
+------
+
+Each domain has an active-low reset port. It asserts asynchronously and is
+released by a two-stage reset synchronizer in its domain, which drives a
+balanced reset tree. In ``shift`` the synchronizer is bypassed by the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - Minimum length
+   * - ``rst_core_n``
+     - read side of both halves, read pipeline, word and output FIFOs,
+       gearbox, CRC, core control copy; ``pix_valid`` low
+     - 3 ``clk_core`` cycles
+   * - ``rst_lnkX_n``
+     - link control, lane receivers, aligner, unpacker, writer; the gate
+       closes
+     - 3 ``clk_lnkX`` cycles with the clock running
+   * - ``rst_reg_n``
+     - registers to defaults, channels, ``reg_ack`` and ``reg_irq`` low
+     - 3 ``clk_reg`` cycles
+
+The lengths cover the reset synchronizer and the pulse width of the reset
+pins; every clock, pipeline and handshake that a reset must clear is cleared
+by its asynchronous assertion or restored by the half handshake and the
+register channels after it ends, so no reset needs to outlast another
+domain's cycles. A link reset held while its clock is stopped takes effect
+when the clock returns, because the gate stays closed and the domain stays in
+reset until link control has seen a clean clock.
+
+A reset of one domain alone does the following.
+
+- Core: output stops at once. Both halves go down on the read side and both
+  writers are sent through CLEAR, then realignment. The core control copy is
+  reloaded before realignment.
+- Link: that link's half goes down; the core holds the other writer, stops
+  output, and realigns both when the link is ready again.
+- Register: registers return to defaults, and the defaults are copied to the
+  core and the links. Traffic continues unless the defaults stop it
+  (CTRL.ENABLE is 1 by default, so it continues in the default format).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Port A (write)
+     - Port B (read)
+   * - link X data bank, lanes 0 to 3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, 702.8 x 137.0 um
+     - 8
+     - ``clk_lnkX`` (gated)
+     - ``clk_core``
+   * - link X marker bank
+     - RM_IHPSG13_2P_256x16_c2_bm_bist, 420.0 x 137.0 um
+     - 2
+     - ``clk_lnkX`` (gated)
+     - ``clk_core``
+
+BIST inputs are tied inactive, bit masks all ones, ``A_DLY`` and ``B_DLY``
+high. Every address, enable and data input is driven by a flip-flop, and DOUT
+is captured by flip-flops placed at the pins.
+
+Size
+----
+
+``LANE_FIFO_DEPTH`` is the only sizing parameter. Its value is set from the
+first full synthesis to come nearest 112,000 placed cells, scan flip-flops,
+clock trees, repair and hold cells included. The count and the choice are
+recorded in the run records.
+
+Floorplan
+---------
+
+The die is a 4:3 rectangle with its long edges north and south, sized at 62%
+utilization of the core less the keep-out. A 350 um square at the southwest
+corner is kept free of cells and of routing below TopMetal2 for the PHY's PLL.
+
+Link A's pins lie on the south edge from the keep-out's east side to mid-die,
+link B's on the east half of the south edge. The pixel output and
+``clk_core`` are on the north edge, the register port on the west edge, and
+``scan_en`` and ``scan_mode`` on the west. Each scan chain's ports stand
+beside its domain's ports.
+
+Each link's five banks stand in a stack against its side edge: link A above
+the keep-out, link B at the east edge. They keep their kit orientation (R0 or
+MX), because their supply pins run vertically on Metal4 and are crossed by
+horizontal Metal5 stripes. Banks face each other in pairs across channels of
+at least 80 um that open toward the centre, and the marker bank faces its own
+channel. Each channel holds the write registers of its link and the read
+capture registers. The lane receivers sit above their pins, the aligners and
+the read side fill the centre, and the reinterleaver and output stage lie
+along the north edge. Region sizes come from the area table of the first
+synthesis, with no region above 62%.
+
+Signals use Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and
+TopMetal2, with the block's supply pins on TopMetal2. TopMetal2 straps wider
+than 5 um keep 5 um apart where they run side by side for over 50 um.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - link data inputs
+     - 0.4 ns min, 3.3 ns max after the link clock at the pin
+   * - ``pix_*`` outputs
+     - 2.8 ns output delay
+   * - ``pix_ready``
+     - 3.1 ns input delay
+   * - register port
+     - 8 ns input, 9 ns output delay
+   * - setup uncertainty
+     - 3% of each period (0.1875, 0.2222, 0.6 ns; 1.2 ns in shift)
+   * - hold uncertainty
+     - 0.05 ns
+   * - clock insertion
+     - 3.0 ns core, 2.7 ns links and register
+   * - clock skew
+     - 0.6 ns per domain
+   * - Gray pointer bits
+     - 6.0 ns to the first synchronizer stage
+   * - static IR drop
+     - 3% of the supply per rail
+
+The SRAM read path binds the core clock. Clock to DOUT is 5.33 ns at the slow
+corner with a 0.19 ns clock slew, 5.60 ns with the 5% derate, which leaves
+0.16 ns after a scan flip-flop's 0.30 ns setup and the uncertainty. DOUT allows
+only 64 fF, so each capture flip-flop sits at its pin, and each macro's clock
+is planned 0.3 to 0.4 ns ahead of its channel registers, which brings the DOUT
+margin to about 0.45 ns and covers most of the macro's 0.8 to 1.0 ns input hold
+at the slow corner.
+
+The link data window is held at the pin. With a link tree of about 2.2 ns at
+the slow corner and port registers within 300 ps of the mean arrival, each of
+the 320 data inputs needs about the tree's insertion less 0.35 ns of delay
+ahead of its register, about 960 delay cells in the south band. Setup keeps
+about 3.6 ns.
+
+The core reset releases every core flip-flop within one cycle: one
+synchronizer drives a balanced buffer tree of fanout 8 (about 1.7 ns), which
+meets recovery with about 3.5 ns to spare. Its insertion is measured and
+handed off with the clock's.
