@@ -232,6 +232,10 @@ There are eight lane receivers, four per link. Each has five register stages.
    running disparity takes the symbol's own.
 5. Descrambler, which advances 32 bits a cycle and restarts at an SR in slot 0.
 
+An invalid code leaves as data byte 0 with its error flag, steps the
+descrambler like any other symbol and sets the running disparity from its own
+count of ones. The first symbol after a lock is not checked for disparity.
+
 Each symbol leaves the lane receiver as 10 bits: the byte, a control flag and
 an error flag. The lane is ready once locked, and its descrambler once an SR
 has been seen since lock (or at once with scrambling off). A relock clears
@@ -259,9 +263,12 @@ Unpacker
 
 The unpacker reads the aligned lanes four slots at a time and decides each
 slot by vote: a control symbol counts when at least three lanes hold the same
-one. A slot where the lanes disagree is treated as data on each lane and marks
-the word with ERROR. Its states are HUNT (before the first BS or SR), BLANK,
-ACTIVE and FILL.
+one, and the VB-ID flag when at least three lanes have it set. A slot where
+some lane holds a control symbol and not all four hold the same one counts a
+vote error. A slot that no control symbol wins is treated as data on each lane,
+and if some lane held a control symbol there the word is marked with ERROR.
+Its states are HUNT (before the first BS or SR), BLANK, ACTIVE and FILL. An
+aligner restart returns it to HUNT, and nothing is counted in HUNT.
 
 - BS or SR in slot 0 ends the current line. VB-ID in slot 1 gives the vertical
   blanking flag; a set flag ends the frame and arms the next frame start.

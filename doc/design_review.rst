@@ -1,0 +1,206 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and saw only the requirements and the plan, and a second time later from
+the same documents. Each finding below was worked through a concrete case. The
+table gives the failing case, its severity, the fix taken into the
+specification, and the test or run that covers it. Status "open" means the
+covering test or run has not yet been seen to pass.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A reset of one side of a buffer half leaves the other side's pointer.
+       With both pointers at 171, a link reset gives an occupancy of 341 and
+       words 171 to 255 are read unwritten; a core reset re-reads words 0 to
+       170. Seven Gray bits fall at once while "down" travels on another
+       synchronizer.
+     - fatal
+     - The half handshake (specification, Half handshake): the writer's
+       published pointer has no reset and is zeroed only while the reader's
+       ``clear`` is seen; ``live`` falls first, so the reader never uses a
+       pointer that changes at a reset. A core reset sends both writers
+       through CLEAR.
+     - Testbench run resets (each reset alone mid-line with a wrapped
+       pointer); Murphi messages model with a one-sided reset at every step
+       (occupancy never above the depth, no unwritten word read).
+   * - L2
+     - While A is down, B's half fills and drops words, so the next frame
+       start pairs A's frame N+k with B's N+1. After an overflow the two
+       writers resume words apart and nothing realigns.
+     - fatal
+     - While a half is down the other writer holds. Realignment by a core
+       request to both writers once both are up and ready; marker comparison
+       on every read; an overflow raises ``hold`` and realigns.
+     - Testbench runs link A drop (5 us outage) and overflow (``pix_ready``
+       low for 2,000 cycles with 3 words of inter-link skew), pixel-exact
+       from the second frame.
+   * - O1
+     - Symbol lock only removes the bit phase. A lane locked at offset 27
+       holds its marker in slot 2 while lane 0 holds it in slot 0, so rows
+       read together are two symbols apart.
+     - serious
+     - The locked position selects 40 of 80 window bits, which is a 10-to-1
+       bit shift and a 4-to-1 symbol rotation with a three-symbol carry, so
+       BS lands in slot 0; the descrambler restarts at SR in slot 0.
+     - Testbench runs with every lane at a random bit offset 0 to 39 and 0 to
+       7 symbols of skew, 24- and 30-bit, pixel-exact.
+   * - O2
+     - The read credit loop is 9 to 10 cycles; a two-entry skid FIFO allows
+       22% of cycles against 73% needed.
+     - serious
+     - An 8-word FIFO after the transport stage carries the seven-cycle
+       credit loop; the gearbox feeds a four-beat output FIFO through a
+       two-cycle loop (specification, Read pipeline).
+     - Testbench workload with ``pix_ready`` high and with a random pattern,
+       ``FIGURE pixel_rate_mps`` at least 938, no overflow; Murphi read
+       pipeline model.
+   * - O3
+     - A bit error that hits FE or BS shortens one link's line by a word, and
+       word n of A pairs with word n+1 of B from then on.
+     - serious
+     - Control symbols are decided by a vote of three lanes of four; the
+       reader compares markers on every read and realigns on a mismatch.
+     - Testbench errors run: one FE corrupted on link B lane 2 in frame 1,
+       output pixel-exact from frame 3 with no lock loss.
+   * - O4
+     - With no frame-end mark, ``pix_eof`` and the CRC wait for the next frame;
+       a line whose last word is full is written before BS shows it ends the
+       line.
+     - serious
+     - FRAME_END marker bit; the unpacker holds each completed word until the
+       next kept byte or the line's end.
+     - Testbench small-frame runs: frames followed by blanking only,
+       ``pix_eol`` and ``pix_eof`` on the right beats, CRC latched within a
+       few cycles.
+   * - L3
+     - The writer's pointer reached the core 4.2 ns after the SRAM write edge
+       of its word, and the macro has no conflict handling; the buffer
+       normally runs near empty.
+     - serious
+     - Both pointers are published one cycle after the SRAM edge of their
+       last word.
+     - Testbench buffer-phase run (core clock phase swept in 0.1 ns steps
+       with the buffer empty); Murphi read pipeline model.
+   * - L4
+     - Clearing the root clock gate's enable asynchronously from the lock
+       input makes the gate latch metastable and can give a runt edge.
+     - serious
+     - Two synchronizer flip-flops on the free-running clock; the second
+       stage, ANDed with a state register, drives the gate enable; the domain
+       reset asserts one edge later.
+     - The gate enable's timing path starts at a link-clock register in both
+       modes; link control unit test counting gated edges after lock falls;
+       netlist simulation sweeping lock's fall over one period.
+   * - L5
+     - Lock loss resets the link's control copy and no new request follows;
+       a request in flight loses its acknowledge.
+     - serious
+     - The control copy and its channel sit in the root part and survive lock
+       loss; every channel repeats its round without end, so any reset on
+       either side is followed by a full copy, and link control releases the
+       domain only with a valid copy.
+     - Testbench link A drop run with controls away from their defaults and
+       a control write during the outage.
+   * - B1
+     - The centre holds 0.57 mm2 of cells at 62% while the two aligners need
+       0.9 to 1.1 mm2 at depth 40.
+     - serious
+     - Regions from the area table of the first synthesis; each link's region
+       runs from the south band up through its half of the centre.
+     - Per-unit area of the first synthesis against the floorplan (flow
+       document); global placement density map.
+   * - B2
+     - SRAM read margin is 0.16 ns, not 0.4, and a macro clock 0.12 ns late
+       fails it; the macro's input hold exceeds a pin flip-flop's clock to
+       output by about 0.6 ns on about 490 inputs.
+     - serious
+     - Each macro's clock planned 0.3 to 0.4 ns ahead of its channel
+       registers, within the 0.6 ns skew target.
+     - Placed and routed timing through B_DOUT on all ten banks and hold at
+       the SRAM inputs at both corners (run records).
+   * - B3
+     - The link window is at the pin but inputs are registered about 2.2 ns
+       of tree later: hold slack -1.64 ns at slow and -0.58 ns at fast.
+     - serious
+     - Window held at the pin; about 960 delay cells budgeted in the south
+       band.
+     - Hold at the link input registers at both corners; sign-off's port and
+       clock checks (run records).
+   * - B4
+     - Sizing the outline from synthesized area misses scan, trees, repair
+       and hold cells, so a core sized to 62% ends near 75%.
+     - serious
+     - Outline fixed at RTL freeze from the placed and routed cell area of the
+       first full pass.
+     - Utilization of the first full pass; the floorplan check in CI.
+   * - B5
+     - Replicated reset pipelines take the raw reset outside synchronizer
+       chains, assert late, or release on different edges.
+     - serious
+     - One two-stage reset synchronizer per domain with its scan bypass,
+       driving a balanced tree within the core's 3.0 ns insertion budget.
+     - Sign-off crossings on the first netlist; recovery and removal in both
+       modes; netlist simulation with ``rst_core_n`` asserted and
+       ``clk_core`` stopped.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Link A loses lock while B and the core run. If A's read pointer and
+       synchronized write pointer were cleared asynchronously, A's empty
+       status would change anywhere in the core cycle, and the issue decision
+       that enables B's pointer and the credit counter could capture a mix of
+       bits; credits would then be lost or gained for good.
+     - serious
+     - Held by the half handshake: no core-side register is reset by a link's
+       reset or lock loss. The reader sees ``live`` fall through a
+       synchronizer and clears its side on its own clock, while the writer's
+       pointer stays frozen until ``clear`` is seen.
+     - Testbench link drop runs at several core clock phases; Murphi messages
+       model (a pointer is never used while it changes).
+   * - R2
+     - The realignment request reaches writer A just before frame N and writer
+       B just after. A stores frame N, B drops until N+1. A second
+       realignment that discards only up to a frame start stops at A's old
+       frame start and pairs frame N with N+1 with matching markers.
+     - serious
+     - Each writer acknowledges with ``hold`` that it holds with its pointer
+       frozen; the reader empties both halves to those pointers (FLUSH), and
+       only then drops ``realign`` so that the writers accept a frame start.
+     - Testbench link B run with the two links' frame starts on either side
+       of the arm; Murphi messages model (word pairing after a completed
+       realignment).
+   * - R3
+     - Software selects 30-bit format, then ``rst_core_n`` alone is pulsed.
+       The core's copy returns to 24-bit while the register still reads
+       30-bit, and nothing reloads it. A register reset alone leaves the core
+       and links on old settings.
+     - serious
+     - Every register channel repeats its round without end, so the core
+       receives the register's value in its first round after its reset and
+       starts no realignment before that, and after a register reset the
+       defaults are copied out the same way.
+     - Testbench resets run: core reset alone with 30-bit programmed, and
+       register reset alone, pixel-exact afterwards in the registers' format.
