@@ -214,7 +214,7 @@ Each address holds one 32-bit register. Bits not listed read zero.
      - CTRL
      - RW
      - 0x00004001
-     - 0 ENABLE; 1 FORMAT (0: 24-bit, 1: 30-bit); 15:8 SKEW (words)
+     - 0 ENABLE; 1 FORMAT (0: 24-bit, 1: 30-bit); 15:8 SKEW (core cycles)
    * - 0x02
      - CTRL_LINKA
      - RW
@@ -295,8 +295,8 @@ Field meanings:
 - FORMAT: the pixel format of the reinterleaver and the CRC. It must be
   changed only with ENABLE at 0; a change while enabled takes effect at an
   undefined beat.
-- SKEW: the most words one half may hold while the other is empty before the
-  core realigns.
+- SKEW: the most ``clk_core`` cycles one half may hold words while the other
+  is empty before the core realigns.
 - SCRAMBLE: 1 descrambles the link's data symbols.
 - INVERT: inverts every bit of a lane's input before the comma search.
 - LOCK_x: ``lnkX_lock`` through a synchronizer.

@@ -371,12 +371,14 @@ FLUSH, ARM, START and RUN.
 
 Any of these starts a new REQUEST from RUN, START or ARM, and counts a
 realignment error: a marker mismatch; a ``hold`` level raised by a writer
-(overflow); one half holding more than CTRL.SKEW words while the other is
-empty; a half going down. A half that goes down stops reading at once and
+(overflow); one half holding words while the other has been empty for more
+than CTRL.SKEW core cycles; a half going down. A half that goes down stops reading at once and
 the state becomes DOWN, which holds ``realign`` high. A change of
 CTRL.ENABLE from 0 to 1 starts a REQUEST. A realignment that pairs wrong
 frames, because the two writers saw ``realign`` fall on either side of a frame
-start, is found by the skew or overflow rule within one frame and repeated.
+start, is found by the skew rule, because one half then waits alone for a
+frame period, and is repeated. The rule counts cycles rather than words so
+that it also holds for frames shorter than the bound.
 
 While a half is down the other writer holds, so nothing is stored and nothing
 needs draining. Output stops at the next beat boundary; a frame cut by a
