@@ -1,0 +1,9 @@
+--timescale 1ns/1ps
+rtl/edprx_pkg.sv
+rtl/edprx_counter.sv
+rtl/edprx_word_fifo.sv
+rtl/edprx_gearbox.sv
+rtl/edprx_output.sv
+rtl/edprx_crc_update.sv
+rtl/edprx_frame_crc.sv
+tests/unit/edprx_gearbox_tb.sv
