@@ -303,6 +303,8 @@ Field meanings:
 - READY_x, RUN: link ready and core in RUN, from the latest snapshot.
 - COPY_CORE, COPY_A, COPY_B: the domain has completed a channel round since
   the register bank left reset.
+- CLEAR reaches each domain through its channel and clears its counters
+  once. A register reset does not clear them.
 - Counters are 16 bits and saturate. The link counters restart at zero after
   a link reset, the core counters after a core reset.
 - CRC_RG, CRC_B and FRAMES come from one snapshot of the core, so they belong
@@ -339,7 +341,10 @@ Requests that meet
    * - two IRQ events of one bit between reads
      - one bit, set once
    * - a read of a status register and a snapshot update at the same edge
-     - the read returns the new snapshot
+     - the read returns the snapshot as it stood before that edge
+   * - a second CLEAR before the first has reached a domain
+     - the domain clears once for both, or twice; counts between the two
+       are cleared either way
 
 Interrupts
 ~~~~~~~~~~

@@ -84,7 +84,6 @@ module edprx_reg_bank
 
   logic [2:0] clear_bit;
   logic [2:0] clear_pending;
-  logic [2:0] clear_done;
   logic [2:0] channel_req;
   logic       clear_write;
 
@@ -156,27 +155,71 @@ module edprx_reg_bank
   end
 
   // counter clear
-  // a channel's clear bit toggles at most once per round and only while its
-  // request is high, to keep two CLEAR writes in one round from cancelling out
+  // the clear bit is 1 for exactly the rounds that start between a CLEAR write
+  // and the next round end, then 0 for at least one round, so the far end sees
+  // a rising bit once per write and a register reset never looks like a clear
   assign clear_write = write && reg_addr == ADDR_CLEAR && reg_wdata[0];
   assign channel_req = {linkb_req, linka_req, core_req};
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_clear
-    logic toggle;
+    typedef enum logic [2:0] {
+      CLEAR_IDLE,
+      CLEAR_SET,
+      CLEAR_ARMED,
+      CLEAR_CARRY,
+      CLEAR_GAP,
+      CLEAR_GAP_ARMED
+    } clear_state_t;
 
-    assign toggle = clear_pending[channel] && channel_req[channel] && !clear_done[channel];
+    clear_state_t clear_state;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        clear_bit[channel] <= 1'b0;
+        clear_state <= CLEAR_IDLE;
         clear_pending[channel] <= 1'b0;
-        clear_done[channel] <= 1'b0;
       end else begin
-        clear_bit[channel] <= clear_bit[channel] ^ toggle;
-        clear_pending[channel] <= clear_pending[channel] && !toggle || clear_write;
-        clear_done[channel] <= channel_req[channel] && (clear_done[channel] || toggle);
+        case (clear_state)
+          CLEAR_IDLE: begin
+            if (clear_pending[channel]) begin
+              clear_state <= CLEAR_SET;
+            end
+          end
+          CLEAR_SET: begin
+            if (!channel_req[channel]) begin
+              clear_state <= CLEAR_ARMED;
+            end
+          end
+          CLEAR_ARMED: begin
+            if (channel_req[channel]) begin
+              clear_state <= CLEAR_CARRY;
+            end
+          end
+          CLEAR_CARRY: begin
+            if (!channel_req[channel]) begin
+              clear_state <= CLEAR_GAP;
+            end
+          end
+          CLEAR_GAP: begin
+            if (!channel_req[channel]) begin
+              clear_state <= CLEAR_GAP_ARMED;
+            end
+          end
+          default: begin
+            if (channel_req[channel]) begin
+              clear_state <= CLEAR_IDLE;
+            end
+          end
+        endcase
+
+        if (clear_write) begin
+          clear_pending[channel] <= 1'b1;
+        end else if (clear_state == CLEAR_IDLE) begin
+          clear_pending[channel] <= 1'b0;
+        end
       end
     end
+
+    assign clear_bit[channel] = (clear_state == CLEAR_SET) || (clear_state == CLEAR_ARMED) || (clear_state == CLEAR_CARRY);
   end
 
   // channels

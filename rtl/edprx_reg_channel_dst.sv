@@ -42,7 +42,7 @@ module edprx_reg_channel_dst #(
         ack <= 1'b1;
         ctl <= ctl_in;
         ctl_valid <= 1'b1;
-        clear <= ctl_valid && ctl_in[CLEAR_BIT] != ctl[CLEAR_BIT];
+        clear <= ctl_valid && ctl_in[CLEAR_BIT] && !ctl[CLEAR_BIT];
       end else if (!req_seen) begin
         ack <= 1'b0;
       end
