@@ -1,0 +1,17 @@
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+synth_run = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# place and route
+PNR_TOOL := laypnr
+PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
+pnr_run = $(PNR_TOOL) -exit $(1)
+
+# simulation and equivalence
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION)
