@@ -1,0 +1,397 @@
+Boxer-EDPRX implementation flow
+===============================
+
+The flow takes the RTL of ``edprx`` through synthesis, floorplan, power grid
+and placement to a placed database, one Tcl script a stage, driven by make.
+Every stage writes its database and a DEF under ``build/edprx``, so that the
+next stage, the layout picture, sign-off's early run and the floorplan check
+can read it. The tools behind each step and their versions are listed in the
+document Tools, under Steps and tools, which stands in the ``tools`` folder.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``make synth``
+     - synthesis script in ``tools/``, ``flow/area.tcl``
+     - ``synth.v``, ``synth/area.txt``, ``synth/cells_by_module.txt``
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan.odb``, ``floorplan.def``
+   * - ``make pdn``
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``, ``pdn.def``
+   * - ``make place``
+     - ``flow/place.tcl``, ``flow/report.tcl``
+     - ``place.odb``, ``place.def``, ``logs/place_func.log``,
+       ``logs/place_shift.log``
+   * - ``make picture``
+     - ``flow/picture.tcl``
+     - ``edprx.png``, 800 pixels wide
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.py``
+     - a verdict on ``place.def``
+
+Each target builds the stages before it. A stage reruns only when the content
+of its inputs changes: its key file (``build/edprx/STAGE.key``) holds the
+hashes of its scripts, constraints and inputs, the tool version and its
+settings, and is rewritten only when one of them differs. A new date on an
+unchanged file therefore reruns nothing. ``FLOW_THREADS`` (8 by default) pins
+the thread count of every stage, and ``LANE_FIFO_DEPTH`` (40) is passed to the
+RTL. From a clean folder the whole flow takes under a minute on four threads.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the clocks, the
+case analysis and the port budgets of each mode. Both source
+``constraints/boundary.tcl`` (drivers, loads and the 5% derates) and
+``constraints/crossings.tcl`` (the bounds on crossings and asynchronous inputs),
+which are the same in both modes.
+
+In shift mode every synchronous port is given a quarter of the 40 ns period on
+its own clock, and the scan ports are given a quarter of their chain's clock
+in functional mode too. Every path into a first synchronizer stage
+(``*sync_q1*``), from a held word of a register channel (``ctl_held``,
+``sts_held``) into another clock, and from an asynchronous input is held to
+6.0 ns by ``set_max_delay -ignore_clock_latency`` and has its hold check
+removed. No other path crosses between the four clocks.
+
+Synthesis
+---------
+
+Synthesis runs at the slow corner (1.08 V, 125 C) with the SRAM views, against
+the functional constraints. Registers keep their RTL names and polarity, and
+the netlist is flat with the path of each module in its cell names.
+``flow/area.tcl`` groups the cells by top-level unit into the area table.
+
+Floorplan
+---------
+
+Area table
+~~~~~~~~~~
+
+The first synthesis at ``LANE_FIFO_DEPTH`` 40 gives the following, buffers
+aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - ``u_link_a``
+     - 25,434
+     - 8,850
+     - 591,689
+   * - ``u_link_b``
+     - 25,391
+     - 8,850
+     - 591,672
+   * - ``u_word_fifo``
+     - 8,266
+     - 2,106
+     - 156,879
+   * - ``u_gearbox``
+     - 5,103
+     - 735
+     - 77,210
+   * - ``u_output``
+     - 3,843
+     - 984
+     - 72,672
+   * - ``u_read``
+     - 1,864
+     - 1,090
+     - 60,917
+   * - ``u_reg_bank``
+     - 1,936
+     - 453
+     - 38,112
+   * - ``u_frame_crc``
+     - 1,558
+     - 112
+     - 23,402
+   * - ``u_core_channel``
+     - 335
+     - 113
+     - 7,343
+   * - counters, reset synchronizers, top
+     - 283
+     - 36
+     - 3,614
+   * - total
+     - 74,013
+     - 23,329
+     - 1,623,509
+
+Synthesis adds 5,172 buffers (46,245 um2), and the ten SRAMs cover
+885,174 um2.
+
+Die size
+~~~~~~~~
+
+The core less the keep-out must hold the final cells and the SRAMs at 62%.
+Every flip-flop becomes a scan flip-flop (``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1`` adds 14.5 um2), and the clock trees, repair and hold cells
+are taken as 15% of the scan netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - synthesized cells, buffers included
+     - 1.670
+   * - scan flip-flops, 23,329 at 14.5 um2
+     - 0.339
+   * - trees, repair and hold cells, 15%
+     - 0.301
+   * - SRAMs
+     - 0.885
+   * - total
+     - 3.195
+   * - core less keep-out at 62%
+     - 5.153
+   * - keep-out inside the core
+     - 0.115
+
+A die of 2,672 x 2,004 um (4:3, 5.355 mm2) with the core 10 um inside it gives
+5.252 mm2 of core and 5.137 mm2 without the keep-out, so the estimate ends at
+62.2%. The placed design fills 58.6% (3.009 mm2), which leaves 8% of growth
+for the clock trees and hold repair.
+
+Keep-out
+~~~~~~~~
+
+The 350 um square at the southwest corner of the die holds the PHY's PLL. It
+carries a placement blockage, a routing obstruction on every layer below
+TopMetal2, and no rows, so that no Metal1 rail is drawn there. The core grid
+honours the obstructions, and only the TopMetal2 straps cross the square.
+
+SRAM stacks and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks are found by the clock on their write port: those on ``clk_lnka``
+stand against the west edge above the keep-out, those on ``clk_lnkb`` against
+the east edge at the same heights. Lanes follow in name order, and the marker
+bank is on top. All pins of a bank lie on its bottom edge, so the pairs face
+each other in R0 and MX across a channel that is closed at the die edge and
+open toward the centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - Bottom edge (um)
+     - Pins face
+   * - lane 0
+     - MX
+     - 355.32
+     - channel 1
+   * - lane 1
+     - R0
+     - 578.34
+     - channel 1
+   * - lane 2
+     - MX
+     - 718.20
+     - channel 2
+   * - lane 3
+     - R0
+     - 941.22
+     - channel 2
+   * - marker
+     - R0
+     - 1,164.24
+     - channel 3
+
+Link A's banks start at x = 10.08 um, link B's end at the core's east edge
+(x = 1,958.40 um for the data banks). A channel is 22 rows (83.2 um) by
+construction and 86.05 um between the pin edges after the banks are put on
+rows. The backs of lanes 1 and 2 stand 2.9 um apart, with no row between them.
+
+Each bank's address, enable, write data and capture flip-flops are set in the
+three rows along its pin edge, in the order of its pins, because the read data
+allow only 64 fF. The transport registers behind the capture flip-flops stand
+just outside the channel's mouth. A soft placement blockage over each channel
+keeps other logic out, which would else connect across the stack along the die
+edge. These registers stay FIRM after placement.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Edge
+     - Span
+   * - ``clk_lnka``, ``rst_lnka_n``, ``lnka_*``, scan chains 0 to 5
+     - south
+     - from the keep-out's east side to mid-die
+   * - ``clk_lnkb``, ``rst_lnkb_n``, ``lnkb_*``, scan chains 6 to 11
+     - south
+     - east half
+   * - ``clk_core``, ``rst_core_n``, ``pix_*``, scan chains 12 to 14
+     - north
+     - whole edge
+   * - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``scan_en``, ``scan_mode``,
+       scan chain 15
+     - west
+     - above link A's stack
+
+The data buses are placed in bit order, lane 0 and pixel 0 at the west end.
+Pins are on Metal2 (north and south) and Metal3 (west), at least 5 um apart.
+
+Regions
+~~~~~~~
+
+The units take their regions from the data flow and the fixed registers. The
+table gives the area that each needs at 62%, scan flip-flops included, and
+where 90% of its cells stand after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - At 62% (mm2)
+     - Placed x (um)
+     - Placed y (um)
+   * - link A
+     - 1.16
+     - 223 to 1,541
+     - 85 to 1,529
+   * - link B
+     - 1.16
+     - 1,485 to 2,533
+     - 81 to 1,820
+   * - word FIFO
+     - 0.30
+     - 740 to 1,704
+     - 1,276 to 1,714
+   * - gearbox
+     - 0.14
+     - 748 to 1,549
+     - 1,608 to 1,820
+   * - output stage
+     - 0.14
+     - 484 to 1,413
+     - 1,858 to 1,979
+   * - register bank
+     - 0.07
+     - 119 to 580
+     - 1,639 to 1,809
+
+Each link's region runs from the south band above its pins up through its half
+of the centre column. The read side sits in the channels and at their mouths,
+the word FIFO and gearbox fill the centre above the stacks, and the output
+stage lines the north edge. The register bank takes the northwest corner
+beside its pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - row
+   * - Metal5
+     - stripes across each SRAM, joined to its Metal4 supply pins
+     - 2.0
+     - 20
+   * - TopMetal1
+     - upright straps, one pair per pitch
+     - 2.2
+     - 75.6
+   * - TopMetal2
+     - horizontal straps and the block's supply pins, one pair per pitch
+     - 6.0
+     - 75.6
+
+``VDD!`` and ``VDDARRAY!`` of the SRAMs join VDD, ``VSS!`` joins VSS. The two
+TopMetal2 straps of a pair are 6 um apart and a pair lies 57.6 um from the
+next, so that straps wider than 5 um keep 5 um between them over their whole
+length. The TopMetal2 straps run to the die edge.
+
+Placement
+---------
+
+The placement stage runs these steps in order.
+
+1. Every flip-flop is replaced by the kit's scan twin under its own name. The
+   constraints are read after this, and the test inputs are left free of case
+   analysis.
+2. The SRAM pin and transport registers are set, and the channels blocked.
+3. Global placement, timing and routability driven, at a target density of
+   0.62.
+4. Scan stitching. Each clock domain's flip-flops are cut by x into as many
+   slices as it has chains, and each chain runs up the west half of its slice
+   and down the east half in bands of four rows. No chain ends on a first
+   synchronizer stage, and a flip-flop left off a chain stops the run.
+5. The scan enable tree: flip-flops in neighbouring groups of at most 8 get a
+   buffer, and the buffers are grouped again, up to the port.
+6. Port buffers, one tie cell per tied pin, electrical repair, detailed
+   placement, setup repair against ideal clocks and detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 to 5
+     - ``clk_lnka``
+     - 1,475
+   * - 6 to 11
+     - ``clk_lnkb``
+     - 1,475
+   * - 12 to 14
+     - ``clk_core``
+     - 1,725
+   * - 15
+     - ``clk_reg``
+     - 455
+
+``flow/report.tcl`` then times the placed design at the slow corner in each
+mode and writes the setup slack by clock, the worst path of each clock and the
+electrical limits to the stage's logs.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed or routed DEF to the targets of
+the specification (Floorplan) and fails on any miss, a file it cannot read
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - utilization
+     - cells, taps and SRAMs over the core less the keep-out, at most 62%
+   * - keep-out
+     - no cell, and no wire, via or pin below TopMetal2, in the 350 um square
+       at the southwest corner
+   * - pins
+     - every signal pin on the edge and span of its prefix, as in the pin
+       table
+   * - macros
+     - every SRAM in R0 or MX
+   * - layers
+     - signal pins and wires on Metal1 to Metal5, supply pins on TopMetal2

@@ -1,0 +1,112 @@
+.PHONY: synth floorplan pdn place picture check-floorplan FORCE
+
+FLOW_DIR := build/edprx
+FLOW_LOGS := $(FLOW_DIR)/logs
+export FLOW_DIR
+
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(SRAM_LEFS) $(SRAM_SLOW_LIBS)
+
+# threads for every stage
+FLOW_THREADS ?= 8
+export SYNTH_THREADS := $(FLOW_THREADS)
+export PNR_THREADS := $(FLOW_THREADS)
+
+export DESIGN_TOP := edprx
+export FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl)
+
+# synthesis
+LANE_FIFO_DEPTH ?= 40
+RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+export RTL_FILES
+export RTL_PARAMS := LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
+export SYNTH_SDC := $(FUNC_SDC)
+export SYNTH_EFFORT
+export SYNTH_DIR := $(FLOW_DIR)/synth
+export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
+export AREA_TABLE := $(SYNTH_DIR)/area.txt
+
+# floorplan: die of 4:3, sized in the flow document from the area table
+export DIE_WIDTH ?= 2672.0
+export DIE_HEIGHT ?= 2004.0
+
+# placement
+export PLACE_DENSITY ?= 0.62
+
+FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
+PDN_DEF := $(FLOW_DIR)/pdn.def
+PLACE_DB := $(FLOW_DIR)/place.odb
+PLACE_DEF := $(FLOW_DIR)/place.def
+PICTURE := $(FLOW_DIR)/edprx.png
+
+# A stage's key holds the hashes of its inputs and settings, and is rewritten only when
+# they change, so that a stage reruns on a change of content and never on a new date.
+define write_key
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	@{ echo '$(1)'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_logged
+	@echo "$(1): log in $(FLOW_LOGS)/$(1).log"
+	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DEF)
+pdn: $(PDN_DEF)
+place: $(PLACE_DEF)
+picture: $(PICTURE)
+
+$(FLOW_DIR)/synth.key: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) flow/area.tcl $(KIT_FILES) FORCE
+	$(call write_key,$(SYNTH_VERSION) $(RTL_PARAMS) $(RTL_FILES) $(SYNTH_EFFORT) $(DONT_USE_CELLS),$(filter-out FORCE,$^))
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth.key
+	@mkdir -p $(SYNTH_DIR)
+	$(call run_logged,synth,$(synth_run))
+	$(call run_logged,area,$(call pnr_run,flow/area.tcl))
+	@cat $(AREA_TABLE)
+
+$(FLOW_DIR)/floorplan.key: $(SYNTH_NETLIST) flow/floorplan.tcl $(CONSTRAINTS) $(KIT_FILES) FORCE
+	$(call write_key,$(PNR_VERSION) $(DIE_WIDTH) $(DIE_HEIGHT),$(filter-out FORCE,$^))
+
+$(FLOORPLAN_DEF): $(FLOW_DIR)/floorplan.key
+	$(call run_logged,floorplan,$(call pnr_run,flow/floorplan.tcl))
+
+$(FLOW_DIR)/pdn.key: $(FLOORPLAN_DEF) flow/pdn.tcl FORCE
+	$(call write_key,$(PNR_VERSION),$(FLOW_DIR)/floorplan.key flow/pdn.tcl)
+
+$(PDN_DEF): $(FLOW_DIR)/pdn.key
+	$(call run_logged,pdn,$(call pnr_run,flow/pdn.tcl))
+
+$(FLOW_DIR)/place.key: $(PDN_DEF) flow/place.tcl flow/report.tcl $(CONSTRAINTS) FORCE
+	$(call write_key,$(PNR_VERSION) $(PLACE_DENSITY),$(FLOW_DIR)/pdn.key flow/place.tcl flow/report.tcl $(CONSTRAINTS))
+
+$(PLACE_DEF): $(FLOW_DIR)/place.key
+	$(call run_logged,place,$(call pnr_run,flow/place.tcl))
+	$(call run_logged,place_func,REPORT_DB=$(PLACE_DB) REPORT_SDC=$(FUNC_SDC) $(call pnr_run,flow/report.tcl))
+	$(call run_logged,place_shift,REPORT_DB=$(PLACE_DB) REPORT_SDC=$(SHIFT_SDC) $(call pnr_run,flow/report.tcl))
+	@grep -A7 "^setup by clock" $(FLOW_LOGS)/place_func.log $(FLOW_LOGS)/place_shift.log
+
+$(FLOW_DIR)/picture.key: $(PLACE_DEF) flow/picture.tcl FORCE
+	$(call write_key,,$(FLOW_DIR)/place.key flow/picture.tcl)
+
+# the picture is drawn by OpenROAD, which reads the placed design as DEF
+$(PICTURE): $(FLOW_DIR)/picture.key
+	$(call run_logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl)
+
+check-floorplan: $(PLACE_DEF)
+	openroad -python -exit -no_splash scripts/check_floorplan.py $(PLACE_DEF) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
+
+FORCE:

@@ -1,0 +1,194 @@
+"""Usage: openroad -python -exit scripts/check_floorplan.py DEF LEF..."""
+
+import sys
+
+import odb
+from openroad import Design, Tech
+
+UTILIZATION_LIMIT = 0.62
+KEEPOUT_UM = 350.0
+MACRO_ORIENTS = {"R0", "MX"}
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+SUPPLY_PIN_LAYER = "TopMetal2"
+
+
+def scan_chain(name):
+    if name.startswith(("scan_in[", "scan_out[")):
+        return int(name[name.index("[") + 1 : -1])
+    return None
+
+
+def pin_rule(name, die_width):
+    """Edge and span in um along it for a port, from the interface document."""
+    middle = die_width / 2
+    chain = scan_chain(name)
+    if name.startswith(("lnka_", "clk_lnka", "rst_lnka_n")) or (chain is not None and chain <= 5):
+        return "south", (KEEPOUT_UM, middle)
+    if name.startswith(("lnkb_", "clk_lnkb", "rst_lnkb_n")) or (chain is not None and 6 <= chain <= 11):
+        return "south", (middle, die_width)
+    if name.startswith(("pix_", "clk_core", "rst_core_n")) or (chain is not None and 12 <= chain <= 14):
+        return "north", None
+    if name.startswith(("reg_", "clk_reg", "rst_reg_n", "scan_en", "scan_mode")) or chain == 15:
+        return "west", (KEEPOUT_UM, None)
+    return None, None
+
+
+def overlaps(box, limit):
+    return box.xMin() < limit and box.yMin() < limit and box.xMax() > 0 and box.yMax() > 0
+
+
+def layers_below(tech, top_name):
+    below = set()
+    for layer in tech.getLayers():
+        if layer.getName() == top_name:
+            break
+        below.add(layer.getName())
+    return below
+
+
+def main(def_file, lef_files):
+    tech = Tech()
+    for lef in lef_files:
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(def_file)
+    block = design.getBlock()
+    if block is None:
+        raise RuntimeError(f"no design in {def_file}")
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    keepout = round(KEEPOUT_UM * dbu)
+    failures = {}
+
+    def fail(check, text):
+        failures.setdefault(check, []).append(text)
+
+    # utilization over the core less the keep-out
+    cell_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+    cut_x = max(0, min(core.xMax(), keepout) - core.xMin())
+    cut_y = max(0, min(core.yMax(), keepout) - core.yMin())
+    free_area = core.dx() * core.dy() - cut_x * cut_y
+    utilization = cell_area / free_area
+    print(f"utilization {100 * utilization:.1f}% of the core less the keep-out "
+          f"({cell_area / dbu / dbu / 1e6:.3f} of {free_area / dbu / dbu / 1e6:.3f} mm2)")
+    if utilization > UTILIZATION_LIMIT:
+        fail("utilization", f"{100 * utilization:.1f}% is over {100 * UTILIZATION_LIMIT:.0f}%")
+
+    # keep-out: no cell, and no shape below TopMetal2
+    for inst in block.getInsts():
+        if inst.isPlaced() and overlaps(inst.getBBox(), keepout):
+            fail("keepout", f"cell {inst.getName()} ({inst.getMaster().getName()})")
+    low_layers = layers_below(tech.getDB().getTech(), SUPPLY_PIN_LAYER)
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    layer = via.getBottomLayer().getName()
+                else:
+                    layer = sbox.getTechLayer().getName()
+                if layer in low_layers and overlaps(sbox, keepout):
+                    fail("keepout", f"{layer} shape of {net.getName()}")
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(shape):
+                    layer = shape.layer.getName()
+                    if layer in low_layers and overlaps(shape.shape.getBox(), keepout):
+                        fail("keepout", f"{layer} wire of {net.getName()}")
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.getTechLayer().getName() in low_layers and overlaps(box, keepout):
+                    fail("keepout", f"pin {bterm.getName()}")
+
+    # pins on their edges, by prefix
+    width_um = die.dx() / dbu
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edge, span = pin_rule(name, width_um)
+        if edge is None:
+            fail("pins", f"{name} has no edge in the interface")
+            continue
+        bpins = bterm.getBPins()
+        if not bpins:
+            fail("pins", f"{name} is not placed")
+            continue
+        box = bpins[0].getBBox()
+        x = (box.xMin() + box.xMax()) / 2 / dbu
+        y = (box.yMin() + box.yMax()) / 2 / dbu
+        at = {"south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax(),
+              "west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax()}
+        along = x if edge in ("south", "north") else y
+        if not at[edge]:
+            fail("pins", f"{name} at ({x:.2f}, {y:.2f}) is not on the {edge} edge")
+        elif span is not None and not ((span[0] is None or along >= span[0]) and (span[1] is None or along <= span[1])):
+            fail("pins", f"{name} at {along:.2f} um lies outside {span[0]} to {span[1]} um of the {edge} edge")
+
+    # macros keep the kit's orientation or its mirror across x
+    macros = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            macros += 1
+            if inst.getOrient() not in MACRO_ORIENTS:
+                fail("macros", f"{inst.getName()} is {inst.getOrient()}")
+    if macros == 0:
+        fail("macros", "no macro found")
+
+    # signals on Metal1 to Metal5, supply pins on TopMetal2
+    for bterm in block.getBTerms():
+        supply = bterm.getSigType() in ("POWER", "GROUND")
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if supply and layer != SUPPLY_PIN_LAYER:
+                    fail("layers", f"supply pin {bterm.getName()} on {layer}")
+                if not supply and layer not in SIGNAL_LAYERS:
+                    fail("layers", f"pin {bterm.getName()} on {layer}")
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if shape.layer.getName() not in SIGNAL_LAYERS | {"Via1", "Via2", "Via3", "Via4"}:
+                    fail("layers", f"net {net.getName()} on {shape.layer.getName()}")
+                    break
+
+    checks = ["utilization", "keepout", "pins", "macros", "layers"]
+    for check in checks:
+        found = failures.get(check, [])
+        print(f"{'FAIL' if found else 'pass'} {check}" + (f": {len(found)} faults" if found else ""))
+        for text in found[:20]:
+            print(f"    {text}")
+    failed = sum(1 for check in checks if check in failures)
+    print(f"check_floorplan: {len(checks) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) < 3:
+        print("usage: check_floorplan.py DEF LEF...")
+        sys.exit(2)
+    try:
+        status = main(sys.argv[1], sys.argv[2:])
+    except Exception as error:
+        print(f"check_floorplan: could not run: {error}")
+        status = 2
+    sys.exit(status)
