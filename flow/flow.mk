@@ -27,7 +27,7 @@ SHIFT_SDC := constraints/shift.sdc
 CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl)
 
 # synthesis
-LANE_FIFO_DEPTH ?= 40
+LANE_FIFO_DEPTH ?= 48
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 export RTL_FILES
 export RTL_PARAMS := LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
@@ -38,8 +38,8 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 export AREA_TABLE := $(SYNTH_DIR)/area.txt
 
 # floorplan: die of 4:3, sized in the flow document from the area table
-export DIE_WIDTH ?= 2672.0
-export DIE_HEIGHT ?= 2004.0
+export DIE_WIDTH ?= 2760.0
+export DIE_HEIGHT ?= 2070.0
 
 # placement
 export PLACE_DENSITY ?= 0.62

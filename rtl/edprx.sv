@@ -1,7 +1,7 @@
 module edprx
   import edprx_pkg::*;
 #(
-  parameter int LANE_FIFO_DEPTH = 40
+  parameter int LANE_FIFO_DEPTH = 48
 ) (
   input  logic         clk_lnka,
   input  logic         rst_lnka_n,

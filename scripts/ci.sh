@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# runs each landing check in turn and keeps going after a failure
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+step lock-design-bench make bench
+step flow make place
+step early make early
+step floorplan make check-floorplan
+
+echo
+for name in "${failures[@]+"${failures[@]}"}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,88 @@
+include = "signoff/edprx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/edprx/synth.v"
+def = "build/edprx/final.def"
+gds = "build/edprx/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# scan ports in functional mode, a quarter of their chain's clock period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# every port in shift mode, a quarter of the 40 ns shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lnka_n", "rst_lnkb_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset port asserts asynchronously and is released by its domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_lnka_n", "rst_lnkb_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are bypassed by scan_mode, so each port drives its domain's resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lnka_lock", "lnkb_lock"]
+reason = "the PHY's lock is asynchronous; link control and the register bank each synchronize it in two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*wr_gray_q*", "*rd_gray_q*"]
+reason = "buffer pointers cross in Gray code, published one cycle after the SRAM edge of their last word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*live_q*", "*hold_q*", "*clear_q*", "*realign_q*"]
+reason = "half handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_channel*req*", "*u_channel*ack*"]
+reason = "register channel round levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*ctl_held*", "*sts_held*"]
+reason = "register channel words, held while the level that qualifies them passes a synchronizer"
