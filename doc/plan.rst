@@ -232,6 +232,15 @@ There are eight lane receivers, four per link. Each has five register stages.
    running disparity takes the symbol's own.
 5. Descrambler, which advances 32 bits a cycle and restarts at an SR in slot 0.
 
+Lock takes effect from the cycle after the second comma, so the BS that
+completed it is not delivered. A relock drops ``locked`` for one cycle, which
+restarts the aligner, and clears the descrambler's readiness until the next
+SR. After a lock the running disparity is unknown, so disparity errors are not
+counted until a symbol has set it. A code that is valid only under the other
+disparity is a disparity error and keeps its control flag; any other invalid
+code is a code error. The descrambler restarts only on an SR in slot 0 that
+decoded without a code error.
+
 An invalid code leaves as data byte 0 with its error flag, steps the
 descrambler like any other symbol and sets the running disparity from its own
 count of ones. The first symbol after a lock is not checked for disparity.
@@ -253,6 +262,12 @@ breaks this, a FIFO that would overflow, or a lane that loses lock restarts
 the aligner, which flushes all four FIFOs and waits for the next marker. The
 link is ready when all four lanes are locked, the aligner reads, and each
 descrambler is ready.
+
+Each FIFO is a shift line of ``LANE_FIFO_DEPTH - 1`` entries read at a tap
+fixed per lane when reading starts. Lanes start only while all four are
+locked. A lane whose slot 0 carries the error flag counts as either marker or
+data, so one broken BS does not restart the link. Lines must be longer than
+the skew window, or markers of different lines could be paired.
 
 The FIFO holds a lane skew of up to ``LANE_FIFO_DEPTH - 2`` entries. The depth
 is the sizing parameter of the design (4 to 48); throughput does not depend
@@ -282,7 +297,10 @@ Kept bytes are packed into one 32-bit word per lane. A completed word is held
 until the next kept byte, or the end of its line, shows whether it is the last
 word of a line or a frame, and is then passed to the buffer writer. A line's
 last partial word is padded with zero bytes and passed with LINE_END and
-LAST_BYTES. At most one word leaves the unpacker per cycle.
+LAST_BYTES. At most one word leaves the unpacker per cycle, so a line that
+ends with both a held word and a partial word passes them on two consecutive
+edges. When the aligner stops reading, the unpacker drops its partial words and
+returns to HUNT, and that line ends without LINE_END.
 
 Deskew buffer
 ~~~~~~~~~~~~~
