@@ -85,7 +85,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready75 +seed=1",
+      "+test=frames24 +seed=2",
+      "+test=frames30 +seed=1",
+      "+test=skew +seed=1",
+      "+test=errors +seed=1",
+      "+test=lossa +seed=1",
+      "+test=lossb +seed=4",
+      "+test=overflow +seed=1",
+      "+test=resets +seed=1",
+      "+test=registers +seed=1",
+      "+test=phase"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,1390 @@
+`timescale 1ns/1ps
+
+module edprx_tb;
+  import edprx_tb_pkg::*;
+
+  localparam int LANE_FIFO_DEPTH = 40;
+  localparam real LINK_NS = 7.407;
+  // a link leaves reset 16 + 8 link cycles and up to two channel rounds after its reset ends
+  localparam real LINK_START_NS = 1000.0;
+  // a control write reaches its domain within two channel rounds
+  localparam real ROUNDS_NS = 600.0;
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic [1:0] clk_lnk = 2'b00;
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic [1:0] rst_lnk_n;
+  logic [1:0] lnk_lock = 2'b00;
+  logic [159:0] lnk_data [2];
+  logic pix_valid;
+  logic pix_ready = 1'b0;
+  logic [239:0] pix_data;
+  logic pix_sof;
+  logic pix_sol;
+  logic pix_eol;
+  logic pix_eof;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = 8'h00;
+  logic [31:0] reg_wdata = 32'h0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_irq;
+  logic [15:0] scan_out;
+
+  edprx dut (
+    .clk_lnka(clk_lnk[0]),
+    .rst_lnka_n(rst_lnk_n[0]),
+    .lnka_lock(lnk_lock[0]),
+    .lnka_data(lnk_data[0]),
+    .clk_lnkb(clk_lnk[1]),
+    .rst_lnkb_n(rst_lnk_n[1]),
+    .lnkb_lock(lnk_lock[1]),
+    .lnkb_data(lnk_data[1]),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .pix_sof(pix_sof),
+    .pix_sol(pix_sol),
+    .pix_eol(pix_eol),
+    .pix_eof(pix_eof),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_irq(reg_irq),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_mode(1'b0),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  bit configured = 0;
+  real core_period = 6.25;
+  real core_stretch = 0.0;
+  real link_period [2];
+  bit link_spread [2];
+  real link_delay [2];
+  bit link_running [2];
+  bit link_glitch [2];
+  bit lock_target [2];
+  longint core_cycles = 0;
+  longint core_cycles_start = 0;
+  longint reg_cycles = 0;
+  real reg_edge_t = 0.0;
+  event link_tick_a;
+  event link_tick_b;
+
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_e;
+  ready_mode_e ready_mode = READY_HIGH;
+  int ready_percent = 75;
+
+  video_c video;
+  link_source source [2];
+  checker_c chk;
+  rng_c rng;
+  rng_c ready_rng;
+  rng_c glitch_rng;
+
+  // traffic
+  bit producing = 0;
+  bit traffic_wide = 0;
+  int traffic_width_min = 16;
+  int traffic_width_max = 256;
+  int traffic_lines_min = 1;
+  int traffic_lines_max = 5;
+  int traffic_blank_min = 1;
+  int traffic_blank_max = 2;
+  real traffic_ahead = 1500.0;
+  real line_floor = 0.0;
+  // with a gap, frames follow each other with no blanking line: SR, then the next BE gap ns later
+  real traffic_gap = 0.0;
+  real last_line_period = 0.0;
+
+  // programmed state as the bench believes it
+  logic [31:0] ctrl_value = CTRL_RESET;
+  logic [31:0] link_ctrl [2];
+  bit core_wide = 0;
+
+  // clocks
+  initial begin : core_clock
+    real high;
+    wait (configured);
+    forever begin
+      high = core_period / 2.0;
+      #(core_period - high + core_stretch - 0.05);
+      core_stretch = 0.0;
+      core_sample();
+      #0.05;
+      clk_core = 1'b1;
+      core_cycles++;
+      #0.5;
+      pix_ready = next_ready();
+      #(high - 0.5);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin : register_clock
+    wait (configured);
+    forever begin
+      #9.95;
+      reg_sample();
+      #0.05;
+      clk_reg = 1'b1;
+      reg_edge_t = $realtime;
+      reg_cycles++;
+      #10.0;
+      clk_reg = 1'b0;
+    end
+  end
+
+  // down-spread as a slow triangle of 33 us
+  function automatic real spread_factor();
+    real phase = $realtime / 33000.0;
+    phase = phase - $floor(phase);
+    return 1.0 + 0.005 * (phase < 0.5 ? 2.0 * phase : 2.0 - 2.0 * phase);
+  endfunction
+
+  // the source runs on a free-running clock; the port clock follows it only while link_running
+  task automatic run_link(int x);
+    longint period_ps;
+    real high;
+    real low;
+    logic [159:0] word;
+    forever begin
+      period_ps = longint'(link_period[x] * (link_spread[x] ? spread_factor() : 1.0) * 1000.0);
+      high = (period_ps / 2) / 1000.0;
+      low = (period_ps - period_ps / 2) / 1000.0;
+      if (link_running[x])
+        clk_lnk[x] = 1'b1;
+      word = source[x].step($realtime);
+      if (x == 0)
+        ->link_tick_a;
+      else
+        ->link_tick_b;
+      #(link_delay[x]);
+      lnk_data[x] = word;
+      lnk_lock[x] = lock_target[x];
+      #(high - link_delay[x]);
+      clk_lnk[x] = 1'b0;
+      if (!link_running[x] && link_glitch[x] && glitch_rng.chance(15)) begin
+        #(low * 0.3);
+        clk_lnk[x] = 1'b1;
+        #0.6;
+        clk_lnk[x] = 1'b0;
+        #(low * 0.7 - 0.6);
+      end else
+        #(low);
+    end
+  endtask
+
+  initial begin
+    wait (configured);
+    run_link(0);
+  end
+
+  initial begin
+    wait (configured);
+    run_link(1);
+  end
+
+  task automatic link_wait(int x, int edges);
+    repeat (edges)
+      if (x == 0)
+        @(link_tick_a);
+      else
+        @(link_tick_b);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles)
+      @(posedge clk_core);
+  endtask
+
+  task automatic ns_wait(real t);
+    #(t);
+  endtask
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_HIGH: return 1'b1;
+      READY_LOW: return 1'b0;
+      default: return ready_rng.chance(ready_percent);
+    endcase
+  endfunction
+
+  // pixel output, sampled just before each clk_core edge
+  bit checking = 0;
+  bit last_valid = 0;
+  bit last_ready = 0;
+  logic [239:0] last_data;
+  logic [3:0] last_flags;
+  bit expect_sof = 0;
+
+  function automatic void core_sample();
+    logic [3:0] flags;
+    flags = {pix_sof, pix_sol, pix_eol, pix_eof};
+    if (!checking)
+      return;
+    if ($isunknown({pix_valid, pix_data, flags, scan_out}))
+      fail("unknown value on pix_* or scan_out");
+    if (!rst_core_n) begin
+      if (pix_valid || pix_data != 0 || flags != 0)
+        fail("pixel output not low during the core reset");
+      last_valid = 0;
+      return;
+    end
+    if (!pix_valid && (pix_data != 0 || flags != 0))
+      fail("pixel output not zero while pix_valid is low");
+    if (last_valid && !last_ready) begin
+      if (!pix_valid)
+        fail("pix_valid fell without a transfer");
+      else if (pix_data != last_data || flags != last_flags)
+        fail("beat changed while pix_ready was low");
+    end
+    if (pix_valid && pix_ready) begin
+      if (expect_sof && !pix_sof)
+        fail("first beat after the core reset is not a frame start");
+      expect_sof = 0;
+      chk.beat(pix_data, flags, core_wide, $realtime + 0.05, core_period);
+    end
+    last_valid = pix_valid;
+    last_ready = pix_ready;
+    last_data = pix_data;
+    last_flags = flags;
+  endfunction
+
+  // register port, sampled just before each clk_reg edge
+  bit reg_checking = 0;
+  bit reg_live = 0;
+  bit reg_accepted = 0;
+  bit reg_req_before = 0;
+  bit reg_ack_seen = 0;
+  logic [31:0] reg_rdata_seen;
+  bit reg_irq_seen = 0;
+  longint reg_last_ack = 0;
+  longint reg_ack_gap = 0;
+
+  function automatic void reg_sample();
+    reg_ack_seen = reg_ack;
+    reg_rdata_seen = reg_rdata;
+    reg_irq_seen = reg_irq;
+    if (!reg_checking)
+      return;
+    if ($isunknown({reg_ack, reg_rdata, reg_irq}))
+      fail("unknown value on reg_ack, reg_rdata or reg_irq");
+    if (!rst_reg_n) begin
+      if (reg_ack || reg_rdata != 0 || reg_irq)
+        fail("register outputs not low during the register reset");
+      reg_live = 0;
+      reg_accepted = 0;
+      reg_req_before = 0;
+      return;
+    end
+    if (reg_ack && !reg_req_before)
+      fail("reg_ack without a request");
+    if (reg_ack && reg_live && !reg_accepted)
+      fail("reg_ack in a cycle that follows no accepted request");
+    if (reg_accepted && !reg_ack)
+      fail("no reg_ack in the cycle after a request was accepted");
+    if (!reg_ack && reg_rdata != 0)
+      fail("reg_rdata not zero without reg_ack");
+    if (reg_ack) begin
+      reg_live = 1;
+      reg_ack_gap = reg_cycles - reg_last_ack;
+      reg_last_ack = reg_cycles;
+    end
+    reg_accepted = reg_live && reg_req && !reg_ack;
+    reg_req_before = reg_req;
+  endfunction
+
+  // register driver: a request is presented just after an edge and held until reg_ack is seen;
+  // callers are served in turn, so that a polling loop cannot starve a test
+  int reg_ticket = 0;
+  int reg_serving = 0;
+  int reg_latency;
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] result);
+    int waited;
+    int ticket;
+    ticket = reg_ticket;
+    reg_ticket++;
+    while (ticket != reg_serving)
+      @(posedge clk_reg);
+    if ($realtime - reg_edge_t < 0.5)
+      #(1.0 - ($realtime - reg_edge_t));
+    else if ($realtime - reg_edge_t > 5.0) begin
+      @(posedge clk_reg);
+      #1.0;
+    end
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (!reg_ack_seen && waited < 400);
+    if (!reg_ack_seen)
+      fail($sformatf("no reg_ack for address %02h", address));
+    reg_latency = waited;
+    result = reg_rdata_seen;
+    #1.0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'h00;
+    reg_wdata = 32'h0;
+    reg_serving++;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  // controls, with the source following at once
+  task automatic write_ctrl(bit enable, bit wide, int skew);
+    ctrl_value = {16'h0, skew[7:0], 6'b0, wide, enable};
+    reg_write(R_CTRL, ctrl_value);
+    core_wide = wide;
+  endtask
+
+  task automatic set_format(bit wide);
+    write_ctrl(0, core_wide, int'(ctrl_value[15:8]));
+    ns_wait(800.0);
+    write_ctrl(1, wide, int'(ctrl_value[15:8]));
+    traffic_wide = wide;
+  endtask
+
+  task automatic set_link(int x, bit scramble, logic [3:0] invert);
+    link_ctrl[x] = {24'h0, invert, 3'b000, scramble};
+    reg_write(x == 0 ? R_CTRL_LINKA : R_CTRL_LINKB, link_ctrl[x]);
+    source[x].scramble = scramble;
+    source[x].invert = invert;
+  endtask
+
+  // the bench's copies after a register reset
+  function automatic void registers_to_defaults();
+    ctrl_value = CTRL_RESET;
+    core_wide = 0;
+    traffic_wide = 0;
+    for (int x = 0; x < 2; x++) begin
+      link_ctrl[x] = 32'h1;
+      source[x].scramble = 1;
+      source[x].invert = 4'b0000;
+    end
+  endfunction
+
+  function automatic real slowest_link();
+    real slowest = link_period[0] > link_period[1] ? link_period[0] : link_period[1];
+    return (link_spread[0] || link_spread[1]) ? slowest * 1.005 : slowest;
+  endfunction
+
+  // BE to BE of a line that carries its data, its BS group and its padding
+  function automatic real line_period(int width, bit wide);
+    int data_bytes = (width / 8 * (wide ? 30 : 24) + 7) / 8;
+    int tu_data = source[0].tu_data < source[1].tu_data ? source[0].tu_data : source[1].tu_data;
+    int units = (data_bytes + tu_data - 1) / tu_data;
+    int symbols = data_bytes + (units - 1) * (64 - tu_data) + 20;
+    real period = symbols / 4.0 * slowest_link() + 12.0;
+    return period > line_floor ? period : line_floor;
+  endfunction
+
+  function automatic void add_frame(int width, int lines, bit wide, int blank_lines, real start);
+    frame_c frame = new(width, lines, wide, rng);
+    last_line_period = line_period(width, wide);
+    video.add_frame(frame, start, last_line_period, blank_lines, video.idle_period);
+  endfunction
+
+  function automatic void add_random_frame(real start);
+    int width = 8 * rng.range(traffic_width_min / 8, traffic_width_max / 8);
+    int lines = rng.range(traffic_lines_min, traffic_lines_max);
+    if (traffic_gap > 0.0 && video.last_active()) begin
+      start = video.last_t() + last_line_period + traffic_gap;
+      add_frame(width, lines, traffic_wide, 0, start);
+    end else
+      add_frame(width, lines, traffic_wide, rng.range(traffic_blank_min, traffic_blank_max), start);
+  endfunction
+
+  task automatic producer();
+    forever begin
+      if (producing && horizon() < $realtime + traffic_ahead)
+        add_random_frame($realtime + 400.0 - video.offset);
+      ns_wait(100.0);
+    end
+  endtask
+
+  initial begin
+    wait (configured);
+    producer();
+  end
+
+  // the schedule may already hold frames up to traffic_ahead later
+  function automatic real horizon();
+    real last = video.last_t() + (source[0].offset_ns > source[1].offset_ns ? source[0].offset_ns : source[1].offset_ns);
+    return last > $realtime ? last : $realtime;
+  endfunction
+
+  // frames already scheduled, and the first after them, may come out wrong
+  function automatic void disrupt_scheduled();
+    chk.disrupt(horizon(), 2);
+  endfunction
+
+  task automatic wait_frames_out(real slack = 4000.0);
+    real deadline = horizon() + slack;
+    while (!chk.all_done() && $realtime < deadline)
+      core_wait(16);
+    if (!chk.all_done())
+      note($sformatf("output stopped at frame %0d of %0d", chk.next_index, video.frames.size()));
+  endtask
+
+  // the output is exact from this frame after a realignment; the resets run allows one more,
+  // because a realignment that pairs wrong frames is repeated once by design
+  int realign_frames = 2;
+
+  // waits for an exact frame that had to be exact and started after the latest disruption
+  task automatic wait_recovered(real limit = 20000.0);
+    real since = chk.latest_event();
+    real deadline = $realtime + limit;
+    while (chk.required_done_start <= since && $realtime < deadline)
+      core_wait(16);
+    if (chk.required_done_start <= since)
+      fail($sformatf("no exact frame after the disruption at %0.1f ns", since));
+  endtask
+
+  // resets at their minimum length, asserted and released just after an edge of their clock
+  task automatic reset_core(int cycles = 3);
+    @(posedge clk_core);
+    #0.4;
+    rst_core_n = 1'b0;
+    chk.disrupt($realtime, 2);
+    chk.core_reset();
+    #0.1;
+    if (pix_valid || pix_data != 0 || {pix_sof, pix_sol, pix_eol, pix_eof} != 0)
+      fail("pixel output not low right after the core reset asserted");
+    repeat (cycles)
+      @(posedge clk_core);
+    #0.4;
+    rst_core_n = 1'b1;
+    expect_sof = 1;
+    chk.disrupt($realtime, realign_frames);
+  endtask
+
+  task automatic reset_link(int x, int cycles = 3);
+    if (x == 0)
+      @(posedge clk_lnk[0]);
+    else
+      @(posedge clk_lnk[1]);
+    #0.3;
+    rst_lnk_n[x] = 1'b0;
+    source[x].garbage = 1;
+    chk.disrupt($realtime, 2);
+    repeat (cycles)
+      if (x == 0)
+        @(posedge clk_lnk[0]);
+      else
+        @(posedge clk_lnk[1]);
+    #0.3;
+    rst_lnk_n[x] = 1'b1;
+    #(link_delay[x]);
+    source[x].garbage = 0;
+    chk.disrupt($realtime + LINK_START_NS, realign_frames);
+  endtask
+
+  // returns the cycles the first request after the reset waited for reg_ack
+  task automatic reset_register(int cycles, logic [7:0] first_address, logic [31:0] first_expected);
+    logic [31:0] data;
+    @(posedge clk_reg);
+    #1.0;
+    rst_reg_n = 1'b0;
+    repeat (cycles)
+      @(posedge clk_reg);
+    #1.0;
+    rst_reg_n = 1'b1;
+    registers_to_defaults();
+    reg_read(first_address, data);
+    if (data !== first_expected)
+      fail($sformatf("first read after the register reset: %02h reads %08h, expected %08h", first_address, data, first_expected));
+    if (reg_latency > 6)
+      fail($sformatf("first request after the register reset waited %0d cycles", reg_latency));
+  endtask
+
+  task automatic bring_up(bit raise_lock = 1);
+    core_wait(1);
+    checking = 1;
+    reg_checking = 1;
+    fork
+      begin
+        core_wait(4);
+        #0.4;
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (4)
+          @(posedge clk_reg);
+        #1.0;
+        rst_reg_n = 1'b1;
+      end
+      begin
+        repeat (4)
+          @(posedge clk_lnk[0]);
+        #0.3;
+        rst_lnk_n[0] = 1'b1;
+      end
+      begin
+        repeat (4)
+          @(posedge clk_lnk[1]);
+        #0.3;
+        rst_lnk_n[1] = 1'b1;
+      end
+    join
+    core_cycles_start = core_cycles;
+    if (raise_lock)
+      raise_locks();
+  endtask
+
+  task automatic raise_locks();
+    lock_target[0] = 1'b1;
+    lock_target[1] = 1'b1;
+  endtask
+
+  // first frame start far enough after lock for lane lock, an SR and a realignment
+  function automatic real first_start();
+    return $realtime + 3500.0 - video.offset;
+  endfunction
+
+  task automatic random_lanes(int x, int max_skew);
+    for (int l = 0; l < 4; l++)
+      source[x].place_lane(l, rng.range(0, max_skew), rng.range(0, 39));
+  endtask
+
+  // register views
+  task automatic read_crc(output logic [15:0] frames, output logic [47:0] crc);
+    logic [31:0] count_first;
+    logic [31:0] count_last;
+    logic [31:0] red_green;
+    logic [31:0] blue;
+    do begin
+      reg_read(R_FRAMES, count_first);
+      reg_read(R_CRC_RG, red_green);
+      reg_read(R_CRC_B, blue);
+      reg_read(R_FRAMES, count_last);
+    end while (count_first != count_last);
+    frames = count_last[15:0];
+    crc = {red_green[15:0], red_green[31:16], blue[15:0]};
+  endtask
+
+  // CRC and frame count against the checker's record of completed frames
+  bit polling = 0;
+  int crcs_checked = 0;
+
+  task automatic crc_poller();
+    logic [15:0] frames;
+    logic [15:0] checked = 0;
+    logic [47:0] crc;
+    forever begin
+      if (polling && rst_core_n && rst_reg_n) begin
+        read_crc(frames, crc);
+        if (frames != checked && frames != 0 && frames <= chk.completions) begin
+          if (chk.completion_exact[frames - 1]) begin
+            crcs_checked++;
+            if (crc !== chk.completion_crc[frames - 1])
+              fail($sformatf("CRC of frame %0d reads %012h, expected %012h", frames, crc, chk.completion_crc[frames - 1]));
+          end
+          checked = frames;
+        end
+      end else
+        ns_wait(200.0);
+    end
+  endtask
+
+  initial begin
+    wait (configured);
+    crc_poller();
+  end
+
+  // at rest after the last frame: the CRC of the last frame is latched and FRAMES counts every frame
+  task automatic check_crc_rest(bit count_exact);
+    logic [15:0] frames;
+    logic [47:0] crc;
+    real deadline = $realtime + 1500.0;
+    do
+      read_crc(frames, crc);
+    while (frames != chk.completions && $realtime < deadline);
+    if (count_exact && frames != chk.completions)
+      fail($sformatf("FRAMES reads %0d, %0d frames came out", frames, chk.completions));
+    if (chk.completions == 0)
+      fail("no frame completed");
+    else if (!chk.completion_exact[chk.completions - 1])
+      fail("last frame before rest was not exact");
+    else if (crc !== chk.completion_crc[chk.completions - 1])
+      fail($sformatf("CRC at rest reads %012h, expected %012h", crc, chk.completion_crc[chk.completions - 1]));
+    else
+      note($sformatf("CRC at rest %012h after %0d frames", crc, frames));
+  endtask
+
+  task automatic expect_status_up();
+    reg_expect(R_STATUS, 32'h0000_071F);
+  endtask
+
+  task automatic expect_no_overflow();
+    reg_expect(R_ALIGN_A, 32'h0, 32'hFFFF_0000);
+    reg_expect(R_ALIGN_B, 32'h0, 32'hFFFF_0000);
+  endtask
+
+  // link B's frames come skew ns after link A's; offsets only grow, because a source whose offset
+  // shrinks falls behind its own schedule
+  function automatic void set_link_skew(real skew);
+    real now_skew = source[1].offset_ns - source[0].offset_ns;
+    if (skew > now_skew)
+      source[1].offset_ns += skew - now_skew;
+    else
+      source[0].offset_ns += now_skew - skew;
+    video.offset = source[0].offset_ns < source[1].offset_ns ? source[0].offset_ns : source[1].offset_ns;
+  endfunction
+
+  // lock loss: lock falls after a link edge at the given phase of the core clock, the clock runs
+  // four to eight more cycles, stops (glitching) for the outage and comes back before lock
+  task automatic drop_link(int x, real phase, real outage, logic [3:0] new_invert, bit new_scramble, real skew);
+    real fall;
+    int guard = 0;
+    do begin
+      link_wait(x, 1);
+      fall = $realtime + link_delay[x];
+      guard++;
+    end while (!(source[x].state == ST_DATA && fall - core_period * $floor(fall / core_period) >= phase
+                 && fall - core_period * $floor(fall / core_period) < phase + 0.5) && guard < 100000);
+    lock_target[x] = 1'b0;
+    chk.disrupt($realtime, 2);
+    note($sformatf("link %0d lock falls at core phase %0.2f ns", x, fall - core_period * $floor(fall / core_period)));
+    link_wait(x, rng.range(4, 8));
+    link_running[x] = 0;
+    link_glitch[x] = 1;
+    ns_wait(outage / 2.0);
+    set_link(x, new_scramble, new_invert);
+    set_link_skew(skew);
+    ns_wait(outage / 2.0);
+    link_wait(x, 1);
+    link_glitch[x] = 0;
+    link_running[x] = 1;
+    link_wait(x, rng.range(3, 10));
+    lock_target[x] = 1'b1;
+    link_wait(x, 1);
+    chk.disrupt($realtime, 2);
+  endtask
+
+  // runs
+  task automatic test_workload();
+    source[0].tu_data = 42;
+    source[1].tu_data = 42;
+    random_lanes(0, 3);
+    random_lanes(1, 3);
+    bring_up();
+    polling = 1;
+    chk.measure = 1;
+    add_frame(5120, 4, 0, 1, first_start());
+    add_frame(5120, 4, 0, 1, 0.0);
+    wait_frames_out();
+    $display("FIGURE pixel_rate_mps %0.1f", chk.rate_mps());
+    if (chk.rate_mps() < 938.0)
+      fail($sformatf("pixel rate %0.1f Mpixel/s is below 938", chk.rate_mps()));
+    check_crc_rest(1);
+    expect_no_overflow();
+    expect_status_up();
+  endtask
+
+  task automatic test_ready75();
+    source[0].tu_data = 42;
+    source[1].tu_data = 42;
+    random_lanes(0, 3);
+    random_lanes(1, 3);
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    bring_up();
+    polling = 1;
+    chk.measure = 1;
+    add_frame(5120, 3, 0, 1, first_start());
+    add_frame(5120, 3, 0, 1, 0.0);
+    wait_frames_out();
+    note($sformatf("pixel rate with pix_ready at 75%%: %0.1f Mpixel/s", chk.rate_mps()));
+    check_crc_rest(1);
+    expect_no_overflow();
+    expect_status_up();
+  endtask
+
+  task automatic small_frames(bit wide, int count);
+    int late;
+    // random placement, with the corners of the ranges on two lanes of each link
+    for (int x = 0; x < 2; x++) begin
+      source[x].tu_data = rng.range(16, 60);
+      random_lanes(x, 7);
+      late = rng.range(0, 3);
+      source[x].place_lane(late, 7, 39);
+      source[x].place_lane((late + 1 + rng.range(0, 2)) % 4, 0, 0);
+    end
+    link_spread[1] = 1;
+    link_spread[0] = rng.chance(50);
+    bring_up(0);
+    if (wide)
+      set_format(1);
+    raise_locks();
+    polling = 1;
+    traffic_wide = wide;
+    add_random_frame(first_start());
+    repeat (count - 1)
+      add_random_frame(0.0);
+    wait_frames_out();
+    ns_wait(300.0);
+    check_crc_rest(1);
+    expect_no_overflow();
+    expect_status_up();
+    note($sformatf("%0d frames exact, %0d CRCs checked on the way", chk.frames_exact, crcs_checked));
+  endtask
+
+  task automatic test_skew();
+    int limit = 4 * (LANE_FIFO_DEPTH - 2);
+    int offset;
+    offset = rng.range(0, 39);
+    for (int l = 0; l < 4; l++)
+      source[0].place_lane(l, l == 2 ? limit : 0, offset);
+    offset = rng.range(0, 39);
+    for (int l = 0; l < 4; l++)
+      source[1].place_lane(l, l == 0 ? 0 : limit, offset);
+    note($sformatf("lane skew of %0d symbols: link A lane 2 late, link B lane 0 early", limit));
+    // blanking starts must lie further apart than the skew, or the aligner cannot tell them apart
+    line_floor = 1000.0;
+    video.idle_period = 1000.0;
+    video.idle_sr_every = 2;
+    bring_up();
+    polling = 1;
+    add_random_frame(first_start() + 6000.0);
+    repeat (5)
+      add_random_frame(0.0);
+    wait_frames_out();
+    check_crc_rest(1);
+    expect_status_up();
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] errors_a;
+    logic [31:0] errors_b;
+    logic [31:0] align_a;
+    logic [31:0] align_b;
+    logic [31:0] data;
+    int code_a;
+    int code_b;
+    int first;
+    for (int x = 0; x < 2; x++) begin
+      source[x].tu_data = 32;
+      random_lanes(x, 7);
+    end
+    traffic_width_min = 128;
+    traffic_width_max = 192;
+    traffic_lines_min = 2;
+    traffic_lines_max = 3;
+    bring_up();
+    add_random_frame(first_start());
+    add_random_frame(0.0);
+    wait_frames_out();
+    reg_write(R_CLEAR, 32'h1);
+    ns_wait(1000.0);
+    reg_expect(R_ERRORS_A, 32'h0);
+    reg_expect(R_ERRORS_B, 32'h0);
+    reg_read(R_ALIGN_A, align_a);
+    reg_read(R_ALIGN_B, align_b);
+    reg_write(R_IRQ_STATUS, 32'h7F);
+
+    // frames 0 to 5 of this phase; FE on link B lane 2 goes bad in frame 1
+    first = video.frames.size();
+    for (int i = 0; i < 6; i++)
+      add_random_frame(i == 0 ? $realtime + 500.0 : 0.0);
+    chk.disrupt(video.frames[first + 1].start_ns - 1.0, 3);
+    while (source[1].current == null || source[1].current.frame != video.frames[first + 1])
+      link_wait(1, 1);
+    source[1].lane[2].fe_corruptions = 1;
+
+    // code and disparity errors from frame 4 on must not disturb the output
+    while (source[0].current == null || source[0].current.frame != video.frames[first + 4])
+      link_wait(0, 1);
+    source[0].lane[1].code_errors = 3;
+    source[0].lane[3].disparity_errors = 2;
+    source[1].lane[0].code_errors = 2;
+    source[1].lane[3].disparity_errors = 4;
+    wait_frames_out();
+    ns_wait(1500.0);
+    if (source[0].injections_pending() != 0 || source[1].injections_pending() != 0)
+      fail("not every error could be injected");
+    code_a = source[0].code_errors_done() + source[0].disparity_errors_done();
+    code_b = source[1].code_errors_done() + source[1].disparity_errors_done();
+    reg_read(R_ERRORS_A, errors_a);
+    reg_read(R_ERRORS_B, errors_b);
+    note($sformatf("ERRORS_A %08h ERRORS_B %08h, injected %0d and %0d, FE corrupted %0d", errors_a, errors_b, code_a, code_b, source[1].lane[2].fe_corruptions_done));
+    if (errors_a[15:0] != code_a)
+      fail($sformatf("ERRORS_A counts %0d code and disparity errors, %0d were sent", errors_a[15:0], code_a));
+    if (errors_b[15:0] != code_b)
+      fail($sformatf("ERRORS_B counts %0d code and disparity errors, %0d were sent", errors_b[15:0], code_b));
+    reg_expect(R_ALIGN_A, align_a, 32'h0000_FFFF);
+    reg_expect(R_ALIGN_B, align_b, 32'h0000_FFFF);
+    reg_read(R_IRQ_STATUS, data);
+    if (!data[IRQ_CODE_A] || !data[IRQ_CODE_B])
+      fail($sformatf("IRQ_STATUS %02h lacks CODE_A or CODE_B", data));
+    if (data[IRQ_LOCK_LOST_A] || data[IRQ_LOCK_LOST_B])
+      fail($sformatf("IRQ_STATUS %02h shows a lock loss", data));
+    expect_status_up();
+  endtask
+
+  task automatic test_loss(int x);
+    int y = 1 - x;
+    logic [31:0] data;
+    logic [31:0] realigns;
+    logic [31:0] realigns_before;
+    real phase;
+    int drops = x == 0 ? 4 : 16;
+    real skew;
+    for (int z = 0; z < 2; z++) begin
+      source[z].tu_data = rng.range(30, 50);
+      random_lanes(z, 7);
+    end
+    link_spread[y] = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    traffic_width_min = x == 0 ? 128 : 256;
+    traffic_width_max = 256;
+    traffic_lines_min = 3;
+    traffic_lines_max = 4;
+    traffic_blank_min = 1;
+    traffic_blank_max = 1;
+    bring_up(0);
+
+    // controls away from their defaults
+    write_ctrl(0, 0, 8'h30);
+    set_format(1);
+    set_link(0, 0, 4'b0101);
+    set_link(1, 1, 4'b0010);
+    reg_write(R_IRQ_ENABLE, 32'h3);
+    ns_wait(500.0);
+    raise_locks();
+    traffic_wide = 1;
+    add_random_frame(first_start());
+    producing = 1;
+    wait_recovered();
+    reg_write(R_IRQ_STATUS, 32'h7F);
+    if (reg_irq_seen)
+      fail("reg_irq high with IRQ_STATUS cleared");
+
+    // on link B the frame gap and the inter-link skew are swept so that the realignment after
+    // lock arms the writers between the two links' frame starts in some drops
+    for (int i = 0; i < drops; i++) begin
+      phase = (i % 4) * core_period / 4.0;
+      skew = 0.0;
+      if (x == 1) begin
+        skew = i % 2 ? -300.0 : 300.0;
+        traffic_gap = 100.0 + 100.0 * (i / 2);
+      end
+      reg_read(R_REALIGN, realigns_before);
+      drop_link(x, phase, rng.range(2000, 4000), i % 2 ? 4'b0101 : 4'b1010, i % 2 ? 1'b0 : 1'b1, skew);
+      wait_recovered();
+      reg_read(R_IRQ_STATUS, data);
+      if (!data[x])
+        fail($sformatf("IRQ_STATUS %02h lacks LOCK_LOST of link %0d", data, x));
+      if (!reg_irq_seen)
+        fail("reg_irq low with LOCK_LOST set and enabled");
+      reg_write(R_IRQ_STATUS, 32'h7F);
+      reg_read(R_REALIGN, realigns);
+      note($sformatf("drop %0d: link B %0.0f ns after link A, frame gap %0.0f ns, %0d realignments, %0d marker mismatches", i, source[1].offset_ns - source[0].offset_ns, traffic_gap, realigns[15:0] - realigns_before[15:0], realigns[31:16] - realigns_before[31:16]));
+    end
+    producing = 0;
+    wait_frames_out();
+    expect_status_up();
+  endtask
+
+  task automatic test_overflow();
+    logic [31:0] align_a;
+    logic [31:0] align_b;
+    logic [31:0] realigns;
+    logic [31:0] data;
+    for (int x = 0; x < 2; x++) begin
+      source[x].tu_data = 42;
+      random_lanes(x, 3);
+    end
+    // three words of four data symbols on every lane
+    set_link_skew(3 * 4 * 64.0 / 42.0 / 4.0 * LINK_NS);
+    traffic_width_min = 512;
+    traffic_width_max = 512;
+    traffic_lines_min = 3;
+    traffic_lines_max = 3;
+    bring_up();
+    add_random_frame(first_start());
+    producing = 1;
+    wait_recovered();
+    reg_read(R_REALIGN, realigns);
+    ready_mode = READY_LOW;
+    chk.disrupt($realtime, 2);
+    core_wait(2000);
+    ready_mode = READY_HIGH;
+    chk.disrupt($realtime, 2);
+    wait_recovered();
+    producing = 0;
+    wait_frames_out();
+    reg_read(R_ALIGN_A, align_a);
+    reg_read(R_ALIGN_B, align_b);
+    note($sformatf("ALIGN_A %08h ALIGN_B %08h", align_a, align_b));
+    if (align_a[31:16] == 0 && align_b[31:16] == 0)
+      fail("no buffer overflow counted");
+    reg_read(R_IRQ_STATUS, data);
+    if (!data[IRQ_OVERFLOW] || !data[IRQ_REALIGN])
+      fail($sformatf("IRQ_STATUS %02h lacks OVERFLOW or REALIGN", data));
+    reg_read(R_REALIGN, data);
+    if (data[15:0] <= realigns[15:0])
+      fail("no realignment counted after the overflow");
+    expect_status_up();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] status;
+    int sweep_core = int'(300.0 / core_period) + 1;
+    int sweep_link = int'(300.0 / LINK_NS) + 1;
+    int sweep_register = 16;
+    for (int x = 0; x < 2; x++) begin
+      source[x].tu_data = rng.range(30, 50);
+      random_lanes(x, 7);
+    end
+    traffic_width_min = 16;
+    traffic_width_max = 96;
+    traffic_lines_min = 2;
+    traffic_lines_max = 3;
+    traffic_blank_min = 1;
+    traffic_blank_max = 1;
+    traffic_ahead = 1000.0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    realign_frames = 3;
+    bring_up();
+    add_random_frame(first_start());
+    producing = 1;
+    wait_recovered();
+
+    // core alone, with the 30-bit format that must survive it
+    note("core reset alone");
+    disrupt_scheduled();
+    set_format(1);
+    disrupt_scheduled();
+    wait_recovered();
+    ns_wait(rng.range(0, 800));
+    ready_mode = READY_HIGH;
+    reset_core();
+    wait_recovered();
+    ready_mode = READY_RANDOM;
+
+    // each link alone
+    for (int x = 0; x < 2; x++) begin
+      note($sformatf("link %0d reset alone", x));
+      ns_wait(rng.range(0, 800));
+      reset_link(x);
+      wait_recovered();
+    end
+
+    // register alone, with every control away from its default
+    note("register reset alone");
+    set_link(0, 0, 4'b0110);
+    set_link(1, 1, 4'b1001);
+    reg_write(R_IRQ_ENABLE, 32'h7F);
+    disrupt_scheduled();
+    wait_recovered();
+    ns_wait(rng.range(0, 800));
+    disrupt_scheduled();
+    reset_register(3, R_CTRL, CTRL_RESET);
+    reg_expect(R_CTRL_LINKA, 32'h1);
+    reg_expect(R_CTRL_LINKB, 32'h1);
+    reg_expect(R_IRQ_ENABLE, 32'h0);
+    ns_wait(ROUNDS_NS);
+    disrupt_scheduled();
+    wait_recovered();
+    expect_status_up();
+
+    // all together, each at its own minimum length
+    note("all resets together");
+    ns_wait(rng.range(0, 800));
+    ready_mode = READY_HIGH;
+    fork
+      reset_core();
+      reset_link(0);
+      reset_link(1);
+      reset_register(3, R_ID, ID_VALUE);
+    join
+    chk.disrupt($realtime + ROUNDS_NS, realign_frames);
+    wait_recovered();
+    ready_mode = READY_RANDOM;
+
+    // core reset swept over the cycles after a control write; with ENABLE at 0 no beat may follow it
+    note($sformatf("core reset swept over %0d cycles", sweep_core));
+    for (int k = 0; k < sweep_core; k++) begin
+      bit enable = k % 2;
+      chk.disrupt($realtime, 2);
+      reg_write(R_CTRL, {ctrl_value[31:1], enable});
+      ctrl_value[0] = enable;
+      core_wait(k);
+      reset_core();
+      if (!enable) begin
+        chk.forbid = 1;
+        ns_wait(1500.0);
+        chk.forbid = 0;
+        reg_read(R_STATUS, status);
+        if (status[4])
+          fail($sformatf("core runs after a reset %0d cycles after ENABLE=0 was written", k));
+        expect_sof = 0;
+      end else
+        wait_recovered();
+    end
+    reg_write(R_CTRL, {ctrl_value[31:1], 1'b1});
+    ctrl_value[0] = 1;
+    chk.disrupt($realtime, 2);
+    wait_recovered();
+
+    // link A reset swept over the link cycles after a control write that the source follows
+    note($sformatf("link A reset swept over %0d cycles", sweep_link));
+    for (int k = 0; k < sweep_link; k++) begin
+      chk.disrupt($realtime, 2);
+      set_link(0, 1, k % 2 ? 4'b0010 : 4'b0000);
+      link_wait(0, k);
+      reset_link(0);
+      wait_recovered();
+    end
+
+    // register reset swept over the cycles after a control write that must not survive it
+    note($sformatf("register reset swept over %0d cycles", sweep_register));
+    // the write may reach link B before the reset and stay until the defaults follow, two rounds later
+    for (int k = 0; k < sweep_register; k++) begin
+      chk.disrupt($realtime + 20.0 * (k + 5) + ROUNDS_NS, 2);
+      reg_write(R_CTRL_LINKB, 32'h0000_0081);
+      repeat (k)
+        @(posedge clk_reg);
+      reset_register(3, R_CTRL_LINKB, 32'h1);
+      ns_wait(ROUNDS_NS);
+      disrupt_scheduled();
+      wait_recovered();
+    end
+    producing = 0;
+    wait_frames_out();
+    expect_status_up();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    int pulses;
+    int long_pulses;
+    int frames_before;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    bit stop;
+    int high_for;
+    source[0].tu_data = 40;
+    source[1].tu_data = 40;
+    random_lanes(0, 3);
+    random_lanes(1, 3);
+    bring_up(0);
+
+    // reset values, STATUS first so that no channel round has completed yet
+    reg_expect(R_STATUS, 32'h0);
+    reg_expect(R_ID, ID_VALUE);
+    reg_expect(R_CTRL, CTRL_RESET);
+    reg_expect(R_CTRL_LINKA, 32'h1);
+    reg_expect(R_CTRL_LINKB, 32'h1);
+    reg_expect(R_IRQ_STATUS, 32'h0);
+    reg_expect(R_IRQ_ENABLE, 32'h0);
+    reg_expect(R_CLEAR, 32'h0);
+    for (int a = R_ERRORS_A; a <= R_CRC_B; a++)
+      reg_expect(a[7:0], 32'h0);
+    ns_wait(1500.0);
+    reg_expect(R_STATUS, 32'h0000_0700);
+
+    // read and write
+    reg_write(R_CTRL, 32'hFFFF_FFFE);
+    reg_expect(R_CTRL, 32'h0000_FF02);
+    reg_write(R_CTRL, 32'h5A5A_A5A4);
+    reg_expect(R_CTRL, 32'h0000_A500);
+    reg_write(R_CTRL_LINKA, 32'hFFFF_FFFF);
+    reg_expect(R_CTRL_LINKA, 32'h0000_00F1);
+    reg_write(R_CTRL_LINKB, 32'hA5A5_A5A4);
+    reg_expect(R_CTRL_LINKB, 32'h0000_00A0);
+    reg_write(R_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(R_IRQ_ENABLE, 32'h0000_007F);
+    reg_write(R_IRQ_ENABLE, 32'h0);
+    reg_expect(R_IRQ_ENABLE, 32'h0);
+    if (reg_irq_seen)
+      fail("reg_irq high with nothing set");
+
+    // read-only and unused addresses ignore writes; the bursts run every second cycle
+    for (int a = 0; a < 256; a++)
+      if (a == R_ID || a == R_STATUS || (a >= R_ERRORS_A && a <= R_CRC_B) || a > R_CRC_B)
+        reg_write(a[7:0], 32'hFFFF_FFFF ^ a);
+    reg_expect(R_ID, ID_VALUE);
+    reg_expect(R_STATUS, 32'h0000_0700);
+    for (int a = R_ERRORS_A; a <= R_CRC_B; a++)
+      reg_expect(a[7:0], 32'h0);
+    for (int a = R_CRC_B + 1; a < 256; a++) begin
+      reg_expect(a[7:0], 32'h0);
+      if (a > R_CRC_B + 1 && reg_ack_gap != 2)
+        fail($sformatf("back-to-back reads acknowledged %0d cycles apart", reg_ack_gap));
+    end
+
+    // defaults again, then traffic
+    reg_write(R_CTRL, CTRL_RESET);
+    reg_write(R_CTRL_LINKA, 32'h1);
+    reg_write(R_CTRL_LINKB, 32'h1);
+    ns_wait(800.0);
+    raise_locks();
+    add_random_frame(first_start());
+    producing = 1;
+    wait_recovered();
+
+    // two writes to one control register within one round: the last wins
+    chk.disrupt($realtime, 2);
+    reg_write(R_CTRL_LINKA, 32'h0000_0011);
+    reg_write(R_CTRL_LINKA, 32'h0000_0001);
+    reg_write(R_CTRL, 32'h0000_4003);
+    reg_write(R_CTRL, 32'h0000_4001);
+    chk.disrupt($realtime + ROUNDS_NS, 2);
+    wait_recovered();
+    reg_expect(R_CTRL_LINKA, 32'h1);
+    reg_expect(R_CTRL, CTRL_RESET);
+
+    // reg_irq follows IRQ_STATUS and IRQ_ENABLE one cycle after the change, on CODE_B, which
+    // nothing else sets while FRAME keeps changing
+    reg_write(R_IRQ_STATUS, 32'h7F);
+    source[1].lane[2].code_errors = 1;
+    ns_wait(1500.0);
+    reg_read(R_IRQ_STATUS, data);
+    if (!data[IRQ_CODE_B] || !data[IRQ_FRAME])
+      fail($sformatf("IRQ_STATUS %02h lacks CODE_B or FRAME", data));
+    if (reg_irq_seen)
+      fail("reg_irq high with IRQ_ENABLE at 0");
+    reg_write(R_IRQ_ENABLE, 32'h1 << IRQ_CODE_B);
+    if (reg_irq_seen)
+      fail("reg_irq rose in the cycle of the IRQ_ENABLE write");
+    @(posedge clk_reg);
+    if (!reg_irq_seen)
+      fail("reg_irq not high one cycle after IRQ_ENABLE was written");
+    reg_write(R_IRQ_STATUS, 32'h1 << IRQ_CODE_B);
+    if (!reg_irq_seen)
+      fail("reg_irq fell in the cycle of the W1C");
+    @(posedge clk_reg);
+    if (reg_irq_seen)
+      fail("reg_irq still high one cycle after CODE_B was cleared");
+    reg_read(R_IRQ_STATUS, data);
+    if (data[IRQ_CODE_B])
+      fail("CODE_B not cleared by writing 1");
+    reg_write(R_IRQ_ENABLE, 32'h10);
+
+    // W1C every second cycle while frames complete: no FRAME event may be lost
+    reg_read(R_FRAMES, count_before);
+    pulses = 0;
+    long_pulses = 0;
+    high_for = 0;
+    stop = 0;
+    fork
+      begin
+        // a one-cycle gap every 16 writes moves the accepting edges to the other parity
+        for (int i = 0; i < 1500; i++) begin
+          reg_write(R_IRQ_STATUS, 32'h10);
+          if (i % 16 == 15)
+            @(posedge clk_reg);
+        end
+        stop = 1;
+      end
+      begin
+        while (!stop) begin
+          @(posedge clk_reg);
+          if (reg_irq_seen)
+            high_for++;
+          else if (high_for != 0) begin
+            pulses++;
+            if (high_for == 2)
+              long_pulses++;
+            if (high_for > 3)
+              fail($sformatf("FRAME stayed set %0d cycles under W1C every second cycle", high_for));
+            high_for = 0;
+          end
+        end
+      end
+    join
+    // an event at the end of the window is still set or still on reg_irq
+    reg_read(R_FRAMES, count_after);
+    reg_read(R_IRQ_STATUS, data);
+    if (high_for != 0 || data[IRQ_FRAME])
+      pulses++;
+    note($sformatf("FRAMES moved by %0d, %0d interrupt pulses, %0d of them with the W1C at the event's edge", count_after[15:0] - count_before[15:0], pulses, long_pulses));
+    if (pulses < count_after[15:0] - count_before[15:0])
+      fail("a FRAME event was lost to a W1C at the same edge");
+    if (long_pulses == 0)
+      fail("no FRAME event met a W1C at its edge");
+    reg_write(R_IRQ_ENABLE, 32'h0);
+    reg_write(R_IRQ_STATUS, 32'h7F);
+
+    // CLEAR against counting code errors on link B
+    for (int i = 0; i < 8; i++) begin
+      int sent_before;
+      int sent_sure;
+      int sent_late;
+      int sent_after;
+      fork
+        begin
+          for (int n = 0; n < 40; n++) begin
+            source[1].lane[1].code_errors++;
+            ns_wait(60.0);
+          end
+        end
+        begin
+          ns_wait(rng.range(100, 600));
+          sent_before = source[1].code_errors_done();
+          reg_write(R_CLEAR, 32'h1);
+          ns_wait(800.0);
+          sent_sure = source[1].code_errors_done();
+          ns_wait(1600.0);
+          sent_late = source[1].code_errors_done();
+          ns_wait(700.0);
+          reg_read(R_ERRORS_B, data);
+          sent_after = source[1].code_errors_done();
+          if (data[15:0] > sent_after - sent_before)
+            fail($sformatf("ERRORS_B counts %0d after CLEAR, only %0d errors were sent since", data[15:0], sent_after - sent_before));
+          if (data[15:0] < sent_late - sent_sure)
+            fail($sformatf("ERRORS_B counts %0d after CLEAR, at least %0d were sent after it took effect", data[15:0], sent_late - sent_sure));
+        end
+      join
+    end
+    producing = 0;
+    wait_frames_out();
+    expect_status_up();
+  endtask
+
+  task automatic test_phase();
+    // link clocks at six fifths of the core period, so that every step is one fixed phase
+    link_period[0] = core_period * 1.2;
+    link_period[1] = core_period * 1.2;
+    link_delay[1] = 2.9;
+    source[0].tu_data = 36;
+    source[1].tu_data = 36;
+    random_lanes(0, 3);
+    random_lanes(1, 3);
+    traffic_width_min = 32;
+    traffic_width_max = 128;
+    traffic_lines_min = 2;
+    traffic_lines_max = 4;
+    bring_up();
+    add_random_frame(first_start());
+    producing = 1;
+    wait_recovered();
+    for (int step = 0; step < int'(core_period / 0.1) + 1; step++) begin
+      core_stretch = 0.1;
+      ns_wait(600.0);
+    end
+    producing = 0;
+    wait_frames_out();
+    check_crc_rest(1);
+    expect_no_overflow();
+    expect_status_up();
+  endtask
+
+  // run control
+  task automatic finish_run();
+    chk.finish();
+    if (chk.beats_seen == 0)
+      fail("no beat came out");
+    note($sformatf("%0d frames exact, %0d tolerated after disruptions, %0d beats", chk.frames_exact, chk.frames_tolerated, chk.beats_seen));
+    $display("FIGURE cycles %0d", core_cycles - core_cycles_start);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  real watchdog_ns = 1000000.0;
+
+  initial begin
+    #1;
+    wait (configured);
+    #(watchdog_ns);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // the resets fall just after time 0, so that every flip-flop sees their assertion
+  initial begin
+    #0.001;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_lnk_n = 2'b00;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    rng = new(seed, 1);
+    ready_rng = new(seed, 2);
+    glitch_rng = new(seed, 3);
+    video = new;
+    chk = new(video);
+    for (int x = 0; x < 2; x++) begin
+      rng_c stream;
+      stream = new(seed, 10 + x);
+      source[x] = new(x, video, stream);
+      link_period[x] = LINK_NS;
+      link_spread[x] = 0;
+      link_delay[x] = 0.4 + rng.range(0, 29) / 10.0;
+      link_running[x] = 1;
+      link_glitch[x] = 0;
+      lock_target[x] = 0;
+      link_ctrl[x] = 32'h1;
+      lnk_data[x] = 160'h0;
+    end
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+    configured = 1;
+    case (test_name)
+      "workload": test_workload();
+      "ready75": test_ready75();
+      "frames24": small_frames(0, 8);
+      "frames30": begin
+        ready_mode = READY_RANDOM;
+        ready_percent = 60;
+        small_frames(1, 8);
+      end
+      "skew": test_skew();
+      "errors": test_errors();
+      "lossa": test_loss(0);
+      "lossb": test_loss(1);
+      "overflow": test_overflow();
+      "resets": test_resets();
+      "registers": test_registers();
+      "phase": test_phase();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
