@@ -204,7 +204,8 @@ Frame CRC
 ~~~~~~~~~
 
 Each color has a CRC-16 with the polynomial x^16 + x^15 + x^2 + 1, reset to 0
-at the first beat of a frame. Every pixel of the frame is fed in output order,
+at the first beat of a frame. Every pixel of the frame is fed in output order
+(pixel 0 of a beat first),
 its component's 8 or 10 bits most significant first (the upper bits only in
 24-bit format). The three values are latched when the frame's last beat is
 produced and are read in CRC_RG and CRC_B.
@@ -491,7 +492,9 @@ Its states are OFF, WAIT, OPEN and RUN.
      - released
      - lock falls (to OFF)
 
-Lock falling in any state closes the gate and returns to OFF. The control
+A link therefore starts about 1 us after its reset or lock returns: 16 root
+cycles, 8 gated cycles and up to two register channel rounds. Lock falling in
+any state closes the gate and returns to OFF. The control
 copy and the register channel sit in the root part and keep their state
 through lock loss.
 
