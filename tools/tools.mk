@@ -15,3 +15,7 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION)
+
+# own checks: netlist simulation and equivalence with the tools' own options
+NETLIST_SIM := tools/netlist_sim.sh
+EQUIV_RUN := tools/equiv.sh
