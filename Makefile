@@ -31,3 +31,79 @@ vectors:
 
 signoff:
 	$(SIGNOFF) --out build/signoff/edprx
+
+# own checks, beside sign-off
+.PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv
+
+CHECK_DIR := build/checks
+export CHECK_THREADS := 4
+export CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def $(FLOW_DIR)/route.def) $(PLACE_DEF))
+CHECK_GDS ?= $(wildcard $(FLOW_DIR)/final.gds)
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
+FAST_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIBS ?= $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+export EQUIV_LIBS := $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+export EQUIV_CLOCKS := clk_core clk_lnka clk_lnkb clk_reg
+export EQUIV_CONSTANTS := scan_en=0
+export EQUIV_REMOVED_PORTS := scan_out
+
+# a netlist of the layout under checks, written from its DEF
+define layout_netlist
+	@test -f $(CHECK_DEF) || { echo "$(1): FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/$(1)
+	@echo "$(1): layout $(CHECK_DEF)"
+	@NETLIST_DEF=$(CHECK_DEF) NETLIST_FILE=$(CHECK_DIR)/$(1)/netlist.v $(call pnr_run,scripts/write_netlist.tcl) \
+		> $(CHECK_DIR)/$(1)/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/$(1)/netlist.log; exit 1; }
+endef
+
+own-checks:
+	@scripts/own_checks.sh
+
+scan-sim:
+	$(call layout_netlist,scan)
+	@python3 scripts/scan_chains.py $(CHECK_DIR)/scan/netlist.v $(CHECK_DIR)/scan/lengths.f
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_DIR)/scan/netlist.v tests/scan/scan_shift_tb.sv > $(CHECK_DIR)/scan/files.f
+	@$(NETLIST_SIM) $(CHECK_DIR)/scan scan_shift_tb 900 $(CHECK_DIR)/scan/files.f -f $(CHECK_DIR)/scan/lengths.f
+
+xprop-sim:
+	@test -f $(SYNTH_NETLIST) || { echo "xprop: FAIL, no netlist $(SYNTH_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/xprop
+	@printf '%s\n' $(CELL_MODELS) $(SYNTH_NETLIST) tests/gates/xprop_tb.sv > $(CHECK_DIR)/xprop/files.f
+	@$(NETLIST_SIM) $(CHECK_DIR)/xprop xprop_tb 600 $(CHECK_DIR)/xprop/files.f
+
+equiv:
+	@test -f $(SYNTH_NETLIST) || { echo "equiv: FAIL, no netlist $(SYNTH_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/equiv/synth
+	@echo "equiv synth: netlist $(SYNTH_NETLIST)"
+	@python3 scripts/remove_port.py $(SYNTH_NETLIST) $(EQUIV_REMOVED_PORTS) $(CHECK_DIR)/equiv/synth/netlist.v
+	@$(EQUIV_RUN) synth $(CHECK_DIR)/equiv/synth $(CHECK_DIR)/equiv/synth/netlist.v 600; echo $$? > $(CHECK_DIR)/equiv/synth/status
+	$(call layout_netlist,equiv/layout)
+	@python3 scripts/remove_port.py $(CHECK_DIR)/equiv/layout/netlist.v $(EQUIV_REMOVED_PORTS) $(CHECK_DIR)/equiv/layout/scanless.v
+	@$(EQUIV_RUN) layout $(CHECK_DIR)/equiv/layout $(CHECK_DIR)/equiv/layout/scanless.v 600
+	@test "$$(cat $(CHECK_DIR)/equiv/synth/status)" = 0
+
+insertion:
+	@test -f $(CHECK_DEF) || { echo "insertion: FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/insertion
+	@status=0; \
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIB) $(SRAM_SLOW_LIBS)"; spef="$(CHECK_SPEF_SLOW)"; \
+		else libs="$(FAST_LIB) $(SRAM_FAST_LIBS)"; spef="$(CHECK_SPEF_FAST)"; fi; \
+		log=$(CHECK_DIR)/insertion/$$corner.log; \
+		rm -f $(CHECK_DIR)/insertion/$$corner.txt; \
+		CORNER=$$corner CORNER_LIBS="$$libs" INSERTION_DEF=$(CHECK_DEF) INSERTION_SPEF="$$spef" \
+			INSERTION_TABLE=$(CHECK_DIR)/insertion/$$corner.txt \
+			$(call pnr_run,scripts/clock_insertion.tcl) > $$log 2>&1 || status=1; \
+		cat $(CHECK_DIR)/insertion/$$corner.txt 2>/dev/null; \
+		grep -e '^fail: ' -e "^insertion $$corner: " $$log || { tail -20 $$log; echo "insertion $$corner: FAIL, no result"; status=1; }; \
+	done; \
+	cat $(CHECK_DIR)/insertion/slow.txt $(CHECK_DIR)/insertion/fast.txt > $(CHECK_DIR)/insertion.txt 2>/dev/null || status=1; \
+	exit $$status
+
+tm2-spacing:
+	@python3 scripts/tm2_spacing.py $(or $(CHECK_GDS),$(CHECK_DEF)) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)

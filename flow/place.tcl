@@ -325,7 +325,8 @@ proc split_groups {items size} {
 set loads {}
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
-    if {$enable ne "NULL" && [[$inst getMaster] isSequential]} {
+    # clock gates keep their test enable on scan_mode, as the RTL drives it
+    if {$enable ne "NULL" && [[$inst getMaster] isSequential] && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
         lappend loads [concat [location $inst] [list $enable]]
     }
 }

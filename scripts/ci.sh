@@ -26,6 +26,9 @@ step lock-design-bench make bench
 step flow make place
 step early make early
 step floorplan make check-floorplan
+step scan make scan-sim
+step xprop make xprop-sim
+step equiv make equiv
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do

@@ -1,0 +1,296 @@
+Boxer-EDPRX own checks
+======================
+
+The sign-off command judges timing, layout, crossings and the testbench on
+the netlists. The checks below cover what it does not measure: the scan
+chains in shift mode, the outputs from an unknown start, equivalence of each
+netlist with the RTL, the clock and reset insertion delays against the
+targets in the Budgets section of the specification, utilization of the
+final layout and the TopMetal2 spacing rule of the floorplan. Each check ends
+with a line that names it and says ``PASS`` or ``FAIL``, and exits non-zero
+on a failure. A missing input, a crash or a time-out is a failure.
+
+Running the checks
+------------------
+
+``make own-checks`` runs every check, goes on after a failure and ends with
+the count of checks passed and failed. Each check also has its own target.
+Results are written under ``build/checks``. The tools behind the simulation
+and equivalence steps are listed in the document Tools, under Steps and
+tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Run time
+   * - ``make scan-sim``
+     - layout DEF
+     - 10 s
+   * - ``make xprop-sim``
+     - synthesis netlist
+     - 1 s
+   * - ``make equiv``
+     - RTL, synthesis netlist, layout DEF
+     - 40 s
+   * - ``make insertion``
+     - layout DEF, functional constraints
+     - 10 s
+   * - ``make tm2-spacing``
+     - final GDS, else the layout DEF
+     - 2 s
+
+The layout is ``CHECK_DEF``. It defaults to ``build/edprx/final.def``, then
+``route.def``, then ``place.def``, whichever exists first, and every check
+prints the file that it read. Any check can be pointed at another layout, for
+example ``make scan-sim CHECK_DEF=build/edprx/route.def``. The netlists of a
+layout are written from its DEF by ``scripts/write_netlist.tcl``. Every tool
+runs on four threads (``CHECK_THREADS``).
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_chains.py`` first traces each chain in the layout netlist,
+backward from ``scan_out[k]`` through buffers and scan flip-flops to
+``scan_in[k]``. It fails if a chain ends elsewhere, passes an inverter or a
+cell that is not a buffer, or if a scan flip-flop lies on no chain. The
+lengths it finds are passed to the testbench ``tests/scan/scan_shift_tb.sv``.
+
+The testbench runs the netlist in four states from X, with the kit's cell
+and SRAM models and without their timing, in shift mode (``scan_mode`` and
+``scan_en`` at 1, resets released, clocks at 25 MHz). Each chain gets its own
+pseudo-random bit stream. After the chains are flushed, the last 256 bits
+that leave each ``scan_out`` must equal the bits that entered its
+``scan_in`` exactly the chain's length of cycles earlier. A wrong length
+would match only by chance, at odds of 2 to the power of -256. The run is
+made once with all four clocks in phase, as the mode defines them, and then
+once with each clock alone. The second set fails a chain that holds a
+flip-flop of another domain, because that flip-flop does not move. Chains 0
+to 5 must shift on ``clk_lnka``, 6 to 11 on ``clk_lnkb``, 12 to 14 on
+``clk_core`` and 15 on ``clk_reg``.
+
+On a failure the testbench searches for the length that does fit and prints
+it, or says that none does.
+
+.. list-table:: Chain lengths of the placed and of the first routed layout
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 to 4, 6 to 8, 10, 11
+     - ``clk_lnka``, ``clk_lnkb``
+     - 1,689
+   * - 5, 9
+     - ``clk_lnka``, ``clk_lnkb``
+     - 1,684
+   * - 12
+     - ``clk_core``
+     - 1,724
+   * - 13, 14
+     - ``clk_core``
+     - 1,725
+   * - 15
+     - ``clk_reg``
+     - 455
+
+All 25,887 flip-flops lie on the chains, and every chain shifts at its
+length with all clocks and with its own clock alone. No delays are needed
+for the routed netlist, because the simulator gives a flip-flop behind a
+deeper clock buffer the old value of its neighbour, as a register pair on
+buffers of different depth showed.
+
+Planted fault: in a copy of the placed DEF the clock pin of
+``u_link_a.u_channel.clear`` was moved from ``clk_lnka`` to ``clk_lnkb``. The
+run with all clocks passed, and the run with ``clk_lnka`` alone printed::
+
+    chain  1 on clk_lnka: 1689 flip-flops, 127 of 256 bits wrong at that length, and no length fits
+    clk_lnka alone: 5 of 6 chains shift
+    scan shift: FAIL, 1 faults
+
+Limits. Shift timing (hold on the scan paths) is not simulated, since the
+cells carry no delays. It is covered by sign-off's timing in the shift mode.
+Capture is not simulated.
+
+Four-state start
+----------------
+
+``tests/gates/xprop_tb.sv`` runs the synthesis netlist from X with the kit's
+models and without timing. The clocks run at their functional periods with
+the link clocks out of phase. After two register cycles in the unknown state,
+all four resets are asserted together for four register cycles, which is at
+least three cycles of every clock, and then released. Both links stay down
+for 300 core cycles and are then locked with all data inputs at 0 for another
+300. Finally every address from 0 to 15 is read once.
+
+The testbench checks the following.
+
+- As the resets assert, before the next clock edge, ``pix_valid``, the four
+  sync flags, ``pix_data``, ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0.
+- At every core clock edge from then on, ``pix_valid`` and the sync flags are
+  known, and while ``pix_valid`` is low the flags and ``pix_data`` are 0.
+- At every register clock edge, ``reg_ack`` and ``reg_irq`` are known,
+  ``reg_rdata`` is 0 while ``reg_ack`` is low and known while it is high.
+- All 16 reads are acknowledged.
+
+On the current netlist it passes with 725 pixel samples, 227 register
+samples and 16 reads.
+
+Planted fault: in a copy of the synthesis netlist the reset pin of
+``u_output.pix_valid`` was tied high. It printed::
+
+    31.20 ns: outputs not low as the resets assert: pix_valid x flags 0000 reg_ack 0 reg_irq 0
+    xprop: FAIL, 1 faults
+
+Limits. Only the synthesis netlist is run. The links see no symbols, so the
+lanes never lock and no pixel leaves. The outputs are checked at clock edges
+and once at the reset assertion, not between edges.
+
+Equivalence
+-----------
+
+``make equiv`` proves two netlists equal to the RTL: the synthesis netlist,
+and the netlist of the layout. The reference is elaborated from the RTL
+files with the same ``LANE_FIFO_DEPTH`` as synthesis, with the kit's slow
+Liberty and the SRAM views. The SRAMs are compared at their pins. The proof
+lets registers be merged or copied and takes the RTL's power-up state as
+whatever serves. All four clocks are listed, and the check for glitches on
+clocks and resets is off, because it cannot be used with several clocks, so
+glitches and crossings are left to sign-off. ``scan_en`` is held at 0 and
+``scan_out`` is removed from both sides, since the chains are stitched after
+synthesis. ``scan_mode`` is left free, so the test-mode paths of the reset
+synchronizers and clock gates are proved too. Each proof has 600 s. Only a
+proof passes, and a run with no answer fails.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Time
+   * - synthesis
+     - proved
+     - 7 s
+   * - placed and first routed layout
+     - fails at ``u_marker_b.u_macro/A_CLK``
+     - 30 s
+   * - first routed layout, ``scan_mode`` also held at 0
+     - proved
+     - 30 s
+
+The layout fails because the scan enable tree of the placement script
+connects every ``SCE`` pin, and the two root clock gates
+(``u_link_a.u_root_gate.u_cell``, ``u_link_b.u_root_gate.u_cell``) have one.
+Their test enable then follows ``scan_en`` instead of ``scan_mode``, as the
+RTL has it, so in capture (``scan_mode`` 1, ``scan_en`` 0) a link's gated
+clock stops while the link is down. The fix belongs in ``flow/place.tcl``,
+which should take only flip-flops into the tree.
+
+Planted fault: in a copy of the synthesis netlist the data inputs of the
+``reg_rdata[0]`` and ``reg_rdata[3]`` registers were swapped. The proof found
+a difference at ``reg_rdata[0]`` within a minute. A swap of two ``pix_data``
+registers, which needs locked links and a frame to show, ran out of its
+600 s with no answer and failed in the same way.
+
+Clock and reset insertion
+-------------------------
+
+``scripts/clock_insertion.tcl`` reads the layout with the functional
+constraints at the slow corner (1.08 V, 125 C) and then at the fast one
+(1.32 V, -40 C, the SRAMs at -55 C). Parasitics are read from
+``CHECK_SPEF_SLOW`` and ``CHECK_SPEF_FAST`` where these are given, extracted
+from the routed wires with the platform's rules where the layout is routed,
+and estimated from placement otherwise. The table names which. The 5% OCV
+derates of the constraints are removed, so that the table gives the delays
+as built. Clocks are propagated.
+
+For each clock the rising arrival is read at every register clock pin and
+every SRAM clock pin of its domain. The table gives the count, minimum, mean
+and maximum of each group, and the skew over both (latest less earliest).
+Each register that drives asynchronous reset pins, that is each reset
+synchronizer and each link's domain reset in link control, gets a row with
+the arrival of the rising reset at those pins, its skew, and the delay of its
+tree from the register's output. Reset ports are left out, because they reach
+only the synchronizer chains.
+
+.. list-table:: Limits
+   :header-rows: 1
+
+   * - Domain
+     - Insertion and reset tree
+     - Skew
+   * - ``clk_core``
+     - 3.0 ns
+     - 0.6 ns
+   * - ``clk_lnka``, ``clk_lnkb``, ``clk_reg``
+     - 2.7 ns
+     - 0.6 ns
+
+A clock fails when its latest arrival or its skew is over the limit. A reset
+fails when its tree or its skew is over the limit. Both corners are written
+to ``build/checks/insertion.txt``, which is handed off.
+
+On the first routed layout every clock passes at both corners (slow:
+``clk_core`` 1.21 to 1.71 ns, skew 0.50 ns; ``clk_lnkb`` 1.45 to 1.88 ns,
+skew 0.43 ns). The SRAM clock pins arrive 0.2 to 0.3 ns ahead of the
+registers, as planned. At the slow corner four reset trees exceed the skew
+limit::
+
+    clk_core  reset from u_core_rst_sync.rst_q2             701   3.310   3.508   4.333   1.023   2.489  FAIL
+    clk_lnka  reset from u_link_a.u_ctrl.domain_rst_n_q     565   3.712   3.888   4.449   0.737   2.445  FAIL
+    clk_lnkb  reset from u_link_b.u_ctrl.domain_rst_n_q     565   3.948   4.180   4.568   0.620   2.488  FAIL
+    clk_lnkb  reset from u_link_b.u_rst_sync.rst_q2          87   3.928   4.046   4.716   0.788   2.633  FAIL
+
+The placed layout, with no clock tree, fails every clock (``clk_lnka``
+reaches 230 ns through its unbuffered net), which is the failing input the
+check was first seen on.
+
+Limits. Only the functional mode is measured. Extraction uses the one model
+of the platform's rules at both corners, so the fast corner does not see
+minimum RC unless ``CHECK_SPEF_FAST`` is given. Each pin's arrival is its
+rising edge alone.
+
+Utilization
+-----------
+
+``scripts/check_floorplan.py``, the floorplan check of the flow, measures the
+cell area over the core less the 350 um keep-out, with fill, decap and
+antenna cells left out. Here it runs on the layout, and only its utilization
+line decides the step. The first routed layout is at 60.2% (3.305 of
+5.488 mm2) against 62%.
+
+TopMetal2 spacing
+-----------------
+
+``scripts/tm2_spacing.py`` applies the kit's rule TM2.bR. Where a TopMetal2
+line wider than 5 um runs beside another TopMetal2 line for more than 50 um,
+the two must be at least 5 um apart. The TopMetal2 shapes are taken from the
+final GDS (layer 134, drawing, pin and fill) or else from the DEF with its
+LEF views, which gives the straps, rings, vias and pins. They are merged, and
+the wide parts are those that survive a shrink by 2.5 um and a growth back.
+Every pair of edges closer than 5 um whose projection on each other exceeds
+50 um is reported when one of its edges bounds a wide part.
+
+The power grid of the placed and the first routed layout has 54 straps of
+6 um at 6 um spacing and passes.
+
+Planted fault: a 6 um strap 100 um long was added 3 um above a ground strap
+in a copy of the grid's DEF. It printed::
+
+    2111 TopMetal2 shapes in 55 lines, 55 parts wider than 5 um
+        3.00 um apart over 100.0 um at (496.00, 46.34) (604.00, 49.34)
+    tm2-spacing: FAIL, 1 places under 5 um
+
+A 2 um line at the same gap failed in the same way, while a 6 um strap at 3 um
+over 46 um, and one at 5 um over 100 um, passed.
+
+Limits. Inductor regions, which the kit leaves out of the rule, are not cut
+out, as the design has none.
+
+Clock-path slew
+---------------
+
+The constraints set no ``set_max_transition -clock_path``, so no clock-path
+slew is measured here. ``make own-checks`` fails if such a limit appears in
+``constraints/`` while no check measures it.
