@@ -255,20 +255,29 @@ Lane aligner
 ~~~~~~~~~~~~
 
 Each link has four lane FIFOs of ``LANE_FIFO_DEPTH`` entries of four symbols,
-in flip-flops. A lane's FIFO starts writing with the first entry that holds BS
-or SR in slot 0 and then writes every cycle. Reading starts, on all four at
-once, in the cycle after every lane has started. From then on every read must
-show either BS or SR in slot 0 on all four lanes or on none. A read that
-breaks this, a FIFO that would overflow, or a lane that loses lock restarts
-the aligner, which flushes all four FIFOs and waits for the next marker. The
-link is ready when all four lanes are locked, the aligner reads, and each
-descrambler is ready.
+in flip-flops. Each FIFO is a shift line of ``LANE_FIFO_DEPTH - 1`` entries
+that shifts every cycle and is read at a tap fixed per lane when reading
+starts.
 
-Each FIFO is a shift line of ``LANE_FIFO_DEPTH - 1`` entries read at a tap
-fixed per lane when reading starts. Lanes start only while all four are
-locked. A lane whose slot 0 carries the error flag counts as either marker or
-data, so one broken BS does not restart the link. Lines must be longer than
-the skew window, or markers of different lines could be paired.
+For each locked lane the aligner counts the cycles since the last entry that
+held BS or SR in slot 0 (its age). A lane that sees a marker closes a group
+when it has seen a marker before, all four lanes are locked, and every lane's
+age is less than ``LANE_FIFO_DEPTH - 1`` and less than half the cycles since
+this lane's previous marker. Each lane's tap is then its age, and reading
+starts on all four at once in the next cycle. The group therefore takes, for
+every lane, the marker nearest to the latest lane's, whatever the moment at
+which the lanes locked or the aligner restarted. Blanking starts must lie more
+than twice the lane skew apart, or markers of different lines could be
+paired.
+
+From then on every read must show either BS or SR in slot 0 on all four lanes
+or on none. A read that breaks this, or a lane that loses lock while the
+aligner reads, restarts the aligner, which stops reading until the next group
+closes. The ages run on through a restart and are cleared only while their
+lane is not locked, so the next group can close at the next marker. A lane
+whose slot 0 carries the error flag counts as either marker or data, so one
+broken BS does not restart the link. The link is ready when all four lanes
+are locked, the aligner reads, and each descrambler is ready.
 
 The FIFO holds a lane skew of up to ``LANE_FIFO_DEPTH - 2`` entries. The depth
 is the sizing parameter of the design (4 to 48); throughput does not depend
@@ -372,7 +381,8 @@ Realignment
 ~~~~~~~~~~~
 
 The reader's states are DOWN (a half is down, or CTRL.ENABLE is 0), REQUEST,
-FLUSH, ARM, START and RUN.
+FLUSH, ARM, START, RUN, HALF_REQUEST and HALF_FLUSH. Each writer has its own
+``realign`` level.
 
 1. REQUEST raises ``realign`` to both writers, which enter HOLD, freeze their
    pointers and raise ``hold`` two cycles later.
@@ -391,13 +401,32 @@ FLUSH, ARM, START and RUN.
 Any of these starts a new REQUEST from RUN, START or ARM, and counts a
 realignment error: a marker mismatch; a ``hold`` level raised by a writer
 (overflow); one half holding words while the other has been empty for more
-than CTRL.SKEW core cycles; a half going down. A half that goes down stops reading at once and
-the state becomes DOWN, which holds ``realign`` high. A change of
-CTRL.ENABLE from 0 to 1 starts a REQUEST. A realignment that pairs wrong
-frames, because the two writers saw ``realign`` fall on either side of a frame
-start, is found by the skew rule, because one half then waits alone for a
-frame period, and is repeated. The rule counts cycles rather than words so
-that it also holds for frames shorter than the bound.
+than CTRL.SKEW core cycles (the skew rule); a half going down. A half that
+goes down stops reading at once and the state becomes DOWN, which holds both
+``realign`` levels high. A change of CTRL.ENABLE from 0 to 1 starts a
+REQUEST. The skew rule counts cycles rather than words so that it also holds
+for frames shorter than the bound, and it sees a write pointer in the same
+cycle as the decision to enter RUN does.
+
+When the two writers see ``realign`` fall on either side of a frame start,
+one writer takes frame N and the other waits for frame N+1, and the skew rule
+fires in ARM or START. The half that holds words alone is then realigned by
+itself, so that frame N+1 is not lost:
+
+1. HALF_REQUEST raises ``realign`` to that half's writer alone and waits for
+   its ``hold``.
+2. HALF_FLUSH moves that half's read pointer to its frozen write pointer, as
+   FLUSH does, and returns to ARM, which drops its ``realign``.
+3. The other writer stays armed throughout and takes frame N+1, as does the
+   realigned one, and START pairs them.
+
+This is tried once per realignment. A full REQUEST follows instead when the
+skew rule fires again before RUN, when the other half holds words by the time
+the rule fires or before HALF_FLUSH ends, or when the other writer raises
+``hold``, because frames shorter than the bound and the realignment time
+together would otherwise keep the two halves from pairing. Each half
+realignment counts as a realignment. In RUN the skew rule always starts a
+full REQUEST.
 
 While a half is down the other writer holds, so nothing is stored and nothing
 needs draining. Output stops at the next beat boundary; a frame cut by a

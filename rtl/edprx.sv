@@ -76,7 +76,7 @@ module edprx
   logic                  hold_b;
   logic [8:0]            rd_gray_b;
   logic                  clear_b;
-  logic                  realign;
+  logic [1:0]            realign;
 
   logic [9:0]            mem_rd_en;
   logic [79:0]           mem_rd_addr;
@@ -147,7 +147,7 @@ module edprx
     .hold        (hold_a),
     .rd_gray     (rd_gray_a),
     .clear       (clear_a),
-    .realign     (realign)
+    .realign     (realign[0])
   );
 
   edprx_link #(
@@ -171,7 +171,7 @@ module edprx
     .hold        (hold_b),
     .rd_gray     (rd_gray_b),
     .clear       (clear_b),
-    .realign     (realign)
+    .realign     (realign[1])
   );
 
   // deskew buffer banks

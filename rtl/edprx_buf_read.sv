@@ -16,7 +16,7 @@ module edprx_buf_read
   input  logic [8:0]   wr_gray_b,
   output logic         clear_b,
   output logic [8:0]   rd_gray_b,
-  output logic         realign,
+  output logic [1:0]   realign,
   output logic [9:0]   mem_rd_en,
   output logic [79:0]  mem_rd_addr,
   input  logic [127:0] mem_rd_data_a,
@@ -39,7 +39,9 @@ module edprx_buf_read
     FLUSH,
     ARM,
     START,
-    RUN
+    RUN,
+    HALF_REQUEST,
+    HALF_FLUSH
   } state_t;
 
   state_t         state_q;
@@ -50,10 +52,15 @@ module edprx_buf_read
   logic           hold_seen_b;
   logic           hold_prev_a_q;
   logic           hold_prev_b_q;
+  logic           hold_rise_a;
+  logic           hold_rise_b;
+  logic           lead_b_q;
+  logic           lead_hold_seen;
+  logic           other_hold_rise;
+  logic           other_filled;
+  logic           half_done_q;
   logic           filled_a;
   logic           filled_b;
-  logic [8:0]     occupancy_a;
-  logic [8:0]     occupancy_b;
   logic [127:0]   word_data_a;
   logic [127:0]   word_data_b;
   logic [15:0]    word_marker_a;
@@ -66,7 +73,10 @@ module edprx_buf_read
   logic [3:0]     valid_q;
   logic           pipe_empty;
   logic           idle;
-  logic           move;
+  logic           flushing;
+  logic           settled;
+  logic           move_a;
+  logic           move_b;
   logic [2:0]     flush_count_q;
   logic           flushed_q;
   logic           flush_q;
@@ -77,7 +87,9 @@ module edprx_buf_read
   logic           differ;
   logic           mismatch_q;
   logic           error;
-  logic           realign_q;
+  logic           realign_all;
+  logic           realign_half;
+  logic [1:0]     realign_q;
   logic           realign_step_q;
   logic           run_q;
   logic           push_q;
@@ -94,11 +106,10 @@ module edprx_buf_read
     .issue_next    (issue_d),
     .issue         (issue_q),
     .idle          (idle),
-    .move          (move),
+    .move          (move_a),
     .up            (up_a),
     .hold_seen     (hold_seen_a),
     .filled        (filled_a),
-    .occupancy     (occupancy_a),
     .clear         (clear_a),
     .rd_gray       (rd_gray_a),
     .mem_rd_en     (mem_rd_en[4:0]),
@@ -118,11 +129,10 @@ module edprx_buf_read
     .issue_next    (issue_d),
     .issue         (issue_q),
     .idle          (idle),
-    .move          (move),
+    .move          (move_b),
     .up            (up_b),
     .hold_seen     (hold_seen_b),
     .filled        (filled_b),
-    .occupancy     (occupancy_b),
     .clear         (clear_b),
     .rd_gray       (rd_gray_b),
     .mem_rd_en     (mem_rd_en[9:5]),
@@ -137,9 +147,16 @@ module edprx_buf_read
   assign differ = (word_marker_a[MARK_FRAME_END:MARK_FRAME_START] != word_marker_b[MARK_FRAME_END:MARK_FRAME_START])
                || (word_marker_a[15:MARK_LINE] != word_marker_b[15:MARK_LINE]);
 
-  assign lone = (occupancy_a != '0) != (occupancy_b != '0);
+  // same pointer view as the RUN decision, so the rule cannot fire a cycle into RUN
+  assign lone = filled_a != filled_b;
 
-  assign error = mismatch_q || skew_q || (hold_seen_a && !hold_prev_a_q) || (hold_seen_b && !hold_prev_b_q);
+  assign hold_rise_a = hold_seen_a && !hold_prev_a_q;
+  assign hold_rise_b = hold_seen_b && !hold_prev_b_q;
+  assign error = mismatch_q || skew_q || hold_rise_a || hold_rise_b;
+
+  assign lead_hold_seen = lead_b_q ? hold_seen_b : hold_seen_a;
+  assign other_hold_rise = lead_b_q ? hold_rise_a : hold_rise_b;
+  assign other_filled = lead_b_q ? filled_a : filled_b;
 
   // read state
   always_comb begin
@@ -163,18 +180,38 @@ module edprx_buf_read
             state_d = ARM;
           end
         end
+        // A half alone before RUN took a frame start that the other writer missed, so only it
+        // is realigned. Tried once, because short frames could otherwise bounce the halves.
         ARM: begin
-          if (error) begin
+          if (hold_rise_a || hold_rise_b) begin
             state_d = REQUEST;
+          end else if (skew_q) begin
+            state_d = (lone && !half_done_q) ? HALF_REQUEST : REQUEST;
           end else if (!hold_seen_a && !hold_seen_b) begin
             state_d = START;
           end
         end
         START: begin
-          if (error) begin
+          if (hold_rise_a || hold_rise_b) begin
             state_d = REQUEST;
+          end else if (skew_q) begin
+            state_d = (lone && !half_done_q) ? HALF_REQUEST : REQUEST;
           end else if (filled_a && filled_b) begin
             state_d = RUN;
+          end
+        end
+        HALF_REQUEST: begin
+          if (other_hold_rise || other_filled) begin
+            state_d = REQUEST;
+          end else if (lead_hold_seen) begin
+            state_d = HALF_FLUSH;
+          end
+        end
+        HALF_FLUSH: begin
+          if (other_hold_rise || other_filled) begin
+            state_d = REQUEST;
+          end else if (flush_count_q == 3'd7) begin
+            state_d = ARM;
           end
         end
         default: begin
@@ -186,11 +223,17 @@ module edprx_buf_read
     end
   end
 
+  assign realign_all = (state_d == DOWN) || (state_d == REQUEST) || (state_d == FLUSH);
+  assign realign_half = (state_d == HALF_REQUEST) || (state_d == HALF_FLUSH);
+
   assign pipe_empty = !issue_q && (valid_q == '0);
   assign idle = (state_q == DOWN) && pipe_empty;
 
   // pointers move only once the writers' published pointers have settled
-  assign move = (state_q == FLUSH) && (flush_count_q == 3'd3) && pipe_empty;
+  assign flushing = (state_q == FLUSH) || (state_q == HALF_FLUSH);
+  assign settled = flushing && (flush_count_q == 3'd3) && pipe_empty;
+  assign move_a = settled && (state_q == FLUSH || !lead_b_q);
+  assign move_b = settled && (state_q == FLUSH || lead_b_q);
 
   assign issue_d = (state_q == RUN) && filled_a && filled_b && (credit_q != '0);
 
@@ -199,6 +242,8 @@ module edprx_buf_read
       state_q <= DOWN;
       hold_prev_a_q <= 1'b0;
       hold_prev_b_q <= 1'b0;
+      lead_b_q <= 1'b0;
+      half_done_q <= 1'b0;
       issue_q <= 1'b0;
       valid_q <= '0;
       flush_count_q <= '0;
@@ -208,7 +253,7 @@ module edprx_buf_read
       skew_q <= 1'b0;
       lone_count_q <= '0;
       mismatch_q <= 1'b0;
-      realign_q <= 1'b1;
+      realign_q <= 2'b11;
       realign_step_q <= 1'b0;
       run_q <= 1'b0;
       push_q <= 1'b0;
@@ -217,6 +262,16 @@ module edprx_buf_read
       hold_prev_a_q <= hold_seen_a;
       hold_prev_b_q <= hold_seen_b;
 
+      // the half holding words alone is the one realigned by itself
+      if (lone && (state_q == ARM || state_q == START)) begin
+        lead_b_q <= filled_b;
+      end
+      if (state_d == REQUEST) begin
+        half_done_q <= 1'b0;
+      end else if (state_d == HALF_REQUEST) begin
+        half_done_q <= 1'b1;
+      end
+
       // read pipeline
       issue_q <= issue_d;
       valid_q <= {valid_q[2:0], issue_q};
@@ -224,12 +279,12 @@ module edprx_buf_read
       push_q <= valid_q[3] && (state_q == RUN) && !differ && !mismatch_q;
 
       // flush
-      if (state_q == FLUSH && (flush_count_q != 3'd3 || pipe_empty)) begin
+      if (flushing && (flush_count_q != 3'd3 || pipe_empty)) begin
         flush_count_q <= flush_count_q + 3'd1;
-      end else if (state_q != FLUSH) begin
+      end else if (!flushing) begin
         flush_count_q <= '0;
       end
-      flush_q <= move || (idle && !flushed_q);
+      flush_q <= settled || (idle && !flushed_q);
       if (state_q == RUN) begin
         flushed_q <= 1'b0;
       end else if (flush_q) begin
@@ -251,8 +306,9 @@ module edprx_buf_read
       end
       skew_q <= lone && (lone_count_q > {1'b0, skew});
 
-      realign_q <= (state_d == DOWN) || (state_d == REQUEST) || (state_d == FLUSH);
-      realign_step_q <= (state_d == REQUEST) && (state_q != REQUEST);
+      realign_q <= {realign_all || (realign_half && lead_b_q), realign_all || (realign_half && !lead_b_q)};
+      realign_step_q <= (state_d == REQUEST && state_q != REQUEST)
+                     || (state_d == HALF_REQUEST && state_q != HALF_REQUEST);
       run_q <= (state_d == RUN);
     end
   end

@@ -11,7 +11,6 @@ module edprx_buf_read_half (
   output logic         up,
   output logic         hold_seen,
   output logic         filled,
-  output logic [8:0]   occupancy,
   output logic         clear,
   output logic [8:0]   rd_gray,
   output logic [4:0]   mem_rd_en,
@@ -33,7 +32,6 @@ module edprx_buf_read_half (
   logic [8:0]   issue_ptr_q;
   logic [8:0]   read_ptr_q;
   logic [8:0]   rd_gray_q;
-  logic [8:0]   occupancy_q;
   logic [4:0]   rd_en_q;
   logic [7:0]   rd_addr_q [5];
   logic [127:0] capture_data_q;
@@ -105,7 +103,6 @@ module edprx_buf_read_half (
       issue_ptr_q <= '0;
       read_ptr_q <= '0;
       rd_gray_q <= '0;
-      occupancy_q <= '0;
       rd_en_q <= '0;
       for (int b = 0; b < 5; b++) begin
         rd_addr_q[b] <= '0;
@@ -122,7 +119,6 @@ module edprx_buf_read_half (
         read_ptr_q <= read_ptr_q + {8'd0, rd_en_q[0]};
       end
       rd_gray_q <= read_ptr_q ^ (read_ptr_q >> 1);
-      occupancy_q <= wr_ptr_q - issue_ptr_q;
 
       // each bank keeps its own address copy at its pins
       rd_en_q <= {5{issue}};
@@ -148,7 +144,6 @@ module edprx_buf_read_half (
 
   assign up = up_q;
   assign filled = (issue_ptr_q != wr_ptr_q);
-  assign occupancy = occupancy_q;
   assign clear = clear_q;
   assign rd_gray = rd_gray_q;
   assign mem_rd_en = rd_en_q;

@@ -17,17 +17,23 @@ module edprx_lane_align
   // sym_out is the last of the DEPTH entries, so the lines hold DEPTH - 1
   localparam int LENGTH = DEPTH - 1;
   localparam int COUNT_W = $clog2(LENGTH);
+  // ages reach twice the deepest tap before they saturate
+  localparam int AGE_W = COUNT_W + 1;
 
   logic [39:0]        delay_q [4][LENGTH];
   logic [COUNT_W-1:0] count_q [4];
-  logic [3:0]         started_q;
+  logic [AGE_W-1:0]   age_q [4];
+  logic [3:0]         seen_q;
+  logic               reading_q;
   logic [3:0]         marker_in;
+  logic [AGE_W-1:0]   age [4];
+  logic [3:0]         reachable;
+  logic [3:0]         closes;
   logic [39:0]        read_data [4];
   logic [3:0]         marker_out;
   logic [3:0]         error_out;
-  logic               reading;
   logic               all_locked;
-  logic               overflow;
+  logic               start;
   logic               mismatch;
   logic               lost_lock;
   logic               restart_now;
@@ -60,41 +66,68 @@ module edprx_lane_align
     end
   end
 
-  // restart conditions
-  assign all_locked = &locked;
-  assign reading = &started_q;
-  assign lost_lock = (|started_q) && !all_locked;
-
-  always_comb begin
-    overflow = 1'b0;
-    for (int l = 0; l < 4; l++) begin
-      if (started_q[l] && !reading && count_q[l] == COUNT_W'(LENGTH - 1)) begin
-        overflow = 1'b1;
+  // cycles since each locked lane's last marker
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_q <= '0;
+      for (int l = 0; l < 4; l++) begin
+        age_q[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (!locked[l]) begin
+          seen_q[l] <= 1'b0;
+          age_q[l] <= '0;
+        end else if (marker_in[l]) begin
+          seen_q[l] <= 1'b1;
+          age_q[l] <= AGE_W'(1);
+        end else if (age_q[l] != '1) begin
+          age_q[l] <= age_q[l] + 1'b1;
+        end
       end
     end
   end
 
-  // a lane whose slot 0 carries a code error can be either, so it breaks no read
-  assign mismatch = reading && (|marker_out) && !(&(marker_out | error_out));
-  assign restart_now = overflow || mismatch || lost_lock;
+  // A marker closes a group when every lane's last marker is within reach of the taps and
+  // nearer to it than this lane's previous marker, so a late lane is never paired a line early.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      age[m] = marker_in[m] ? '0 : age_q[m];
+      reachable[m] = (marker_in[m] || seen_q[m]) && (age[m] < AGE_W'(LENGTH));
+    end
+    for (int l = 0; l < 4; l++) begin
+      closes[l] = marker_in[l] && seen_q[l];
+      for (int m = 0; m < 4; m++) begin
+        if ({age[m], 1'b0} >= {1'b0, age_q[l]}) begin
+          closes[l] = 1'b0;
+        end
+      end
+    end
+  end
 
-  // lane start and tap counts
+  assign all_locked = &locked;
+  assign start = !reading_q && all_locked && (&reachable) && (|closes);
+
+  // restart conditions
+  assign lost_lock = reading_q && !all_locked;
+
+  // a lane whose slot 0 carries a code error can be either, so it breaks no read
+  assign mismatch = reading_q && (|marker_out) && !(&(marker_out | error_out));
+  assign restart_now = mismatch || lost_lock;
+
+  // taps are the lanes' ages when the group closes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started_q <= '0;
+      reading_q <= 1'b0;
       for (int l = 0; l < 4; l++) begin
         count_q[l] <= '0;
       end
     end else if (restart_now) begin
-      started_q <= '0;
-    end else if (!reading) begin
+      reading_q <= 1'b0;
+    end else if (start) begin
+      reading_q <= 1'b1;
       for (int l = 0; l < 4; l++) begin
-        if (started_q[l]) begin
-          count_q[l] <= count_q[l] + 1'b1;
-        end else if (marker_in[l] && all_locked) begin
-          started_q[l] <= 1'b1;
-          count_q[l] <= '0;
-        end
+        count_q[l] <= COUNT_W'(age[l]);
       end
     end
   end
@@ -111,8 +144,8 @@ module edprx_lane_align
       ready <= 1'b0;
       restart <= 1'b0;
     end else begin
-      sym_valid <= reading && !restart_now;
-      ready <= reading && !restart_now && all_locked && (&scr_ready);
+      sym_valid <= reading_q && !restart_now;
+      ready <= reading_q && !restart_now && all_locked && (&scr_ready);
       restart <= restart_now;
     end
   end

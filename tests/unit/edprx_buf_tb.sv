@@ -221,7 +221,7 @@ module edprx_buf_tb;
   logic [8:0]   wr_gray_b;
   logic         clear_b;
   logic [8:0]   rd_gray_b;
-  logic         realign;
+  logic [1:0]   realign;
   logic [9:0]   mem_rd_en;
   logic [79:0]  mem_rd_addr;
   logic [127:0] mem_rd_data_a;
@@ -278,14 +278,14 @@ module edprx_buf_tb;
     .clk(clk_a), .rst_n(rst_a_n), .lock(lock_a), .offset(offset_a), .skip(skip_a), .rd_clk(clk_core),
     .mem_rd_en(mem_rd_en[4:0]), .mem_rd_addr(mem_rd_addr[39:0]), .mem_rd_data(mem_rd_data_a),
     .mem_rd_marker(mem_rd_marker_a), .wr_gray(wr_gray_a), .live(live_a), .hold(hold_a),
-    .rd_gray(rd_gray_a), .clear(clear_a), .realign(realign)
+    .rd_gray(rd_gray_a), .clear(clear_a), .realign(realign[0])
   );
 
   edprx_buf_tb_link #(.LINK(1)) u_link_b (
     .clk(clk_b), .rst_n(rst_b_n), .lock(lock_b), .offset(offset_b), .skip(skip_b), .rd_clk(clk_core),
     .mem_rd_en(mem_rd_en[9:5]), .mem_rd_addr(mem_rd_addr[79:40]), .mem_rd_data(mem_rd_data_b),
     .mem_rd_marker(mem_rd_marker_b), .wr_gray(wr_gray_b), .live(live_b), .hold(hold_b),
-    .rd_gray(rd_gray_b), .clear(clear_b), .realign(realign)
+    .rd_gray(rd_gray_b), .clear(clear_b), .realign(realign[1])
   );
 
   edprx_reset_sync u_core_rst_sync (.clk(clk_core), .rst_n(rst_core_n), .scan_mode(1'b0), .rst_n_out(core_sync_rst_n));
@@ -403,7 +403,10 @@ module edprx_buf_tb;
     end
   end
 
+  // reader states: 0 DOWN, 1 REQUEST, 3 ARM, 4 START, 6 HALF_REQUEST, 7 HALF_FLUSH
   int causes [4];
+  int halves;
+  int repeats;
 
   always @(posedge clk_core) begin
     if (realign_step) begin
@@ -413,6 +416,15 @@ module edprx_buf_tb;
       if (u_read.mismatch_q) causes[0]++;
       else if (u_read.skew_q) causes[1]++;
       else causes[2]++;
+    end
+    if (u_read.state_q != 3'd6 && u_read.state_d == 3'd6) begin
+      halves++;
+    end
+
+    // a full realignment after unpaired frame starts, which the lone half's own realignment avoids
+    if (u_read.state_d == 3'd1 && (u_read.state_q >= 3'd6 || ((u_read.state_q == 3'd3 || u_read.state_q == 3'd4)
+        && u_read.skew_q))) begin
+      repeats++;
     end
   end
 
@@ -427,24 +439,29 @@ module edprx_buf_tb;
     end
   end
 
-  // frame starts written after each arm
+  // first frame start written by each writer after its own arm
   int  first_frame_a;
   int  first_frame_b;
   int  straddles;
   bit  armed;
 
-  always @(negedge realign) begin
+  always @(negedge realign[0]) begin
     armed = 1;
     first_frame_a = -1;
+  end
+
+  always @(negedge realign[1]) begin
+    armed = 1;
     first_frame_b = -1;
   end
 
-  // a new request while only one writer has found its frame start
-  always @(posedge realign) begin
+  always @(posedge realign[0] or posedge realign[1]) begin
     if (armed && ((first_frame_a >= 0) != (first_frame_b >= 0))) begin
       straddles++;
     end
-    armed = 0;
+    if (realign == 2'b11) begin
+      armed = 0;
+    end
   end
 
   always @(posedge u_link_a.gclk) begin
@@ -462,7 +479,8 @@ module edprx_buf_tb;
   always @(posedge clk_core) begin
     if (armed && first_frame_a >= 0 && first_frame_b >= 0) begin
       if (first_frame_a != first_frame_b) begin
-        straddles++;
+        $error("the halves start on frames %0d and %0d", first_frame_a, first_frame_b);
+        errors++;
       end
       armed = 0;
     end
@@ -647,6 +665,9 @@ module edprx_buf_tb;
     // realignments with the arm falling near the frame starts
     offset_b = 9.0 * 14.814 + 0.4;
     toggles = 0;
+    straddles = 0;
+    halves = 0;
+    repeats = 0;
     for (int i = 0; i < 80; i++) begin
       #(real'($urandom_range(30000, 1000)) / 10.0);
       @(posedge clk_core);
@@ -657,10 +678,18 @@ module edprx_buf_tb;
       wait_pushes(60, 40, $sformatf("after enable toggle %0d", i));
     end
     $display("causes: mismatch %0d skew %0d hold %0d", causes[0], causes[1], causes[2]);
-    $display("realignment: %0d toggles, %0d arms with unpaired frame starts, %0d realignments in all",
-             toggles, straddles, realigns);
+    $display("realignment: %0d toggles, %0d arms with unpaired frame starts, %0d half realignments, %0d repeated, %0d realignments in all",
+             toggles, straddles, halves, repeats, realigns);
     if (straddles == 0) begin
       $error("no arm fell between the two frame starts");
+      errors++;
+    end
+    if (halves != straddles) begin
+      $error("%0d unpaired arms, %0d realignments of the lone half", straddles, halves);
+      errors++;
+    end
+    if (repeats != 0) begin
+      $error("%0d full realignments after unpaired frame starts", repeats);
       errors++;
     end
 

@@ -246,6 +246,9 @@ module edprx_unpack_link_tb;
     int delay [4];
     int first;
     int stream_cycles;
+    bit short_lines;
+    int late;
+    int release_cycle;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -257,6 +260,7 @@ module edprx_unpack_link_tb;
     data_in = '0;
     invert = 4'($urandom);
     scramble = !$test$plusargs("plain");
+    short_lines = $test$plusargs("short");
     slot_time = 0;
     code_injected = 0;
     vote_injected = 0;
@@ -266,16 +270,33 @@ module edprx_unpack_link_tb;
     ready_seen = 1'b0;
     counting = 1'b0;
 
-    // lines longer than the widest skew, so that lanes pair the right markers
-    blank_length = 4 * DEPTH + 8;
+    if (short_lines) begin
+      // Blanking starts 33 or 34 cycles apart, shorter than the window at DEPTH 40, and one
+      // lane 8 to 11 symbols behind the others. The aligner must still pair each lane's
+      // marker with the same line's marker on the other lanes.
+      blank_length = 126;
+      for (int l = 0; l < 4; l++) begin
+        delay[l] = $urandom_range(0, 30);
+      end
+      late = $urandom_range(0, 3);
+      delay[late] = $urandom_range(80, 119);
 
-    // lane delays in bits, the widest pair DEPTH - 2 entries apart
-    for (int l = 0; l < 4; l++) begin
-      delay[l] = $urandom_range(0, 40 * (DEPTH - 2));
+      // reset ends between the early lanes' first marker and the late lane's, so the late
+      // lane locks one marker ahead of the others
+      release_cycle = delay[late] / 40 + 1;
+    end else begin
+      // blanking starts more than twice the widest skew apart, so that lanes pair the right markers
+      blank_length = 8 * DEPTH + 8;
+      release_cycle = 0;
+
+      // lane delays in bits, the widest pair DEPTH - 2 entries apart
+      for (int l = 0; l < 4; l++) begin
+        delay[l] = $urandom_range(0, 40 * (DEPTH - 2));
+      end
+      first = $urandom_range(0, 3);
+      delay[first] = 0;
+      delay[(first + 1 + $urandom_range(0, 2)) % 4] = 40 * (DEPTH - 2);
     end
-    first = $urandom_range(0, 3);
-    delay[first] = 0;
-    delay[(first + 1 + $urandom_range(0, 2)) % 4] = 40 * (DEPTH - 2);
     for (int l = 0; l < 4; l++) begin
       lane_rd[l] = 1'($urandom);
       lane_lfsr[l] = 16'($urandom);
@@ -304,12 +325,14 @@ module edprx_unpack_link_tb;
 
     // feed the lanes
     repeat (3) @(posedge clk);
-    rst_n = 1'b1;
     counting = 1'b1;
     stream_cycles = 0;
     while (lane_bits[0].size() >= 40 && lane_bits[1].size() >= 40 && lane_bits[2].size() >= 40
            && lane_bits[3].size() >= 40) begin
       @(negedge clk);
+      if (stream_cycles == release_cycle) begin
+        rst_n = 1'b1;
+      end
       for (int l = 0; l < 4; l++) begin
         for (int i = 0; i < 40; i++) begin
           data_in[40 * l + i] = lane_bits[l].pop_front();
