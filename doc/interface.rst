@@ -296,7 +296,8 @@ Field meanings:
   changed only with ENABLE at 0; a change while enabled takes effect at an
   undefined beat.
 - SKEW: the most ``clk_core`` cycles one half may hold words while the other
-  is empty before the core realigns.
+  is empty before the core realigns. It must exceed the inter-link skew at
+  the pins plus the lane skew of either link, since the buffer sees both.
 - SCRAMBLE: 1 descrambles the link's data symbols.
 - INVERT: inverts every bit of a lane's input before the comma search.
 - LOCK_x: ``lnkX_lock`` through a synchronizer.

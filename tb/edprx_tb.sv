@@ -881,7 +881,7 @@ module edprx_tb;
     bring_up(0);
 
     // controls away from their defaults
-    write_ctrl(0, 0, 8'h30);
+    write_ctrl(0, 0, 8'h38);
     set_format(1);
     set_link(0, 0, 4'b0101);
     set_link(1, 1, 4'b0010);
