@@ -204,3 +204,45 @@ Second review
        defaults are copied out the same way.
      - Testbench resets run: core reset alone with 30-bit programmed, and
        register reset alone, pixel-exact afterwards in the registers' format.
+
+Findings from verification
+--------------------------
+
+These faults were found by the top-level testbench after the review and
+changed the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Blanking starts 33 link cycles apart with one lane 8 symbols late: the
+       late lane started on line k and the others on line k+1, within the
+       FIFO's window, so the aligner paired markers of different lines and
+       restarted every 1.2 us.
+     - serious
+     - Each lane's tap is its distance to the last marker of every lane, and
+       a group closes only when all are reachable and less than half a line
+       apart.
+     - Testbench frames24 seed 2; link unit bench in its short-line mode.
+   * - V2
+     - The realignment after lock armed the writers between the two links'
+       frame starts; the full realignment that the skew rule then started lost
+       the second frame after lock.
+     - serious
+     - In ARM and START, the half that waits alone is flushed and re-armed
+       alone, once per realignment, while the other writer stays armed.
+     - Testbench lossb (16 drops with the inter-link skew and frame gap
+       swept); buffer unit bench.
+   * - V3
+     - The skew rule counted words, so frames shorter than CTRL.SKEW words
+       could be paired one frame apart without any error.
+     - serious
+     - The rule counts core cycles that one half waits alone, which also
+       holds for short frames.
+     - Buffer unit bench enable toggles; testbench lossb.
