@@ -437,10 +437,12 @@ module edprx_unpack
 
   // At most one word leaves per cycle, so a tail never meets a line end. The check waits
   // for the reset, before which both flops are unknown in a four-state simulation.
-  always_ff @(posedge clk or negedge rst_n) begin
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(tail_q && line_end_2_q));
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
