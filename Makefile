@@ -14,7 +14,7 @@ ci:
 	scripts/ci.sh
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants

@@ -22,7 +22,7 @@ step() {
     fi
 }
 
-step lock-design-bench make bench
+step bench-coverage-mutants make bench
 step flow make place
 step early make early
 step floorplan make check-floorplan
