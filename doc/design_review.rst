@@ -246,3 +246,10 @@ changed the specification.
      - The rule counts core cycles that one half waits alone, which also
        holds for short frames.
      - Buffer unit bench enable toggles; testbench lossb.
+   * - M1 to M5
+     - The protocol model's five counterexamples on the first text of the
+       half handshake, realignment and read pipeline (specification,
+       Protocol model).
+     - serious
+     - The level timing rules of the Realignment and Read pipeline sections.
+     - murphi/ models, ``make model``; buffer unit bench.

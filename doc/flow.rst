@@ -1,8 +1,9 @@
 Boxer-EDPRX implementation flow
 ===============================
 
-The flow takes the RTL of ``edprx`` through synthesis, floorplan, power grid
-and placement to a placed database, one Tcl script a stage, driven by make.
+The flow takes the RTL of ``edprx`` through synthesis, floorplan, power grid,
+placement, clock trees and routing to a routed database and its GDS, one script
+a stage, driven by make.
 Every stage writes its database and a DEF under ``build/edprx``, so that the
 next stage, the layout picture, sign-off's early run and the floorplan check
 can read it. The tools behind each step and their versions are listed in the
@@ -30,9 +31,24 @@ Running the flow
      - ``flow/place.tcl``, ``flow/report.tcl``
      - ``place.odb``, ``place.def``, ``logs/place_func.log``,
        ``logs/place_shift.log``
+   * - ``make cts``
+     - ``flow/cts.tcl``
+     - ``cts.odb``, ``cts.def``, ``logs/cts.log``
+   * - ``make route``
+     - ``flow/route.tcl``
+     - ``route.odb``, ``route.def``, ``logs/route.log``
+   * - ``make final``
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``, ``logs/final.log``
+   * - ``make gds``
+     - ``flow/gds.py``
+     - ``final.gds``
    * - ``make picture``
      - ``flow/picture.tcl``
      - ``edprx.png``, 800 pixels wide
+   * - ``make route-picture``
+     - ``flow/picture.tcl``
+     - ``runs/edprx.png``, the routed design, 800 pixels wide
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.py``
      - a verdict on ``place.def``
@@ -370,6 +386,174 @@ The placement stage runs these steps in order.
 ``flow/report.tcl`` then times the placed design at the slow corner in each
 mode and writes the setup slack by clock, the worst path of each clock and the
 electrical limits to the stage's logs.
+
+Clock and reset trees
+---------------------
+
+The clock tree stage reads both corners, slow (1.08 V, 125 C) and fast (1.32 V,
+-40 C), with the SRAM views of each, and repairs at both.
+
+Reset trees
+~~~~~~~~~~~
+
+Placement leaves each synchronized reset as a chain of buffers and inverter
+pairs, which releases the far flip-flops up to 5 ns after the near ones. The
+stage takes the chains out and builds one tree for each reset that drives more
+than eight pins. The loads are first grouped into clusters of up to eight
+neighbours, each driven by a buffer at its centre. A tree of fanout 8 is then
+grown from a buffer beside the driver toward the clusters. Each of its buffers
+stands at the corner of its part of the die nearest to its parent, so that no
+path turns back, and a wire longer than 350 um gets a repeater every 350 um or
+less. The tree's cells and nets are held with ``set_dont_touch``, because the
+repairs would otherwise string buffers along them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Driver
+     - Loads
+     - Delay, slow corner (ns)
+     - Budget (ns)
+   * - ``reset_tree_clk_core_1``
+     - core reset synchronizer
+     - 686
+     - 0.76 to 2.93
+     - 3.0
+   * - ``reset_tree_clk_lnka_1``, ``reset_tree_clk_lnkb_1``
+     - link reset synchronizer (root part)
+     - 87
+     - 1.00 to 2.05
+     - 2.7
+   * - ``reset_tree_clk_lnka_2``, ``reset_tree_clk_lnkb_2``
+     - link control (gated part)
+     - 594
+     - 0.68 to 1.78
+     - 2.7
+   * - ``reset_tree_clk_reg_1``
+     - register reset synchronizer
+     - 430
+     - 0.50 to 0.83
+     - 2.7
+
+The delay counts from the output of the synchronizer's scan bypass to the reset
+pins. The stage log lists each tree's figures again on every run.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder runs on all four clocks at once, with clusters of at most 8
+sinks and a skew bound of 0.3 ns (``CTS_MAX_SKEW``), half the specification's
+0.6 ns, so that port registers stay within 300 ps of their clock's mean
+arrival. Each link tree has a root part up to the root clock gate and a gated
+part behind it, which the builder balances against each other. No tree is
+delayed to match another, since the four clocks are asynchronous. The root nets
+get no double-spacing rule, because they pass the corners of link B's stack,
+where a gcell holds only six upright tracks.
+
+The stage stops when a clock's latest register arrival at the slow corner
+exceeds its insertion budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion (ns)
+     - Latest (ns)
+     - Budget (ns)
+   * - ``clk_core``
+     - 1.60
+     - 1.95
+     - 3.0
+   * - ``clk_lnka``
+     - 2.00
+     - 2.19
+     - 2.7
+   * - ``clk_lnkb``
+     - 2.02
+     - 2.41
+     - 2.7
+   * - ``clk_reg``
+     - 0.81
+     - 0.81
+     - 2.7
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM port's clock must lead the registers at its pins by 0.3 to 0.4 ns
+(``SRAM_CLOCK_LEAD`` is 0.35 ns). The SRAMs stay sinks of the tree, and the
+registers at each port take their clock through buffers of their own. For every
+leaf net that reaches such registers, one ``sg13g2_buf_2`` is put between the
+net and those registers, so the leaf nets keep their fanout. A second and third
+stage are added while the lead stays below 0.30 ns. One stage gives leads of
+0.31 to 0.40 ns on all twenty ports. The registers are found by their nets to
+the macro's pins, through any buffers that repair has put between them.
+
+Hanging the SRAM clock pins on an earlier net of the tree, which was tried
+first, breaks the fanout limit of 8, because every net of the tree already
+drives eight pins.
+
+Repair
+~~~~~~
+
+After the tree, the constraints are read again with ``clock_tree_built`` set,
+so that port budgets follow the tree. The scan inputs are left free, as in
+placement, so that shift paths are repaired too. Setup and hold are repaired at
+both corners with a hold margin of 0.1 ns (``HOLD_MARGIN``), which the SRAMs'
+input hold needs. The link data inputs get three or four delay cells each, 1,215
+in all, because their window is held at the pin and their registers see about
+2.0 ns of tree.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access only. Global
+routing keeps a reserve on the lower layers for pin access and the detailed
+router's detours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Reserve (``ROUTE_ADJUSTMENTS``)
+   * - Metal2
+     - upright
+     - 0.35
+   * - Metal3
+     - horizontal
+     - 0.25
+   * - Metal4
+     - upright
+     - 0
+   * - Metal5
+     - horizontal
+     - 0
+
+The overflow sits where every signal of a channel leaves it: at the mouths of
+link A's channels and along the open side and the far end of link B's stack.
+Metal4 is closed over the banks and Metal5 is free of pins, so neither needs a
+reserve. The stage stops before detailed routing if any gcell edge overflows.
+
+On the global routes the stage repairs electrical limits, setup and hold, puts
+antenna diodes (``sg13g2_antennanp``) where needed and routes the changed nets
+again. Detailed routing follows. The design is then extracted, setup and hold
+are repaired once more on the extracted wires, and the changed nets are routed
+again. This last round is needed because the SRAMs' input hold reads up to
+0.2 ns worse on extracted wires than on global routes.
+
+Final database and GDS
+----------------------
+
+``flow/finish.tcl`` fills the rows with ``sg13g2_fill_*`` cells and no decap
+cells, since the kit's decap cells break its Metal1 spacing rule, connects the
+supplies, and writes ``final.odb`` and ``final.def``, which sign-off reads. It
+then extracts the design and reports timing and electrical limits to its log.
+``flow/gds.py`` is run by KLayout. It reads ``final.def`` with the kit's LEF
+files given by their full paths, replaces every cell by its layout from the
+kit's GDS (standard cells and both SRAMs) and writes ``final.gds``. It fails
+when a placed cell has no layout.
 
 Floorplan check
 ---------------

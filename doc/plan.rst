@@ -428,6 +428,18 @@ together would otherwise keep the two halves from pairing. Each half
 realignment counts as a realignment. In RUN the skew rule always starts a
 full REQUEST.
 
+The timing of the levels follows from the protocol model (see Protocol
+model) and is fixed as follows. A writer leaves HOLD only on a fall of
+``realign`` that it saw high while in HOLD, whatever made it hold. FLUSH keeps
+``realign`` high for eight cycles after both ``hold`` levels are seen, which
+is longer than the ``realign`` synchronizer and the writer's two-cycle
+``hold`` delay, and ARM drops ``realign`` four cycles after the pointers move,
+after the flushed read pointers are published. After raising ``clear``, the
+reader takes a half up only once it has seen ``live`` low and then high with
+the writer's pointer at zero, so a ``live`` level from before the clear is
+never trusted. A writer that sees ``clear`` while live drops ``live`` at
+once, and it rises again only two cycles after the pointer is zero.
+
 While a half is down the other writer holds, so nothing is stored and nothing
 needs draining. Output stops at the next beat boundary; a frame cut by a
 realignment ends without ``pix_eof``.
@@ -458,7 +470,9 @@ The read pointer is published one cycle after the read edge, at edge 3. The
 credit loop from the decision to the word FIFO write and back to the credit
 counter is seven cycles, so the word FIFO holds 8 words and sustains a read
 every cycle. A read costs one credit and a word taken by the gearbox returns
-one.
+one. The occupancy that the decision reads already counts the read being
+issued, because the issue pointer advances with the decision, so a single
+word is never read twice.
 
 Reinterleaver and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,6 +540,35 @@ cycles, 8 gated cycles and up to two register channel rounds. Lock falling in
 any state closes the gate and returns to OFF. The control
 copy and the register channel sit in the root part and keep their state
 through lock loss.
+
+Protocol model
+--------------
+
+The half handshake, the realignment and the read pipeline were model-checked
+in Murphi (murphi/, ``make model``, outside CI) before the buffer's RTL was
+written: a model of the messages between the two writers and the reader at a
+buffer depth of 2, with link and core resets at every step and synchronizer
+latency as any interleaving, and a cycle model of one half's read pipeline at
+a depth of 4. Taken literally, the first text of this section failed in five
+ways, each shown by a counterexample that murphi/README.rst keeps and that
+``make -C murphi counterexamples`` repeats:
+
+1. a writer zeroed its pointer in the cycle it dropped ``live``, while the
+   reader still saw ``live`` high;
+2. both writers reached HOLD before seeing ``realign``, the reader flushed and
+   dropped ``realign`` unseen, and the writers held for good;
+3. ARM dropped ``realign`` before the flushed read pointer was published, so
+   a writer overwrote an unread word;
+4. an occupancy register that did not count the read being issued let one
+   word be read twice;
+5. writers that saw ``realign`` fall on either side of a frame start paired
+   frame N with N+1 for as long as frames held fewer words than the skew
+   bound.
+
+The rules above answer each one, and the buffer unit bench covers them with
+unrelated clocks, one-sided resets and enable toggles. The models leave out
+link bit errors, blanking, CTRL.ENABLE, the half realignment and throughput,
+and their progress check is bounded rather than a full liveness proof.
 
 Registers and control copies
 ----------------------------
