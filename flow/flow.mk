@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn place picture check-floorplan FORCE
+.PHONY: synth floorplan pdn place picture check-floorplan cts route final gds route-picture FORCE
 
 FLOW_DIR := build/edprx
 FLOW_LOGS := $(FLOW_DIR)/logs
@@ -13,8 +13,13 @@ export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(SLOW_LIB) $(SRAM_LEFS) $(SRAM_SLOW_LIBS)
+FAST_FILES := $(FAST_LIB) $(SRAM_FAST_LIBS)
+export SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 # threads for every stage
 FLOW_THREADS ?= 8
@@ -44,11 +49,25 @@ export DIE_HEIGHT ?= 2070.0
 # placement
 export PLACE_DENSITY ?= 0.62
 
+# clock trees and repair
+export CTS_MAX_SKEW ?= 0.3
+export SRAM_CLOCK_LEAD ?= 0.35
+export HOLD_MARGIN ?= 0.1
+
+# routing: global route reserve by layer, and fill without decap cells
+export ROUTE_ADJUSTMENTS ?= Metal2 0.35 Metal3 0.25 Metal4 0.0 Metal5 0.0
+export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
 PDN_DEF := $(FLOW_DIR)/pdn.def
 PLACE_DB := $(FLOW_DIR)/place.odb
 PLACE_DEF := $(FLOW_DIR)/place.def
 PICTURE := $(FLOW_DIR)/edprx.png
+CTS_DEF := $(FLOW_DIR)/cts.def
+ROUTE_DEF := $(FLOW_DIR)/route.def
+FINAL_DEF := $(FLOW_DIR)/final.def
+FINAL_GDS := $(FLOW_DIR)/final.gds
+ROUTE_PICTURE := runs/edprx.png
 
 # A stage's key holds the hashes of its inputs and settings, and is rewritten only when
 # they change, so that a stage reruns on a change of content and never on a new date.
@@ -68,6 +87,11 @@ floorplan: $(FLOORPLAN_DEF)
 pdn: $(PDN_DEF)
 place: $(PLACE_DEF)
 picture: $(PICTURE)
+cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+route-picture: $(ROUTE_PICTURE)
 
 $(FLOW_DIR)/synth.key: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) flow/area.tcl $(KIT_FILES) FORCE
 	$(call write_key,$(SYNTH_VERSION) $(RTL_PARAMS) $(RTL_FILES) $(SYNTH_EFFORT) $(DONT_USE_CELLS),$(filter-out FORCE,$^))
@@ -105,6 +129,38 @@ $(FLOW_DIR)/picture.key: $(PLACE_DEF) flow/picture.tcl FORCE
 # the picture is drawn by OpenROAD, which reads the placed design as DEF
 $(PICTURE): $(FLOW_DIR)/picture.key
 	$(call run_logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl)
+
+$(FLOW_DIR)/cts.key: $(PLACE_DEF) flow/cts.tcl $(CONSTRAINTS) $(FAST_FILES) FORCE
+	$(call write_key,$(PNR_VERSION) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN),$(FLOW_DIR)/place.key flow/cts.tcl $(CONSTRAINTS) $(FAST_FILES))
+
+$(CTS_DEF): $(FLOW_DIR)/cts.key
+	$(call run_logged,cts,$(call pnr_run,flow/cts.tcl))
+	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
+
+$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl FORCE
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN),$(FLOW_DIR)/cts.key flow/route.tcl)
+
+$(ROUTE_DEF): $(FLOW_DIR)/route.key
+	$(call run_logged,route,$(call pnr_run,flow/route.tcl))
+	@grep -A9 GRT-0096 $(FLOW_LOGS)/route.log | head -10
+	@grep -E "^worst slack|^tns" $(FLOW_LOGS)/route.log | tail -3
+
+$(FLOW_DIR)/final.key: $(ROUTE_DEF) flow/finish.tcl FORCE
+	$(call write_key,$(PNR_VERSION) $(FILL_CELLS),$(FLOW_DIR)/route.key flow/finish.tcl)
+
+$(FINAL_DEF): $(FLOW_DIR)/final.key
+	$(call run_logged,final,$(call pnr_run,flow/finish.tcl))
+	@grep -E "^worst slack|^tns" $(FLOW_LOGS)/final.log
+
+$(FLOW_DIR)/gds.key: $(FINAL_DEF) flow/gds.py $(SC_GDS) $(SRAM_GDS) FORCE
+	$(call write_key,,$(FLOW_DIR)/final.key flow/gds.py $(SC_GDS) $(SRAM_GDS))
+
+# the kit's views are merged into the routed design by KLayout
+$(FINAL_GDS): $(FLOW_DIR)/gds.key
+	$(call run_logged,gds,GDS_DEF=$(FINAL_DEF) GDS_FILE=$@ GDS_CELLS="$(SC_GDS) $(SRAM_GDS)" klayout -zz -r flow/gds.py)
+
+$(ROUTE_PICTURE): $(FLOW_DIR)/final.key flow/picture.tcl
+	$(call run_logged,route_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl)
 
 check-floorplan: $(PLACE_DEF)
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(PLACE_DEF) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)

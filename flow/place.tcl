@@ -342,7 +342,7 @@ while {[llength $loads] > 1} {
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
         set name "scan_en_tree_${level}_[incr index]"
         set driver [odb::dbInst_create $block $buffer $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$driver findITerm X] connect $net
         foreach item $group {
             [lindex $item 2] connect $net
@@ -360,7 +360,7 @@ global_connect
 
 # the root stays free, so that the port gets its buffer and the wire to the root its repair
 set_dont_touch [get_cells [lrange $tree 0 end-1]]
-set_dont_touch [get_nets $tree]
+set_dont_touch [get_nets [lmap name $tree {string cat $name _net}]]
 
 # ports, ties and electrical repair
 estimate_parasitics -placement

@@ -1,0 +1,440 @@
+set_thread_count $::env(PNR_THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+foreach lib $::env(SRAM_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(FAST_LIB)
+foreach lib $::env(SRAM_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_DIR)/place.odb
+
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc split_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+# reset release trees: placement buffered each synchronized reset as a chain of buffers and
+# inverter pairs, which is taken out here and replaced by a tree of fanout 8 whose leaves all
+# sit at the same depth; loads behind an odd number of inverters get a tree of their own
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc driver_pin {inst} {
+    $inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
+}
+
+# a wire longer than one segment gets repeaters along its path, first along x and then along y;
+# the tree's nets are kept from the repairs, which would otherwise string buffers along them
+proc connect_through {prefix net from item} {
+    global block db segment
+    lassign $from x0 y0
+    lassign $item x1 y1 iterm
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {int(ceil($length / double($segment))) - 1}]
+    set cells {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$step * $length / double($count + 1)}]
+        if {$along <= abs($dx)} {
+            set x [expr {round($x0 + ($dx < 0 ? -$along : $along))}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {round($y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+        }
+        set name ${prefix}_repeater_[incr ::repeater_count]
+        set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net]
+        [$repeater findITerm X] connect $net
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        lappend cells $name
+    }
+    $iterm connect $net
+    return $cells
+}
+
+proc split_parts {items parts} {
+    if {$parts <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    set lower [expr {$parts / 2}]
+    concat [split_parts [lrange $sorted 0 [expr {$half - 1}]] $lower] [split_parts [lrange $sorted $half end] [expr {$parts - $lower}]]
+}
+
+proc add_buffer {prefix master x y} {
+    global block db
+    set name ${prefix}_[incr ::buffer_count]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    [$buffer findITerm X] connect [odb::dbNet_create $block ${name}_net]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# from a buffer toward its loads: each part of the loads gets a buffer at the corner of its box
+# nearest to the parent, so that no path turns back on itself
+proc grow {prefix net from items depth} {
+    set cells {}
+    if {$depth == 0} {
+        foreach item $items {
+            lappend cells {*}[connect_through $prefix $net $from $item]
+        }
+        return $cells
+    }
+    lassign $from x0 y0
+    foreach part [split_parts $items [expr {min(8, [llength $items])}]] {
+        set xs [lmap item $part {lindex $item 0}]
+        set ys [lmap item $part {lindex $item 1}]
+        set x [expr {min(max($x0, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+        set y [expr {min(max($y0, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+        set buffer [add_buffer $prefix sg13g2_buf_16 $x $y]
+        lappend cells [$buffer getName]
+        lappend cells {*}[connect_through $prefix $net $from [list $x $y [$buffer findITerm A]]]
+        lappend cells {*}[grow $prefix [[$buffer findITerm X] getNet] [list $x $y] $part [expr {$depth - 1}]]
+    }
+    return $cells
+}
+
+# clusters of 8 neighbouring loads, each driven from its centre, then a tree grown from a buffer
+# at the root's driver out to the clusters
+proc build_tree {prefix root leaves} {
+    global block
+    set loads [lmap iterm $leaves {concat [location [$iterm getInst]] [list $iterm]}]
+    set cells {}
+    set clusters {}
+    foreach group [split_groups $loads 8] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+        set buffer [add_buffer $prefix sg13g2_buf_4 $x $y]
+        lappend cells [$buffer getName]
+        foreach item $group {
+            lappend cells {*}[connect_through $prefix [[$buffer findITerm X] getNet] [list $x $y] $item]
+        }
+        lappend clusters [list $x $y [$buffer findITerm A]]
+    }
+    set depth 0
+    while {pow(8, $depth + 1) < [llength $clusters]} {
+        incr depth
+    }
+
+    set from [location [[driver_of $root] getInst]]
+    set top [add_buffer $prefix sg13g2_buf_16 {*}$from]
+    [$top findITerm A] connect $root
+    lappend cells [$top getName]
+    lappend cells {*}[grow $prefix [[$top findITerm X] getNet] $from $clusters $depth]
+
+    set_dont_touch [get_cells $cells]
+    set_dont_touch [get_nets [lmap name $cells {[[[$block findInst $name] findITerm X] getNet] getName}]]
+    return [expr {$depth + 2}]
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$pin getNet]
+    while {[set driver [driver_of $net]] ne "" && [is_repeater [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    dict set roots [$net getName] $net
+}
+
+set tree_count {}
+set reset_trees {}
+set repeater_count 0
+set buffer_count 0
+set segment [expr {round(350.0 * [$block getDbUnitsPerMicron])}]
+dict for {name root} $roots {
+    set leaves {0 {} 1 {}}
+    set repeaters {}
+    set pending [list [list $root 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net parity
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend repeaters $inst
+                set inverting [string match sg13g2_inv_* [[$inst getMaster] getName]]
+                lappend pending [list [[driver_pin $inst] getNet] [expr {$parity ^ $inverting}]]
+            } else {
+                dict lappend leaves $parity $iterm
+            }
+        }
+    }
+    set total [expr {[llength [dict get $leaves 0]] + [llength [dict get $leaves 1]]}]
+    if {$total <= 8} {
+        continue
+    }
+    set driver_location [location [[driver_of $root] getInst]]
+    foreach inst $repeaters {
+        set output [[driver_pin $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach parity {0 1} {
+        foreach iterm [dict get $leaves $parity] {
+            $iterm disconnect
+        }
+    }
+
+    set clock ""
+    foreach iterm [concat [dict get $leaves 0] [dict get $leaves 1]] {
+        if {[[$iterm getInst] findITerm CLK] ne "NULL"} {
+            set clock [get_full_name [lindex [get_property [get_pins [[$iterm getInst] getName]/CLK] clocks] 0]]
+            break
+        }
+    }
+    dict incr tree_count $clock
+    set prefix "reset_tree_${clock}_[dict get $tree_count $clock]"
+    set levels [build_tree $prefix $root [dict get $leaves 0]]
+
+    # the inverted loads hang on one inverter at the root
+    set inverted [llength [dict get $leaves 1]]
+    if {$inverted} {
+        set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] ${prefix}_inverter]
+        set net [odb::dbNet_create $block ${prefix}_inverted]
+        [$inverter findITerm A] connect $root
+        [$inverter findITerm Y] connect $net
+        $inverter setLocation {*}$driver_location
+        $inverter setPlacementStatus PLACED
+        set_dont_touch [get_cells ${prefix}_inverter]
+        build_tree ${prefix}_inverted $net [dict get $leaves 1]
+    }
+    dict set reset_trees $prefix [list $name [concat [dict get $leaves 0] [dict get $leaves 1]]]
+    puts "$prefix: [expr {$total - $inverted}] loads and $inverted inverted loads from $name in $levels levels, [llength $repeaters] repeaters removed"
+}
+global_connect
+detailed_placement
+
+# clock trees: the kit's fanout limit of 8 holds at every level; the root nets get no
+# double-spacing rule, since they pass the corners of link B's stack where a gcell holds six
+# upright tracks
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -no_tree_balance -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# registers at an SRAM port's pins, through any buffers that repair put between them, and
+# their mean clock arrival at the slow corner
+proc port_registers {inst port} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {![string match ${port}_* $mterm] || [string match *CLK $mterm] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pending [list [$iterm getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst} {
+                    continue
+                }
+                if {[[$cell getMaster] isSequential] && [$cell findITerm CLK] ne "NULL"} {
+                    dict set registers [$cell getName] [$cell findITerm CLK]
+                } elseif {[is_repeater $cell] && [$other isInputSignal] == [$iterm isOutputSignal]} {
+                    set next [expr {[$other isInputSignal] ? [driver_pin $cell] : [$cell findITerm A]}]
+                    lappend pending [$next getNet]
+                }
+            }
+        }
+    }
+    dict values $registers
+}
+proc arrival {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+proc mean_arrival {iterms} {
+    expr {[tcl::mathop::+ {*}[lmap iterm $iterms {arrival $iterm}]] / [llength $iterms]}
+}
+
+# the channel registers of each SRAM port take their clock through buffers of their own, stage
+# by stage until the macro's clock leads them by the planned margin; the lead widens the read
+# data setup margin and covers most of the macro's input hold, and the leaf nets keep their fanout
+set lead $::env(SRAM_CLOCK_LEAD)
+set delay_cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach port {A B} {
+        set registers [port_registers $inst $port]
+        set groups {}
+        foreach register $registers {
+            dict lappend groups [[$register getNet] getName] [[$register getInst] getName]/CLK
+        }
+        set nets {}
+        for {set stage 1} {$stage <= 3} {incr stage} {
+            estimate_parasitics -placement
+            set reached [expr {[mean_arrival $registers] - [arrival [$inst findITerm ${port}_CLK]]}]
+            if {$reached >= $lead - 0.05} {
+                break
+            }
+            set index 0
+            set next {}
+            foreach pins [dict values $groups] net $nets {
+                set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${port}_delay_${stage}_[incr index]
+                if {$stage == 1} {
+                    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name $name -net_name $name]
+                } else {
+                    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name $name -net_name $name]
+                }
+                lappend delay_cells [get_full_name $buffer]
+                lappend next [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
+            }
+            set nets $next
+        }
+        puts [format "%s/%s_CLK: %d registers on %d nets, %d stages, lead %.3f ns" [$inst getName] $port \
+            [llength $registers] [dict size $groups] [expr {$stage - 1}] $reached]
+    }
+}
+set_dont_touch [get_cells $delay_cells]
+
+# port budgets follow the tree, so the constraints are read again now that it stands
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# repair at both corners
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose -report_file_name $::env(FLOW_DIR)/cts_check.rpt
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# insertion of each tree at the slow corner, which the tree must keep within its budget
+set budgets {clk_core 3.0 clk_lnka 2.7 clk_lnkb 2.7 clk_reg 2.7}
+set over {}
+puts [format "%-10s %10s %10s %10s %10s" clock "min (ns)" "mean (ns)" "max (ns)" budget]
+dict for {clock budget} $budgets {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "%-10s %10.3f %10.3f %10.3f %10.1f" $clock [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $latest $budget]
+    if {$latest > $budget} {
+        lappend over $clock
+    }
+}
+
+# lead of each SRAM port's clock ahead of its registers
+puts [format "%-36s %10s %10s" "SRAM clock pin" "lead (ns)" registers]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach port {A B} {
+        set registers [port_registers $inst $port]
+        set lead [expr {[mean_arrival $registers] - [arrival [$inst findITerm ${port}_CLK]]}]
+        puts [format "%-36s %10.3f %10d" [$inst getName]/${port}_CLK $lead [llength $registers]]
+    }
+}
+
+# reset release trees, from the synchronizer's output to the reset pins
+puts [format "%-28s %10s %10s %10s" "reset tree" loads "min (ns)" "max (ns)"]
+dict for {prefix tree} $reset_trees {
+    lassign $tree root leaves
+    set start [arrival [driver_of [$block findNet $root]]]
+    set arrivals [lmap iterm $leaves {expr {[arrival $iterm] - $start}}]
+    puts [format "%-28s %10d %10.3f %10.3f" $prefix [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+# delay ahead of the link data input registers, which holds the window at the pin
+set counts {}
+foreach port [$block getBTerms] {
+    if {![string match lnk?_data* [$port getName]]} {
+        continue
+    }
+    set count 0
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+                incr count
+                set next [[driver_pin [$iterm getInst]] getNet]
+            }
+        }
+        set net $next
+    }
+    lappend counts $count
+}
+puts [format "link data inputs: %d, cells ahead of their registers %d to %d, %d in all" [llength $counts] \
+    [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] [tcl::mathop::+ {*}$counts]]
+
+if {[llength $over]} {
+    error "clock insertion over its budget: $over"
+}
+
+write_db $::env(FLOW_DIR)/cts.odb
+write_def $::env(FLOW_DIR)/cts.def

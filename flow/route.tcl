@@ -1,0 +1,88 @@
+set_thread_count $::env(PNR_THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+foreach lib $::env(SRAM_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $::env(FAST_LIB)
+foreach lib $::env(SRAM_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_DIR)/cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# global routing on Metal2 to Metal5, with Metal1 for pin access only; the lower layers keep
+# a reserve for the cells' pins and the detailed router's detours
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# detailed routing starts only from a global route without overflow; the router writes its
+# congestion report only when some gcell edge overflows
+set congestion $::env(FLOW_DIR)/route_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+if {[file exists $congestion]} {
+    error "global route overflows, see $congestion"
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global routes, then route the changed nets again
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# antenna diodes on the global routes, which leaves bridges to the detailed router
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+detailed_route -verbose 1
+
+# repair on extracted wires, where the macros' input hold reads up to 0.2 ns worse than on
+# global routes, and route the changed nets again
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1
+check_antennas -report_file $::env(FLOW_DIR)/route_antenna.rpt
+
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(FLOW_DIR)/route.odb
+write_def $::env(FLOW_DIR)/route.def
