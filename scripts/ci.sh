@@ -24,6 +24,7 @@ step() {
 
 step bench-coverage-mutants make bench
 step flow make place
+step route make final
 step early make early
 step floorplan make check-floorplan
 step scan make scan-sim
