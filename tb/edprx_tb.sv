@@ -3,7 +3,7 @@
 module edprx_tb;
   import edprx_tb_pkg::*;
 
-  localparam int LANE_FIFO_DEPTH = 40;
+  localparam int LANE_FIFO_DEPTH = 48;
   localparam real LINK_NS = 7.407;
   // a link leaves reset 16 + 8 link cycles and up to two channel rounds after its reset ends
   localparam real LINK_START_NS = 1000.0;
@@ -96,6 +96,8 @@ module edprx_tb;
   rng_c rng;
   rng_c ready_rng;
   rng_c glitch_rng;
+  rng_c port_rng;
+  rng_c place_rng;
 
   // traffic
   bit producing = 0;
@@ -332,7 +334,7 @@ module edprx_tb;
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = address;
-    reg_wdata = data;
+    reg_wdata = write ? data : port_rng.next();
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -343,12 +345,18 @@ module edprx_tb;
     reg_latency = waited;
     result = reg_rdata_seen;
     #1.0;
-    reg_req = 1'b0;
-    reg_we = 1'b0;
-    reg_addr = 8'h00;
-    reg_wdata = 32'h0;
+    port_idle();
     reg_serving++;
   endtask
+
+  // without reg_req the other inputs may hold anything
+  function automatic void port_idle();
+    int unsigned value = port_rng.next();
+    reg_req = 1'b0;
+    reg_we = value[8];
+    reg_addr = value[7:0];
+    reg_wdata = port_rng.next();
+  endfunction
 
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] unused;
@@ -494,7 +502,8 @@ module edprx_tb;
     chk.disrupt($realtime, realign_frames);
   endtask
 
-  task automatic reset_link(int x, int cycles = 3);
+  // with late at 0 to 3 the lanes are placed anew during the reset, that lane last by a cycle or more
+  task automatic reset_link(int x, int cycles = 3, int late = -1);
     if (x == 0)
       @(posedge clk_lnk[0]);
     else
@@ -503,6 +512,12 @@ module edprx_tb;
     rst_lnk_n[x] = 1'b0;
     source[x].garbage = 1;
     chk.disrupt($realtime, 2);
+    if (late >= 0)
+      for (int l = 0; l < 4; l++)
+        if (l == late)
+          source[x].place_lane(l, 7, 39);
+        else
+          source[x].place_lane(l, place_rng.range(0, 3), place_rng.range(0, 39));
     repeat (cycles)
       if (x == 0)
         @(posedge clk_lnk[0]);
@@ -651,6 +666,32 @@ module edprx_tb;
     reg_expect(R_STATUS, 32'h0000_071F);
   endtask
 
+  // the link counters restart at zero after a link reset, and clean traffic adds nothing
+  task automatic expect_link_counters_zero(int x);
+    reg_expect(x ? R_ERRORS_B : R_ERRORS_A, 32'h0);
+    reg_expect(x ? R_ALIGN_B : R_ALIGN_A, 32'h0);
+  endtask
+
+  // one BS on one lane arrives as a data symbol, which restarts the aligner. The group that
+  // follows can close early and restart once more, because the broken lane's previous marker
+  // then lies two lines back.
+  task automatic break_marker(int x);
+    logic [31:0] restarts_before;
+    logic [31:0] restarts_after;
+    int l = place_rng.range(0, 3);
+    reg_read(x ? R_ALIGN_B : R_ALIGN_A, restarts_before);
+    chk.disrupt($realtime, realign_frames);
+    source[x].lane[l].bs_corruptions = 1;
+    while (source[x].lane[l].bs_corruptions != 0)
+      link_wait(x, 1);
+    chk.disrupt($realtime, realign_frames);
+    ns_wait(ROUNDS_NS + 200.0);
+    reg_read(x ? R_ALIGN_B : R_ALIGN_A, restarts_after);
+    if (restarts_after[15:0] == restarts_before[15:0])
+      fail($sformatf("no aligner restart of link %0d counted after a broken BS", x));
+    wait_recovered();
+  endtask
+
   task automatic expect_no_overflow();
     reg_expect(R_ALIGN_A, 32'h0, 32'hFFFF_0000);
     reg_expect(R_ALIGN_B, 32'h0, 32'hFFFF_0000);
@@ -797,6 +838,8 @@ module edprx_tb;
     logic [31:0] data;
     int code_a;
     int code_b;
+    int vote_a;
+    int vote_b;
     int first;
     for (int x = 0; x < 2; x++) begin
       source[x].tu_data = 32;
@@ -827,13 +870,16 @@ module edprx_tb;
       link_wait(1, 1);
     source[1].lane[2].fe_corruptions = 1;
 
-    // code and disparity errors from frame 4 on must not disturb the output
+    // code and disparity errors from frame 4 on must not disturb the output, nor may lone control
+    // symbols in blanking, sent on every lane in slots 1 to 3, each of which is one vote error
     while (source[0].current == null || source[0].current.frame != video.frames[first + 4])
       link_wait(0, 1);
-    source[0].lane[1].code_errors = 3;
+    source[0].lane[1].code_errors = 4;
     source[0].lane[3].disparity_errors = 2;
-    source[1].lane[0].code_errors = 2;
+    source[1].lane[0].code_errors = 4;
     source[1].lane[3].disparity_errors = 4;
+    source[0].strays = 12;
+    source[1].strays = 12;
     wait_frames_out();
     ns_wait(1500.0);
     if (source[0].injections_pending() != 0 || source[1].injections_pending() != 0)
@@ -847,6 +893,12 @@ module edprx_tb;
       fail($sformatf("ERRORS_A counts %0d code and disparity errors, %0d were sent", errors_a[15:0], code_a));
     if (errors_b[15:0] != code_b)
       fail($sformatf("ERRORS_B counts %0d code and disparity errors, %0d were sent", errors_b[15:0], code_b));
+    vote_a = source[0].strays_done;
+    vote_b = source[1].strays_done + source[1].lane[2].fe_corruptions_done;
+    if (errors_a[31:16] != vote_a)
+      fail($sformatf("ERRORS_A counts %0d vote errors, %0d were sent", errors_a[31:16], vote_a));
+    if (errors_b[31:16] != vote_b)
+      fail($sformatf("ERRORS_B counts %0d vote errors, %0d were sent", errors_b[31:16], vote_b));
     reg_expect(R_ALIGN_A, align_a, 32'h0000_FFFF);
     reg_expect(R_ALIGN_B, align_b, 32'h0000_FFFF);
     reg_read(R_IRQ_STATUS, data);
@@ -862,6 +914,7 @@ module edprx_tb;
     logic [31:0] data;
     logic [31:0] realigns;
     logic [31:0] realigns_before;
+    logic [31:0] realigns_after;
     real phase;
     int drops = x == 0 ? 4 : 16;
     real skew;
@@ -913,8 +966,15 @@ module edprx_tb;
         fail($sformatf("IRQ_STATUS %02h lacks LOCK_LOST of link %0d", data, x));
       if (!reg_irq_seen)
         fail("reg_irq low with LOCK_LOST set and enabled");
-      reg_write(R_IRQ_STATUS, 32'h7F);
+
+      // once cleared, REALIGN stays clear while its count stands still
       reg_read(R_REALIGN, realigns);
+      reg_write(R_IRQ_STATUS, 32'h7F);
+      ns_wait(ROUNDS_NS);
+      reg_read(R_IRQ_STATUS, data);
+      reg_read(R_REALIGN, realigns_after);
+      if (realigns_after[15:0] == realigns[15:0] && data[IRQ_REALIGN])
+        fail($sformatf("REALIGN set again with the count standing at %0d", realigns[15:0]));
       note($sformatf("drop %0d: link B %0.0f ns after link A, frame gap %0.0f ns, %0d realignments, %0d marker mismatches", i, source[1].offset_ns - source[0].offset_ns, traffic_gap, realigns[15:0] - realigns_before[15:0], realigns[31:16] - realigns_before[31:16]));
     end
     producing = 0;
@@ -1000,12 +1060,20 @@ module edprx_tb;
     wait_recovered();
     ready_mode = READY_RANDOM;
 
-    // each link alone
+    // each link alone, with an inversion programmed and after an aligner restart; every reset
+    // places another lane last, so that each lane once closes the aligner's group
     for (int x = 0; x < 2; x++) begin
       note($sformatf("link %0d reset alone", x));
-      ns_wait(rng.range(0, 800));
-      reset_link(x);
+      set_link(x, 1, x ? 4'b0100 : 4'b0010);
+      disrupt_scheduled();
       wait_recovered();
+      break_marker(x);
+      for (int late = 0; late < 4; late++) begin
+        ns_wait(rng.range(0, 800));
+        reset_link(x, 3, late);
+        wait_recovered();
+        expect_link_counters_zero(x);
+      end
     end
 
     // register alone, with every control away from its default
@@ -1025,6 +1093,25 @@ module edprx_tb;
     disrupt_scheduled();
     wait_recovered();
     expect_status_up();
+
+    // a link reset inside a long register reset: with no control copy to start from, link A
+    // must stay in reset and the output stopped until the register bank is back
+    note("link A reset inside a register reset");
+    ns_wait(rng.range(0, 800));
+    @(posedge clk_reg);
+    #1.0;
+    rst_reg_n = 1'b0;
+    reset_link(0);
+    ns_wait(LINK_START_NS);
+    chk.forbid = 1;
+    ns_wait(3000.0);
+    chk.forbid = 0;
+    @(posedge clk_reg);
+    #1.0;
+    rst_reg_n = 1'b1;
+    chk.disrupt($realtime + LINK_START_NS, realign_frames);
+    wait_recovered();
+    expect_link_counters_zero(0);
 
     // all together, each at its own minimum length
     note("all resets together");
@@ -1073,6 +1160,7 @@ module edprx_tb;
       link_wait(0, k);
       reset_link(0);
       wait_recovered();
+      expect_link_counters_zero(0);
     end
 
     // register reset swept over the cycles after a control write that must not survive it
@@ -1100,6 +1188,7 @@ module edprx_tb;
     int frames_before;
     logic [31:0] count_before;
     logic [31:0] count_after;
+    logic [31:0] irq_after;
     bit stop;
     int high_for;
     source[0].tu_data = 40;
@@ -1122,19 +1211,41 @@ module edprx_tb;
     ns_wait(1500.0);
     reg_expect(R_STATUS, 32'h0000_0700);
 
-    // read and write
+    // a register reset while link B has no clock: COPY_B waits for a round with link B
+    link_running[1] = 0;
+    ns_wait(400.0);
+    reset_register(3, R_STATUS, 32'h0);
+    ns_wait(1500.0);
+    reg_expect(R_STATUS, 32'h0000_0300);
+    link_running[1] = 1;
+    ns_wait(1500.0);
+    reg_expect(R_STATUS, 32'h0000_0700);
+
+    // read and write; every read drives random data on reg_wdata, which must change nothing
     reg_write(R_CTRL, 32'hFFFF_FFFE);
-    reg_expect(R_CTRL, 32'h0000_FF02);
+    repeat (2)
+      reg_expect(R_CTRL, 32'h0000_FF02);
     reg_write(R_CTRL, 32'h5A5A_A5A4);
-    reg_expect(R_CTRL, 32'h0000_A500);
+    repeat (2)
+      reg_expect(R_CTRL, 32'h0000_A500);
     reg_write(R_CTRL_LINKA, 32'hFFFF_FFFF);
-    reg_expect(R_CTRL_LINKA, 32'h0000_00F1);
+    repeat (2)
+      reg_expect(R_CTRL_LINKA, 32'h0000_00F1);
+    reg_write(R_CTRL_LINKA, 32'h0000_0000);
+    repeat (2)
+      reg_expect(R_CTRL_LINKA, 32'h0000_0000);
     reg_write(R_CTRL_LINKB, 32'hA5A5_A5A4);
-    reg_expect(R_CTRL_LINKB, 32'h0000_00A0);
+    repeat (2)
+      reg_expect(R_CTRL_LINKB, 32'h0000_00A0);
+    reg_write(R_CTRL_LINKB, 32'h5A5A_5A5B);
+    repeat (2)
+      reg_expect(R_CTRL_LINKB, 32'h0000_0051);
     reg_write(R_IRQ_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(R_IRQ_ENABLE, 32'h0000_007F);
+    repeat (2)
+      reg_expect(R_IRQ_ENABLE, 32'h0000_007F);
     reg_write(R_IRQ_ENABLE, 32'h0);
-    reg_expect(R_IRQ_ENABLE, 32'h0);
+    repeat (2)
+      reg_expect(R_IRQ_ENABLE, 32'h0);
     if (reg_irq_seen)
       fail("reg_irq high with nothing set");
 
@@ -1183,6 +1294,18 @@ module edprx_tb;
       fail($sformatf("IRQ_STATUS %02h lacks CODE_B or FRAME", data));
     if (reg_irq_seen)
       fail("reg_irq high with IRQ_ENABLE at 0");
+
+    // writes of all ones to read-only and unused addresses clear no IRQ_STATUS bit
+    for (int a = 0; a < 256; a++)
+      if (a == R_ID || a == R_STATUS || a > R_CLEAR)
+        reg_write(a[7:0], 32'hFFFF_FFFF);
+    reg_read(R_IRQ_STATUS, irq_after);
+    if ((irq_after & data) != data)
+      fail($sformatf("IRQ_STATUS went from %02h to %02h under writes to other addresses", data, irq_after));
+    reg_expect(R_CTRL, CTRL_RESET);
+    reg_expect(R_CTRL_LINKA, 32'h1);
+    reg_expect(R_CTRL_LINKB, 32'h1);
+    reg_expect(R_IRQ_ENABLE, 32'h0);
     reg_write(R_IRQ_ENABLE, 32'h1 << IRQ_CODE_B);
     if (reg_irq_seen)
       fail("reg_irq rose in the cycle of the IRQ_ENABLE write");
@@ -1348,6 +1471,9 @@ module edprx_tb;
     rng = new(seed, 1);
     ready_rng = new(seed, 2);
     glitch_rng = new(seed, 3);
+    port_rng = new(seed, 4);
+    place_rng = new(seed, 5);
+    port_idle();
     video = new;
     chk = new(video);
     for (int x = 0; x < 2; x++) begin

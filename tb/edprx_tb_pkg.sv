@@ -8,6 +8,8 @@ package edprx_tb_pkg;
   localparam logic [7:0] K_BE = 8'hFB;
   localparam logic [7:0] K_FS = 8'hFE;
   localparam logic [7:0] K_FE = 8'hF7;
+  // K28.2, a valid control symbol that the link does not use
+  localparam logic [7:0] K_STRAY = 8'h5C;
 
   // register addresses
   localparam logic [7:0] R_ID = 8'h00;
@@ -170,6 +172,7 @@ package edprx_tb_pkg;
         K_SR: sent = 10'b001111_0100;
         K_BE: sent = 10'b110110_1000;
         K_FS: sent = 10'b011110_1000;
+        K_STRAY: sent = 10'b001111_0101;
         default: sent = 10'b111010_1000;
       endcase
       if (disparity)
@@ -210,6 +213,12 @@ package edprx_tb_pkg;
   // invalid 6b sub-block with a 4b sub-block that restores the disparity
   function automatic logic [9:0] code_error(bit disparity);
     return to_field(disparity ? 10'b000011_1011 : 10'b111100_0100);
+  endfunction
+
+  // the primary x.7 where the alternate is required (D.20.P7 at negative, D.11.P7 at positive
+  // disparity); it flips the running disparity, and these two hold no comma of their own
+  function automatic logic [10:0] primary_x7(bit disparity);
+    return {!disparity, to_field(disparity ? 10'b110100_0001 : 10'b001011_1110)};
   endfunction
 
   // an injected code must not form a comma with the symbol before it, or the lane could relock
@@ -384,9 +393,11 @@ package edprx_tb_pkg;
     int code_errors;
     int disparity_errors;
     int fe_corruptions;
+    int bs_corruptions;
     int code_errors_done;
     int disparity_errors_done;
     int fe_corruptions_done;
+    int bs_corruptions_done;
   endclass
 
   typedef enum int {ST_BLANK, ST_GROUP, ST_DATA, ST_PAD} source_state_e;
@@ -421,6 +432,9 @@ package edprx_tb_pkg;
     logic [15:0] lfsr = 16'hFFFF;
     int blanking_starts = 0;
     int srs_sent = 0;
+    // stray control symbols in blanking, one lane and one slot (1 to 3) at a time
+    int strays = 0;
+    int strays_done = 0;
 
     function new(int link, video_c video, rng_c rng);
       this.link = link;
@@ -595,18 +609,38 @@ package edprx_tb_pkg;
       endcase
     endfunction
 
-    function logic [9:0] encode_lane(lane_c target, logic [8:0] symbol, kind_e kind);
+    function logic [9:0] encode_lane(lane_c target, logic [8:0] symbol, kind_e kind, bit stray);
       logic [10:0] coded;
       if (kind == KIND_CONTROL && symbol == {1'b1, K_FE} && target.fe_corruptions > 0) begin
         target.fe_corruptions--;
         target.fe_corruptions_done++;
         symbol = {1'b0, rng.byte_value()};
       end
-      if (kind == KIND_BLANK && target.code_errors > 0 && !false_comma(target.last, code_error(target.disparity))) begin
-        target.code_errors--;
-        target.code_errors_done++;
-        target.last = code_error(target.disparity);
-        return target.last;
+      if (kind == KIND_CONTROL && symbol == {1'b1, K_BS} && target.bs_corruptions > 0) begin
+        target.bs_corruptions--;
+        target.bs_corruptions_done++;
+        symbol = {1'b0, rng.byte_value()};
+      end
+      if (stray) begin
+        coded = encode(K_STRAY, 1, target.disparity);
+        if (!false_comma(target.last, coded[9:0])) begin
+          strays--;
+          strays_done++;
+          target.disparity = coded[10];
+          target.last = coded[9:0];
+          return target.last;
+        end
+      end
+      // every second code error is a primary x.7, which also moves the running disparity
+      if (kind == KIND_BLANK && target.code_errors > 0) begin
+        coded = target.code_errors_done % 2 ? primary_x7(target.disparity) : {target.disparity, code_error(target.disparity)};
+        if (!false_comma(target.last, coded[9:0])) begin
+          target.code_errors--;
+          target.code_errors_done++;
+          target.disparity = coded[10];
+          target.last = coded[9:0];
+          return target.last;
+        end
       end
       if (kind == KIND_PIXEL && target.disparity_errors > 0 && disparity_error_ok(symbol[7:0])) begin
         coded = encode(symbol[7:0], 0, !target.disparity);
@@ -631,6 +665,7 @@ package edprx_tb_pkg;
       logic [23:0] scrambled;
       logic [39:0] fresh;
       logic [79:0] window;
+      int stray_lane;
       for (int s = 0; s < 4; s++) begin
         slot(now, s, symbol, kind);
         if (kind == KIND_CONTROL && symbol[0] == {1'b1, K_SR})
@@ -642,8 +677,9 @@ package edprx_tb_pkg;
             foreach (symbol[l])
               symbol[l][7:0] = symbol[l][7:0] ^ scrambled[7:0];
         end
+        stray_lane = (kind == KIND_BLANK && strays > 0 && s == 1 + strays_done % 3) ? (strays_done / 3) % 4 : -1;
         foreach (lane[l])
-          lane[l].delay.push_back(encode_lane(lane[l], symbol[l], kind));
+          lane[l].delay.push_back(encode_lane(lane[l], symbol[l], kind, l == stray_lane));
       end
       foreach (lane[l]) begin
         for (int s = 0; s < 4; s++)
@@ -676,8 +712,8 @@ package edprx_tb_pkg;
     function int injections_pending();
       int total = 0;
       foreach (lane[l])
-        total += lane[l].code_errors + lane[l].disparity_errors + lane[l].fe_corruptions;
-      return total;
+        total += lane[l].code_errors + lane[l].disparity_errors + lane[l].fe_corruptions + lane[l].bs_corruptions;
+      return total + strays;
     endfunction
   endclass
 
