@@ -5,8 +5,6 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(SRAM_LEFS) {
     read_lef $lef
 }
-# the report times the slow corner alone: with both corners in one session, hold checks at the
-# SRAM pins mixed the corners' clock latencies and read up to 0.3 ns worse than sign-off
 read_liberty $::env(SLOW_LIB)
 foreach lib $::env(SRAM_SLOW_LIBS) {
     read_liberty $lib
@@ -21,12 +19,13 @@ check_placement -verbose -report_file_name $::env(FLOW_DIR)/final_check.rpt
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 
-# timing on extracted wires, after the database is written, since extraction drops the
-# router's patches
+# timing at the slow corner on extracted wires, after the database is written, since
+# extraction drops the router's patches
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# the extraction must reach the timer itself: without it the report reads unloaded wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_tns

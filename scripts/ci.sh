@@ -25,6 +25,7 @@ step() {
 step bench-coverage-mutants make bench
 step flow make place
 step route make final
+step flow-gate scripts/flow_gate.sh
 step early make early
 step floorplan make check-floorplan
 step scan make scan-sim
