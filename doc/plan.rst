@@ -663,8 +663,33 @@ Size
 
 ``LANE_FIFO_DEPTH`` is the only sizing parameter. Its value is set from the
 first full synthesis to come nearest 112,000 placed cells, scan flip-flops,
-clock trees, repair and hold cells included. The count and the choice are
-recorded in the run records.
+clock trees, repair and hold cells included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANE_FIFO_DEPTH
+     - Synthesized cells
+     - Flip-flops
+     - Placed cells
+     - Routed cells
+   * - 40
+     - 79,195
+     - 23,329
+     - 94,351
+     - (not routed)
+   * - 48
+     - 84,006
+     - 25,889
+     - 100,215
+     - 106,018
+
+The figures come from the flow's synthesis and placement logs at each depth
+and, for depth 48, from a routed run of the CI flow at the commit that
+declared RTL freeze. At 40 the design would end near 100,000 cells, so the
+depth is 48, the top of the accepted range, which ends 6,000 cells (5%)
+short of the estimate. No cells are added to reach it. The two links hold
+54,998 of the synthesized cells at depth 48 (27,499 each, buffers aside).
 
 Floorplan
 ---------
@@ -741,3 +766,41 @@ The core reset releases every core flip-flop within one cycle: one
 synchronizer drives a balanced buffer tree of fanout 8 (about 1.7 ns), which
 meets recovery with about 3.5 ns to spare. Its insertion is measured and
 handed off with the clock's.
+
+Verification
+------------
+
+The self-checking testbench (tb/) was written from this document and the
+interface document by authors other than the RTL's. Its twelve runs are listed
+in tb/README.rst. The workload run measures 947.9 Mpixel/s over active lines
+with ``pix_ready`` high (sign-off bench check, figure
+``bench_pixel_rate_mps``), against 938 required. The bit-exact reference model
+(model/) generates link streams from the cases in tests/cases/ and predicts
+their beats and CRCs; it checks itself against the generator's pixels. Unit
+benches for each unit stand in tests/unit/. The sign-off command's coverage
+check reaches its 90% bars, and its mutant check catches 27 of 30 general and
+20 of 20 control mutants. The three general survivors are a bank address
+reset that every path through FLUSH repeats, a synchronizer stage reset that
+a reset of minimum length hides, and an overflow counter above 255 counts.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 01e8076, after the routed runs of the first
+full pass called for no further change. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
+
+Known limits
+------------
+
+- After one BS arrives as data on one lane, the aligner can restart twice.
+  The broken lane's last marker is then two lines back, and the next group can
+  close early with markers of different lines paired, until the following
+  restart. The testbench only requires at least one restart there.
+- The unpacker's assertion of its one-word rule samples on the clock while
+  its reset is released. From a random start state with a link clock edge
+  before the first reset, it can fire before reset has acted. Sign-off's
+  bench and netlist runs are not affected, since the first starts from zero
+  and the second has no assertions.
+- The protocol models do not include the half realignment or the aligner's
+  group rule, which were added after them.
