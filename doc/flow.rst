@@ -39,7 +39,7 @@ Running the flow
      - ``route.odb``, ``route.def``, ``logs/route.log``
    * - ``make final``
      - ``flow/finish.tcl``
-     - ``final.odb``, ``final.def``, ``logs/final.log``
+     - ``final.odb``, ``final.def``, ``final.spef``, ``logs/final.log``
    * - ``make gds``
      - ``flow/gds.py``
      - ``final.gds``
@@ -540,8 +540,10 @@ On the global routes the stage repairs electrical limits, setup and hold, puts
 antenna diodes (``sg13g2_antennanp``) where needed and routes the changed nets
 again. Detailed routing follows. The design is then extracted, setup and hold
 are repaired once more on the extracted wires, and the changed nets are routed
-again. This last round is needed because the SRAMs' input hold reads up to
-0.2 ns worse on extracted wires than on global routes.
+again. This last round is needed because hold at the SRAM inputs reads worse on
+extracted wires than on global routes, and it adds about 700 hold cells. Note
+that timing sees an extraction only once it has been written as SPEF and read
+back, which both stages do.
 
 Final database and GDS
 ----------------------
@@ -549,7 +551,8 @@ Final database and GDS
 ``flow/finish.tcl`` fills the rows with ``sg13g2_fill_*`` cells and no decap
 cells, since the kit's decap cells break its Metal1 spacing rule, connects the
 supplies, and writes ``final.odb`` and ``final.def``, which sign-off reads. It
-then extracts the design and reports timing and electrical limits to its log.
+then extracts the design into ``final.spef`` and reports timing at the slow
+corner and the electrical limits to its log.
 ``flow/gds.py`` is run by KLayout. It reads ``final.def`` with the kit's LEF
 files given by their full paths, replaces every cell by its layout from the
 kit's GDS (standard cells and both SRAMs) and writes ``final.gds``. It fails

@@ -49,9 +49,9 @@ proc split_groups {items size} {
     concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
 }
 
-# reset release trees: placement buffered each synchronized reset as a chain of buffers and
-# inverter pairs, which is taken out here and replaced by a tree of fanout 8 whose leaves all
-# sit at the same depth; loads behind an odd number of inverters get a tree of their own
+# reset release trees: placement left each synchronized reset as a chain of buffers and
+# inverter pairs, which is replaced here by a tree of fanout 8 with all its loads at one depth;
+# loads behind an odd number of inverters get a tree of their own
 proc is_repeater {inst} {
     regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }

@@ -24,8 +24,11 @@ write_def $::env(FLOW_DIR)/final.def
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-# the extraction must reach the timer itself: without it the report reads unloaded wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# timing sees the extraction only once it has been read back as SPEF, and reads unloaded
+# wires otherwise
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/final.spef
+read_spef $::env(FLOW_DIR)/final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -66,9 +66,13 @@ report_tns
 detailed_route -verbose 1
 
 # repair on extracted wires, where the macros' input hold reads up to 0.2 ns worse than on
-# global routes, and route the changed nets again
+# global routes, and route the changed nets again; timing sees the extraction only once it
+# has been read back as SPEF
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(FLOW_DIR)/route.spef
 extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
@@ -80,6 +84,8 @@ detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1
 check_antennas -report_file $::env(FLOW_DIR)/route_antenna.rpt
 
 extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

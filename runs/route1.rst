@@ -60,12 +60,5 @@ setting only removes capacity, and the overflow rose to 1,031 tracks.
 Slack is read on the global routes before the stage's repair.
 
 Detailed routing of an earlier database with 11 tracks of overflow ended
-clean, with no violation and no antenna fault, in 8 seconds. Extraction then
-showed hold misses at the SRAM address inputs that the global routes had
-hidden::
-
-    g_data[1].u_bank_a.u_macro/B_ADDR[0] (RM_IHPSG13_2P_256x32_c2_bm_bist)    1.60    1.43   -0.18 (VIOLATED)
-
-A repair on the extracted wires with incremental routing mended them with 17
-hold cells (hold +0.10 ns, setup +0.31 ns), and became the last step of the
-routing stage.
+clean, with no violation and no antenna fault, in 8 seconds, so the reserves
+above cost the detailed router nothing.

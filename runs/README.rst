@@ -1,0 +1,80 @@
+Runs
+====
+
+Each run below changed a setting or a script, or showed where the design
+stands. Slack is in ns at the slow corner for setup and the worse corner for
+hold. Overflow is the global route's, in tracks. Router violations are counted
+after detailed routing. Area is the placed cells, SRAMs included, as a share
+of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router violations
+     - Area (%)
+     - Record
+   * - cts1
+     - clock trees
+     - -0.01
+     - -0.03
+     - +0.10
+     - 517
+     - not routed
+     - 59.3
+     - cts1.rst
+   * - cts2
+     - clock trees
+     - +0.01
+     - 0
+     - +0.10
+     - 310
+     - not routed
+     - 59.3
+     - cts1.rst, cts2.rst
+   * - cts3
+     - clock trees
+     - +0.36
+     - 0
+     - +0.10
+     - 0
+     - not routed
+     - 59.3
+     - cts2.rst
+   * - route1
+     - detailed routing
+     - +0.23
+     - 0
+     - +0.10
+     - 11
+     - 0
+     - 59.3
+     - route1.rst
+   * - final1
+     - sign-off
+     - +0.30
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 59.6
+     - route2.rst, final1.rst
+   * - final2
+     - sign-off
+     - +0.30
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 59.6
+     - final2.rst
+
+The figures of cts1 to route1 come from the flow's own estimates on placement
+or global routes, with both corners in one session. Those of final1 and final2
+are sign-off's, on its own extraction, one corner at a time. The layout picture
+of the routed design is ``edprx.png``.
