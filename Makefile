@@ -29,8 +29,10 @@ model:
 vectors:
 	$(MAKE) -f model/Makefile vectors
 
-signoff:
+# the whole sign-off on a layout rebuilt from committed files, then the own checks
+signoff: $(FINAL_GDS)
 	$(SIGNOFF) --out build/signoff/edprx
+	$(MAKE) own-checks
 
 # own checks, beside sign-off
 .PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv

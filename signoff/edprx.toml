@@ -79,10 +79,15 @@ reason = "half handshake levels, each held until the other side answers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_channel*req*", "*u_channel*ack*"]
+from = ["*_channel.req", "*channel.ack"]
 reason = "register channel round levels"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*ctl_held*", "*sts_held*"]
 reason = "register channel words, held while the level that qualifies them passes a synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide, and no writable register field lies above bit 15"
