@@ -399,13 +399,36 @@ Reset trees
 Placement leaves each synchronized reset as a chain of buffers and inverter
 pairs, which releases the far flip-flops up to 5 ns after the near ones. The
 stage takes the chains out and builds one tree for each reset that drives more
-than eight pins. The loads are first grouped into clusters of up to eight
-neighbours, each driven by a buffer at its centre. A tree of fanout 8 is then
-grown from a buffer beside the driver toward the clusters. Each of its buffers
+than eight pins.
+
+Each tree is driven by the scan bypass multiplexer behind its synchronizer's
+last stage. Placement can leave that stage far from the multiplexer: link B's
+domain reset register stood 1,134 um away, behind eleven repair buffers that
+took 2.1 ns. The stage therefore moves the register beside the multiplexer and
+takes out the buffers between them; the repairs after the tree buffer the
+register's other loads (its scan successor) where they are far.
+
+The loads are first grouped into clusters of up to eight neighbours, each
+driven by a ``sg13g2_buf_8`` at its centre. A tree of fanout 8 is then grown
+from a buffer beside the driver toward the clusters. Each of its buffers
 stands at the corner of its part of the die nearest to its parent, so that no
 path turns back, and a wire longer than 350 um gets a repeater every 350 um or
 less. The tree's cells and nets are held with ``set_dont_touch``, because the
 repairs would otherwise string buffers along them again.
+
+A tree built so releases its near clusters long before its far ones (2.2 ns
+apart for the core reset on placement parasitics). ``flow/reset_pad.tcl``
+pads the early clusters: a cluster that releases its pins earlier than the
+tree's latest cluster by more than a window gets a delay cell
+(``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_buf_2``, by the
+shortfall) ahead of its buffer, pass by pass. Placement parasitics make the
+long branches slower than they turn out once routed, so the clock tree stage
+pads only to a window of 0.45 ns (``RESET_SKEW_WINDOW``). The routing stage
+pads once more on the extracted wires of the first detailed route, to a window
+of 0.25 ns (``RESET_ECO_WINDOW``), with a chain of cells whose delays it reads
+from the pads that already stand, before its last repair and routing round.
+The padding raises no tree's latest release, so the insertion stays that of the
+longest branch.
 
 .. list-table::
    :header-rows: 1
@@ -413,31 +436,28 @@ repairs would otherwise string buffers along them again.
    * - Tree
      - Driver
      - Loads
-     - Delay, slow corner (ns)
      - Budget (ns)
    * - ``reset_tree_clk_core_1``
      - core reset synchronizer
      - 686
-     - 0.76 to 2.93
      - 3.0
    * - ``reset_tree_clk_lnka_1``, ``reset_tree_clk_lnkb_1``
      - link reset synchronizer (root part)
      - 87
-     - 1.00 to 2.05
      - 2.7
    * - ``reset_tree_clk_lnka_2``, ``reset_tree_clk_lnkb_2``
      - link control (gated part)
      - 594
-     - 0.68 to 1.78
      - 2.7
    * - ``reset_tree_clk_reg_1``
      - register reset synchronizer
      - 430
-     - 0.50 to 0.83
      - 2.7
 
-The delay counts from the output of the synchronizer's scan bypass to the reset
-pins. The stage log lists each tree's figures again on every run.
+The stage log lists each tree's spread over its clusters on every pass, and the
+routing stage's log lists it again on the routed wires. The measured insertion
+and skew of every tree at both corners are in the insertion check
+(``make insertion``, in the checks document).
 
 Clock trees
 ~~~~~~~~~~~
@@ -452,7 +472,9 @@ get no double-spacing rule, because they pass the corners of link B's stack,
 where a gcell holds only six upright tracks.
 
 The stage stops when a clock's latest register arrival at the slow corner
-exceeds its insertion budget.
+exceeds its insertion budget. The table gives the stage's own figures on
+placement parasitics with both corners loaded (flow at the commit that added
+the reset padding); the routed figures are in the insertion check.
 
 .. list-table::
    :header-rows: 1
@@ -462,33 +484,44 @@ exceeds its insertion budget.
      - Latest (ns)
      - Budget (ns)
    * - ``clk_core``
-     - 1.60
-     - 1.95
+     - 1.71
+     - 1.91
      - 3.0
    * - ``clk_lnka``
-     - 2.00
-     - 2.19
+     - 2.01
+     - 2.03
      - 2.7
    * - ``clk_lnkb``
-     - 2.02
-     - 2.41
+     - 2.05
+     - 2.08
      - 2.7
    * - ``clk_reg``
-     - 0.81
-     - 0.81
+     - 0.71
+     - 0.71
      - 2.7
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-Each SRAM port's clock must lead the registers at its pins by 0.3 to 0.4 ns
+Each SRAM port's clock should lead the registers at its pins by 0.3 to 0.4 ns
 (``SRAM_CLOCK_LEAD`` is 0.35 ns). The SRAMs stay sinks of the tree, and the
-registers at each port take their clock through buffers of their own. For every
-leaf net that reaches such registers, one ``sg13g2_buf_2`` is put between the
-net and those registers, so the leaf nets keep their fanout. A second and third
-stage are added while the lead stays below 0.30 ns. One stage gives leads of
-0.31 to 0.40 ns on all twenty ports. The registers are found by their nets to
-the macro's pins, through any buffers that repair has put between them.
+registers at each port take their clock through buffers of their own. The
+registers of one port on one leaf net form a group; a group whose mean lead is
+below 0.30 ns gets one ``sg13g2_buf_2`` between the leaf net and its registers,
+so the leaf nets keep their fanout, and a second and third stage follow while
+the lead stays short. A stage that takes a group's latest register more than
+0.5 ns (``SRAM_LEAD_CAP``) behind the earliest clock pin of its domain is taken
+back, so that the leads stay inside the 0.6 ns skew target with room for
+routing. The registers are found by their nets to the macro's pins, through
+any buffers that repair has put between them.
+
+Without the cap, one stage on every group of a port gave leads of 0.31 to
+0.40 ns on average, but single registers of link B's write ports reached
+0.67 ns behind the domain's earliest SRAM clock pin once routed, over the skew
+target. With the cap, the read ports (core clock) keep leads of 0.34 to
+0.36 ns, and the write ports (link clocks), whose registers are spread wider
+than the domain's floor allows, keep 0.15 to 0.21 ns. The write ports' input
+hold is then met by the hold repair with delay cells rather than by the lead.
 
 Hanging the SRAM clock pins on an earlier net of the tree, which was tried
 first, breaks the fanout limit of 8, because every net of the tree already
@@ -520,7 +553,7 @@ router's detours.
      - Reserve (``ROUTE_ADJUSTMENTS``)
    * - Metal2
      - upright
-     - 0.35
+     - 0.30
    * - Metal3
      - horizontal
      - 0.25
@@ -535,6 +568,10 @@ The overflow sits where every signal of a channel leaves it: at the mouths of
 link A's channels and along the open side and the far end of link B's stack.
 Metal4 is closed over the banks and Metal5 is free of pins, so neither needs a
 reserve. The stage stops before detailed routing if any gcell edge overflows.
+With the padded reset trees, a Metal2 reserve of 0.35 left four tracks of
+upright overflow in three gcells at the die's west edge beside link A's stack
+(x 0 to 7 um, y 936 to 958 um), where the core clock, scan enable and link A's
+root reset tree pass the stack; 0.30 routes without overflow.
 
 On the global routes the stage repairs electrical limits, setup and hold, puts
 antenna diodes (``sg13g2_antennanp``) where needed and routes the changed nets

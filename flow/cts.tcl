@@ -37,6 +37,9 @@ proc location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# arrival at a pin, and the padding of reset trees
+source flow/reset_pad.tcl
+
 proc split_groups {items size} {
     if {[llength $items] <= $size} {
         return [list $items]
@@ -140,8 +143,9 @@ proc grow {prefix net from items depth} {
     return $cells
 }
 
-# clusters of 8 neighbouring loads, each driven from its centre, then a tree grown from a buffer
-# at the root's driver out to the clusters
+# clusters of 8 neighbouring loads, each driven from its centre by a buffer strong enough that
+# switching neighbours do not pull the spread-out reset wires far from the supply, then a tree
+# grown from a buffer at the root's driver out to the clusters
 proc build_tree {prefix root leaves} {
     global block
     set loads [lmap iterm $leaves {concat [location [$iterm getInst]] [list $iterm]}]
@@ -150,7 +154,7 @@ proc build_tree {prefix root leaves} {
     foreach group [split_groups $loads 8] {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
-        set buffer [add_buffer $prefix sg13g2_buf_4 $x $y]
+        set buffer [add_buffer $prefix sg13g2_buf_8 $x $y]
         lappend cells [$buffer getName]
         foreach item $group {
             lappend cells {*}[connect_through $prefix [[$buffer findITerm X] getNet] [list $x $y] $item]
@@ -187,6 +191,67 @@ foreach inst [$block getInsts] {
         continue
     }
     dict set roots [$net getName] $net
+}
+
+# the last synchronizer stage of each tree sits beside the scan bypass multiplexer that drives
+# the tree: placement can leave it far off behind a string of repair buffers, which then adds
+# to the tree's insertion; those buffers go, their loads join the stage's output, and the
+# repairs after the tree buffer the loads that are far
+dict for {name root} $roots {
+    set mux [[driver_of $root] getInst]
+    if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
+        continue
+    }
+    set net [[$mux findITerm A0] getNet]
+    while {[set driver [driver_of $net]] ne "" && [is_repeater [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]} {
+        continue
+    }
+    set source [$driver getInst]
+    set repeaters {}
+    set loads {}
+    set inverting 0
+    set pending [list $net]
+    while {[llength $pending]} {
+        set next [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$next getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    set inverting 1
+                }
+                lappend repeaters $inst
+                lappend pending [[driver_pin $inst] getNet]
+            } elseif {$next ne $net} {
+                lappend loads $iterm
+            }
+        }
+    }
+    if {$inverting} {
+        puts "[$source getName]: left in place, inverters behind its output"
+        continue
+    }
+    lassign [location $source] x0 y0
+    lassign [location $mux] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    foreach inst $repeaters {
+        set output [[driver_pin $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    set box [$mux getBBox]
+    $source setLocation [$box xMin] [$box yMin]
+    $source setPlacementStatus PLACED
+    puts [format "%s: moved %.0f um to %s, %d buffers behind it removed" [$source getName] $moved [$mux getName] [llength $repeaters]]
 }
 
 set tree_count {}
@@ -260,6 +325,20 @@ dict for {name root} $roots {
 global_connect
 detailed_placement
 
+# each tree's clusters are padded with delay cells until every cluster releases within the
+# window below the tree's latest one at the slow corner; placement parasitics make long wires
+# slower than routed ones, so the window here is coarse and the routing stage pads again on
+# extracted wires (the clocks are still ideal, so only the tree counts)
+set pad_count 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+    estimate_parasitics -placement
+    if {![pad_reset_trees [reset_clusters] $::env(RESET_SKEW_WINDOW) "placement, pass $pass"]} {
+        break
+    }
+}
+global_connect
+detailed_placement
+
 # clock trees: the kit's fanout limit of 8 holds at every level; the root nets get no
 # double-spacing rule, since they pass the corners of link B's stack where a gcell holds six
 # upright tracks
@@ -297,52 +376,125 @@ proc port_registers {inst port} {
     }
     dict values $registers
 }
-proc arrival {iterm} {
-    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
-}
 proc mean_arrival {iterms} {
     expr {[tcl::mathop::+ {*}[lmap iterm $iterms {arrival $iterm}]] / [llength $iterms]}
 }
 
 # the channel registers of each SRAM port take their clock through buffers of their own, stage
 # by stage until the macro's clock leads them by the planned margin; the lead widens the read
-# data setup margin and covers most of the macro's input hold, and the leaf nets keep their fanout
+# data setup margin and covers most of the macro's input hold, and the leaf nets keep their fanout.
+# Each group of registers on one leaf net is delayed on its own, and a stage that takes a group
+# further than the cap above its domain's earliest clock pin is taken back, so that the leads
+# stay inside the domain's skew target
 set lead $::env(SRAM_CLOCK_LEAD)
-set delay_cells {}
+set cap $::env(SRAM_LEAD_CAP)
+estimate_parasitics -placement
+set floors {}
+foreach clock [all_clocks] {
+    set arrivals [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]
+    if {[llength $arrivals]} {
+        dict set floors [get_full_name $clock] [tcl::mathfunc::min {*}$arrivals]
+    }
+}
+proc group_arrivals {iterms} {
+    lmap iterm $iterms {arrival $iterm}
+}
+proc take_back {name} {
+    global block
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+set ports {}
+set state {}
+set claimed {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach port {A B} {
-        set registers [port_registers $inst $port]
         set groups {}
-        foreach register $registers {
-            dict lappend groups [[$register getNet] getName] [[$register getInst] getName]/CLK
-        }
-        set nets {}
-        for {set stage 1} {$stage <= 3} {incr stage} {
-            estimate_parasitics -placement
-            set reached [expr {[mean_arrival $registers] - [arrival [$inst findITerm ${port}_CLK]]}]
-            if {$reached >= $lead - 0.05} {
-                break
+        foreach register [port_registers $inst $port] {
+            # a register at the pins of two ports is delayed with the first
+            if {[dict exists $claimed $register]} {
+                continue
             }
-            set index 0
-            set next {}
-            foreach pins [dict values $groups] net $nets {
-                set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${port}_delay_${stage}_[incr index]
-                if {$stage == 1} {
-                    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name $name -net_name $name]
-                } else {
-                    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name $name -net_name $name]
-                }
-                lappend delay_cells [get_full_name $buffer]
-                lappend next [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
-            }
-            set nets $next
+            dict set claimed $register 1
+            dict lappend groups [[$register getNet] getName] $register
         }
-        puts [format "%s/%s_CLK: %d registers on %d nets, %d stages, lead %.3f ns" [$inst getName] $port \
-            [llength $registers] [dict size $groups] [expr {$stage - 1}] $reached]
+        set clock [get_full_name [lindex [get_property [get_pins [$inst getName]/${port}_CLK] clocks] 0]]
+        set index 0
+        foreach iterms [dict values $groups] {
+            set key [list $inst $port [incr index]]
+            dict set state $key [dict create clock $clock iterms $iterms net "" done 0 stages 0]
+        }
+        lappend ports [list $inst $port]
     }
+}
+set delay_cells {}
+for {set stage 1} {$stage <= 3} {incr stage} {
+    estimate_parasitics -placement
+    set inserted {}
+    dict for {key group} $state {
+        if {[dict get $group done]} {
+            continue
+        }
+        lassign $key inst port index
+        set reached [expr {[tcl::mathop::+ {*}[group_arrivals [dict get $group iterms]]] / \
+            [llength [dict get $group iterms]] - [arrival [$inst findITerm ${port}_CLK]]}]
+        if {$reached >= $lead - 0.05} {
+            dict set state $key done 1
+            continue
+        }
+        set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${port}_delay_${stage}_$index
+        if {$stage == 1} {
+            set pins [lmap iterm [dict get $group iterms] {string cat [[$iterm getInst] getName] /CLK}]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name $name -net_name $name]
+        } else {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [dict get $group net] -buffer_name $name -net_name $name]
+        }
+        lappend inserted [list $key [get_full_name $buffer] [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]]
+    }
+    if {![llength $inserted]} {
+        break
+    }
+    estimate_parasitics -placement
+    set kept 0
+    set taken 0
+    foreach entry $inserted {
+        lassign $entry key buffer net
+        set group [dict get $state $key]
+        set latest [tcl::mathfunc::max {*}[group_arrivals [dict get $group iterms]]]
+        if {$latest - [dict get $floors [dict get $group clock]] > $cap} {
+            take_back $buffer
+            dict set state $key done 1
+            incr taken
+        } else {
+            lappend delay_cells $buffer
+            dict set state $key net $net
+            dict set state $key stages $stage
+            incr kept
+        }
+    }
+    puts "SRAM clock lead, stage $stage: $kept register groups delayed, $taken taken back at the cap"
+}
+estimate_parasitics -placement
+foreach entry $ports {
+    lassign $entry inst port
+    set registers [port_registers $inst $port]
+    set arrivals [group_arrivals $registers]
+    set pin [arrival [$inst findITerm ${port}_CLK]]
+    puts [format "%s/%s_CLK: %d registers, lead %.3f ns mean, %.3f ns latest" [$inst getName] $port \
+        [llength $registers] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $pin}] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - $pin}]]
 }
 set_dont_touch [get_cells $delay_cells]
 
@@ -368,20 +520,25 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# insertion of each tree at the slow corner, which the tree must keep within its budget
+# insertion of each tree at the slow corner, which the tree must keep within its budget, and
+# the spread over all its clock pins, SRAMs included
 set budgets {clk_core 3.0 clk_lnka 2.7 clk_lnkb 2.7 clk_reg 2.7}
 set over {}
-puts [format "%-10s %10s %10s %10s %10s" clock "min (ns)" "mean (ns)" "max (ns)" budget]
+puts [format "%-10s %10s %10s %10s %10s %10s" clock "min (ns)" "mean (ns)" "max (ns)" "spread" budget]
 dict for {clock budget} $budgets {
     set arrivals {}
+    set all {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set value [get_property $pin arrival_max_rise]
+        lappend all $value
         if {![get_property [get_cells -of_objects $pin] is_macro]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
+            lappend arrivals $value
         }
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
-    puts [format "%-10s %10.3f %10.3f %10.3f %10.1f" $clock [tcl::mathfunc::min {*}$arrivals] \
-        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $latest $budget]
+    puts [format "%-10s %10.3f %10.3f %10.3f %10.3f %10.1f" $clock [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $latest \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] $budget]
     if {$latest > $budget} {
         lappend over $clock
     }

@@ -52,10 +52,13 @@ export PLACE_DENSITY ?= 0.62
 # clock trees and repair
 export CTS_MAX_SKEW ?= 0.3
 export SRAM_CLOCK_LEAD ?= 0.35
+export SRAM_LEAD_CAP ?= 0.5
+export RESET_SKEW_WINDOW ?= 0.45
+export RESET_ECO_WINDOW ?= 0.25
 export HOLD_MARGIN ?= 0.1
 
 # routing: global route reserve by layer, and fill without decap cells
-export ROUTE_ADJUSTMENTS ?= Metal2 0.35 Metal3 0.25 Metal4 0.0 Metal5 0.0
+export ROUTE_ADJUSTMENTS ?= Metal2 0.3 Metal3 0.25 Metal4 0.0 Metal5 0.0
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
@@ -130,15 +133,15 @@ $(FLOW_DIR)/picture.key: $(PLACE_DEF) flow/picture.tcl FORCE
 $(PICTURE): $(FLOW_DIR)/picture.key
 	$(call run_logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl)
 
-$(FLOW_DIR)/cts.key: $(PLACE_DEF) flow/cts.tcl $(CONSTRAINTS) $(FAST_FILES) FORCE
-	$(call write_key,$(PNR_VERSION) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN),$(FLOW_DIR)/place.key flow/cts.tcl $(CONSTRAINTS) $(FAST_FILES))
+$(FLOW_DIR)/cts.key: $(PLACE_DEF) flow/cts.tcl flow/reset_pad.tcl $(CONSTRAINTS) $(FAST_FILES) FORCE
+	$(call write_key,$(PNR_VERSION) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_LEAD_CAP) $(RESET_SKEW_WINDOW) $(HOLD_MARGIN),$(FLOW_DIR)/place.key flow/cts.tcl flow/reset_pad.tcl $(CONSTRAINTS) $(FAST_FILES))
 
 $(CTS_DEF): $(FLOW_DIR)/cts.key
 	$(call run_logged,cts,$(call pnr_run,flow/cts.tcl))
 	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
 
-$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl FORCE
-	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN),$(FLOW_DIR)/cts.key flow/route.tcl)
+$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl FORCE
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(RESET_ECO_WINDOW),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl)
 
 $(ROUTE_DEF): $(FLOW_DIR)/route.key
 	$(call run_logged,route,$(call pnr_run,flow/route.tcl))

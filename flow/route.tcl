@@ -76,6 +76,14 @@ read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+
+# the reset trees' clusters are padded again on the extracted wires, which are faster than
+# placement's estimate on the long branches
+source flow/reset_pad.tcl
+set pad_count 0
+pad_reset_trees [reset_clusters] $::env(RESET_ECO_WINDOW) "extracted wires" 1
+puts "reset trees: $pad_count pad cells added on extracted wires"
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -89,6 +97,7 @@ read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+pad_reset_trees [reset_clusters] 1e9 "routed"
 
 write_db $::env(FLOW_DIR)/route.odb
 write_def $::env(FLOW_DIR)/route.def
