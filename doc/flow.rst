@@ -430,6 +430,12 @@ from the pads that already stand, before its last repair and routing round.
 The padding raises no tree's latest release, so the insertion stays that of the
 longest branch.
 
+Both stages hold the trees to the targets. The clock tree stage stops when a
+tree's latest release, from the bypass multiplexer's output, exceeds its
+clock's insertion budget. The routing stage stops when a tree's clusters
+spread over more than 0.6 ns on the routed wires (``RESET_SKEW_LIMIT``); run
+with a limit of 0.2 ns, it stopped on the core tree's 0.329 ns.
+
 .. list-table::
    :header-rows: 1
 

@@ -565,6 +565,10 @@ dict for {prefix tree} $reset_trees {
     set arrivals [lmap iterm $leaves {expr {[arrival $iterm] - $start}}]
     puts [format "%-28s %10d %10.3f %10.3f" $prefix [llength $arrivals] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    # from the bypass multiplexer's output, the tree is held to its clock's insertion budget
+    if {[tcl::mathfunc::max {*}$arrivals] > [dict get $budgets [regsub {_[0-9]+$} [string range $prefix 11 end] {}]]} {
+        lappend over $prefix
+    }
 }
 # delay ahead of the link data input registers, which holds the window at the pin
 set counts {}
@@ -590,7 +594,7 @@ puts [format "link data inputs: %d, cells ahead of their registers %d to %d, %d 
     [tcl::mathfunc::min {*}$counts] [tcl::mathfunc::max {*}$counts] [tcl::mathop::+ {*}$counts]]
 
 if {[llength $over]} {
-    error "clock insertion over its budget: $over"
+    error "clock or reset tree insertion over its budget: $over"
 }
 
 write_db $::env(FLOW_DIR)/cts.odb

@@ -123,8 +123,9 @@ proc pad_reset_trees {trees window label {chain 0}} {
             }
             incr count [expr {[llength $masters] > 0}]
         }
+        dict set ::reset_spread $tree [expr {$top - [tcl::mathfunc::min {*}$latest]}]
         puts [format "%s, %s: clusters spread over %.3f ns, %d padded" $tree $label \
-            [expr {$top - [tcl::mathfunc::min {*}$latest]}] $count]
+            [dict get $::reset_spread $tree] $count]
         incr padded $count
     }
     return $padded

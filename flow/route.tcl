@@ -98,6 +98,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 pad_reset_trees [reset_clusters] 1e9 "routed"
+dict for {tree spread} $::reset_spread {
+    if {$spread > $::env(RESET_SKEW_LIMIT)} {
+        error [format "%s: clusters spread over %.3f ns on the routed wires, over %.1f ns" $tree $spread $::env(RESET_SKEW_LIMIT)]
+    }
+}
 
 write_db $::env(FLOW_DIR)/route.odb
 write_def $::env(FLOW_DIR)/route.def
