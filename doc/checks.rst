@@ -242,6 +242,24 @@ limit::
     clk_lnkb  reset from u_link_b.u_ctrl.domain_rst_n_q     565   3.948   4.180   4.568   0.620   2.488  FAIL
     clk_lnkb  reset from u_link_b.u_rst_sync.rst_q2          87   3.928   4.046   4.716   0.788   2.633  FAIL
 
+The layout of commit 75abb97 still missed link B's clock skew (0.669 ns,
+its write port registers delayed behind the SRAM clock pins) and three reset
+trees at the slow corner (core reset skew 1.413 ns; link B's domain reset tree
+3.534 ns, link A's 2.700 ns). With the padded reset trees and the capped SRAM
+leads (commit 392871f), every clock and reset passes at both corners; the
+slow corner reads::
+
+    clk_core  all clock pins                               5169   1.310   1.490   1.745   0.435       -  pass
+    clk_lnka  all clock pins                              10163   1.552   1.748   1.813   0.261       -  pass
+    clk_lnkb  all clock pins                              10163   1.632   1.872   1.943   0.311       -  pass
+    clk_reg   all clock pins                                455   0.642   0.646   0.651   0.009       -  pass
+    clk_core  reset from u_core_rst_sync.rst_q2             686   4.162   4.324   4.543   0.382   2.724  pass
+    clk_lnka  reset from u_link_a.u_ctrl.domain_rst_n_q     594   3.445   3.586   3.715   0.270   1.621  pass
+    clk_lnka  reset from u_link_a.u_rst_sync.rst_q2          87   3.301   3.427   3.575   0.274   1.471  pass
+    clk_lnkb  reset from u_link_b.u_ctrl.domain_rst_n_q     594   3.459   3.736   3.908   0.449   1.777  pass
+    clk_lnkb  reset from u_link_b.u_rst_sync.rst_q2          87   3.566   3.814   3.955   0.389   1.788  pass
+    clk_reg   reset from u_reg_rst_sync.rst_q2              430   1.642   1.723   1.830   0.188   0.854  pass
+
 The placed layout, with no clock tree, fails every clock (``clk_lnka``
 reaches 230 ns through its unbuffered net), which is the failing input the
 check was first seen on.
@@ -258,7 +276,8 @@ Utilization
 cell area over the core less the 350 um keep-out, with fill, decap and
 antenna cells left out. Here it runs on the layout, and only its utilization
 line decides the step. The first routed layout is at 60.2% (3.305 of
-5.488 mm2) against 62%.
+5.488 mm2) against 62%; the layout of commit 392871f, with the reset trees'
+pad cells, is at 60.9% (3.341 mm2).
 
 TopMetal2 spacing
 -----------------

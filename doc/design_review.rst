@@ -153,7 +153,8 @@ First review
        driving a balanced tree within the core's 3.0 ns insertion budget.
      - Sign-off crossings on the first netlist; recovery and removal in both
        modes; netlist simulation with ``rst_core_n`` asserted and
-       ``clk_core`` stopped.
+       ``clk_core`` stopped; the insertion check (``make insertion``) on each
+       reset tree's insertion and skew at both corners.
 
 Second review
 -------------

@@ -751,10 +751,13 @@ Budgets
 The SRAM read path binds the core clock. Clock to DOUT is 5.33 ns at the slow
 corner with a 0.19 ns clock slew, 5.60 ns with the 5% derate, which leaves
 0.16 ns after a scan flip-flop's 0.30 ns setup and the uncertainty. DOUT allows
-only 64 fF, so each capture flip-flop sits at its pin, and each macro's clock
-is planned 0.3 to 0.4 ns ahead of its channel registers, which brings the DOUT
-margin to about 0.45 ns and covers most of the macro's 0.8 to 1.0 ns input hold
-at the slow corner.
+only 64 fF, so each capture flip-flop sits at its pin, and each macro's read
+clock is planned 0.3 to 0.4 ns ahead of its channel registers, which brings the
+DOUT margin to about 0.45 ns and covers part of the macro's 0.8 to 1.0 ns input
+hold at the slow corner. Each lead stays inside its domain's 0.6 ns skew
+target: no channel register may lag the domain's earliest clock pin by more
+than 0.5 ns when the tree is built. The write ports' registers, spread wider,
+keep leads of about 0.2 ns, and their input hold is met with delay cells.
 
 The link data window is held at the pin. With a link tree of about 2.2 ns at
 the slow corner and port registers within 300 ps of the mean arrival, each of
@@ -763,9 +766,11 @@ ahead of its register, about 960 delay cells in the south band. Setup keeps
 about 3.6 ns.
 
 The core reset releases every core flip-flop within one cycle: one
-synchronizer drives a balanced buffer tree of fanout 8 (about 1.7 ns), which
-meets recovery with about 3.5 ns to spare. Its insertion is measured and
-handed off with the clock's.
+synchronizer drives a balanced buffer tree of fanout 8, which meets recovery
+with about 3.5 ns to spare. Every reset tree is held to its domain's insertion
+budget from the synchronizer's output and to the 0.6 ns skew target over its
+reset pins, at both corners; the flow pads its early branches with delay cells
+to get there. Its insertion is measured and handed off with the clock's.
 
 Verification
 ------------
@@ -804,3 +809,10 @@ Known limits
   and the second has no assertions.
 - The protocol models do not include the half realignment or the aligner's
   group rule, which were added after them.
+- The router's repair step warns that switching neighbours could pull up to
+  49 reset tree nets by up to 0.78 of the supply (its estimate, at the clock
+  tree and routing stages). Stronger cluster drivers and repeaters every
+  200 um in place of 350 um left the count unchanged, and twice the spacing on
+  the tree nets made global routing overflow by 146 tracks. The sign-off
+  command does not analyse crosstalk, and no other check here does, so the
+  reset nets' noise margin is not shown.
