@@ -812,7 +812,7 @@ Known limits
 - The router's repair step warns that switching neighbours could pull up to
   49 reset tree nets by up to 0.78 of the supply (its estimate, at the clock
   tree and routing stages). Stronger cluster drivers and repeaters every
-  200 um in place of 350 um left the count unchanged, and twice the spacing on
-  the tree nets made global routing overflow by 146 tracks. The sign-off
+  200 um in place of 350 um kept it at 43 to 49 nets a stage, and twice the
+  spacing on the tree nets made global routing overflow by 146 tracks. The sign-off
   command does not analyse crosstalk, and no other check here does, so the
   reset nets' noise margin is not shown.
