@@ -35,7 +35,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) own-checks
 
 # own checks, beside sign-off
-.PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv
+.PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv current-density
 
 CHECK_DIR := build/checks
 export CHECK_THREADS := 4
@@ -109,3 +109,8 @@ insertion:
 
 tm2-spacing:
 	@python3 scripts/tm2_spacing.py $(or $(CHECK_GDS),$(CHECK_DEF)) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
+
+# the grid's currents from sign-off's static IR drop run
+IR_DIR ?= build/signoff/edprx/ir
+current-density:
+	@python3 scripts/current_density.py $(TECH_LEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv

@@ -6,7 +6,8 @@ the netlists. The checks below cover what it does not measure: the scan
 chains in shift mode, the outputs from an unknown start, equivalence of each
 netlist with the RTL, the clock and reset insertion delays against the
 targets in the Budgets section of the specification, utilization of the
-final layout and the TopMetal2 spacing rule of the floorplan. Each check ends
+final layout, the TopMetal2 spacing rule of the floorplan and the supply
+grid's current density. Each check ends
 with a line that names it and says ``PASS`` or ``FAIL``, and exits non-zero
 on a failure. A missing input, a crash or a time-out is a failure.
 
@@ -40,6 +41,9 @@ tools.
    * - ``make tm2-spacing``
      - final GDS, else the layout DEF
      - 2 s
+   * - ``make current-density``
+     - sign-off's IR drop currents, technology LEF
+     - 3 s
 
 The layout is ``CHECK_DEF``. It defaults to ``build/edprx/final.def``, then
 ``route.def``, then ``place.def``, whichever exists first, and every check
@@ -313,3 +317,48 @@ Clock-path slew
 The constraints set no ``set_max_transition -clock_path``, so no clock-path
 slew is measured here. ``make own-checks`` fails if such a limit appears in
 ``constraints/`` while no check measures it.
+
+Supply current density
+----------------------
+
+``scripts/current_density.py`` reads the current of every segment and via of
+the VDD and VSS grids from the sign-off command's static IR drop run
+(``build/signoff/edprx/ir``, or ``IR_DIR``) and compares it with the average
+current density limits (``DCCURRENTDENSITY``) of the technology LEF. A wire is
+taken at its layer's minimum width and a via as one cut, so every density is
+an upper bound. The check fails on a missing or unreadable file, a file with
+no segments, a layer without a limit, or any density over its limit. A
+Metal1 segment of 1 mA, written into a copy of the table, failed it at
+6.25 mA/um against 1 mA/um.
+
+On the sign-off run final3 (layout of commit 392871f) the highest densities
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst current (mA)
+     - Bound (mA/um or mA/cut)
+     - Limit
+   * - Metal1 (VSS)
+     - 0.103
+     - 0.64
+     - 1.0
+   * - Via1 to Via4 (VSS)
+     - 0.085
+     - 0.085
+     - 0.4
+   * - Metal4, Metal5 (VSS)
+     - 0.058, 0.029
+     - 0.29, 0.14
+     - 2.0
+   * - TopMetal1, TopVia2 (VSS)
+     - 0.324, 0.423
+     - 0.20, 0.42
+     - 15, 10
+
+Limits. The currents are those of sign-off's power run (the workload run of
+the testbench, functional mode, at the typical corner), not of a worst-case
+electromigration corner. TopMetal2 carries no current in that run, because
+its pin shapes are the grid's ideal sources.

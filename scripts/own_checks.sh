@@ -52,6 +52,7 @@ step insertion make --no-print-directory insertion
 step utilization utilization
 step tm2-spacing make --no-print-directory tm2-spacing
 step clock-slew clock_slew
+step current-density make --no-print-directory current-density
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do
