@@ -688,7 +688,8 @@ The figures come from the flow's synthesis and placement logs at each depth
 and, for depth 48, from a routed run of the CI flow at the commit that
 declared RTL freeze. At 40 the design would end near 100,000 cells, so the
 depth is 48, the top of the accepted range, which ends 6,000 cells (5%)
-short of the estimate. No cells are added to reach it. The two links hold
+short of the estimate. No cells are added to reach it. The balanced reset
+trees of commit 392871f bring the routed count to 107,712. The two links hold
 54,998 of the synthesized cells at depth 48 (27,499 each, buffers aside).
 
 Floorplan

@@ -73,8 +73,19 @@ of the core.
      - 0
      - 59.6
      - final2.rst
+   * - final3
+     - sign-off
+     - +0.40
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 60.9
+     - final3.rst
 
 The figures of cts1 to route1 come from the flow's own estimates on placement
-or global routes, with both corners in one session. Those of final1 and final2
-are sign-off's, on its own extraction, one corner at a time. The layout picture
-of the routed design is ``edprx.png``.
+or global routes, with both corners in one session. Those of final1 to final3
+are sign-off's, on its own extraction, one corner at a time. The layout
+picture of the routed design of final3 is ``edprx.png``. The sign-off figures
+of final3 are recorded in ``signoff.csv``, which the sign-off command's record
+check compares with each later run.
