@@ -88,3 +88,8 @@ min = 885000
 [[goal]]
 figure = "bench_pixel_rate_mps"
 min = 938.0
+
+# outline at 62% utilization of the core less the keep-out, from the routed area at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5620000
