@@ -63,26 +63,148 @@ proc driver_pin {inst} {
     $inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
 }
 
-# a wire longer than one segment gets repeaters along its path, first along x and then along y;
+# the SRAMs block Metal1 to Metal4, so an upright wire cannot cross one; a tree wire that
+# tried was routed round the stack's inner edge, up to four times its length, and its coupling
+# to the wires there outgrew its own load
+set macro_boxes {}
+set macro_halo [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+            [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+    }
+}
+
+# length of a straight leg that lies over a macro
+proc over_macro {x0 y0 x1 y1} {
+    global macro_boxes
+    set length 0
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x0 == $x1} {
+            if {$x0 > $left && $x0 < $right} {
+                incr length [expr {max(0, min($top, max($y0, $y1)) - max($bottom, min($y0, $y1)))}]
+            }
+        } elseif {$y0 > $bottom && $y0 < $top} {
+            incr length [expr {max(0, min($right, max($x0, $x1)) - max($left, min($x0, $x1)))}]
+        }
+    }
+    return $length
+}
+
+# the shortest path of upright and level legs that crosses no macro upright, and of those the
+# one with least wire over macros, where repeaters could not stand
+proc macro_free_path {x0 y0 x1 y1} {
+    global macro_boxes
+    set margin [expr {round(10.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set paths [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
+    set core [[ord::get_db_block] getCoreArea]
+    foreach box $macro_boxes {
+        foreach x [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 2] + $margin}]] {
+            if {$x > [$core xMin] && $x < [$core xMax]} {
+                lappend paths [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
+            }
+        }
+    }
+    set best ""
+    foreach path $paths {
+        set length 0
+        set over 0
+        set blocked 0
+        foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+            if {$xb eq ""} {
+                break
+            }
+            incr length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+            set covered [over_macro $xa $ya $xb $yb]
+            if {$xa == $xb && $covered > 0} {
+                set blocked 1
+            }
+            incr over $covered
+        }
+        if {$blocked} {
+            continue
+        }
+        set cost [expr {$length + 2 * $over}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $path]
+        }
+    }
+    if {$best eq ""} {
+        incr ::crossing_paths
+        return [lindex $paths 0]
+    }
+    return [lindex $best 1]
+}
+
+# a point inside a macro moves out past the nearest edge
+proc free_point {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set moves [list [list [expr {$x - $left}] [expr {$left - 1}] $y] [list [expr {$right - $x}] [expr {$right + 1}] $y] \
+                [list [expr {$y - $bottom}] $x [expr {$bottom - 1}]] [list [expr {$top - $y}] $x [expr {$top + 1}]]]
+            set core [[ord::get_db_block] getCoreArea]
+            set moves [lmap move $moves {
+                lassign $move distance mx my
+                if {$mx < [$core xMin] || $mx > [$core xMax] || $my < [$core yMin] || $my > [$core yMax]} continue
+                set move
+            }]
+            if {[llength $moves]} {
+                lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+            }
+        }
+    }
+    list $x $y
+}
+
+# loads that a macro separates fall in different regions: a region is named by the macros
+# that stand below the load in its own column
+proc region {x y} {
+    global macro_boxes
+    set below {}
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $top <= $y} {
+            lappend below $box
+        }
+    }
+    lsort $below
+}
+
+# a wire longer than one segment gets repeaters along its path, which keeps off the macros;
 # the tree's nets are kept from the repairs, which would otherwise string buffers along them
 proc connect_through {prefix net from item} {
     global block db segment
     lassign $from x0 y0
     lassign $item x1 y1 iterm
-    set dx [expr {$x1 - $x0}]
-    set dy [expr {$y1 - $y0}]
-    set length [expr {abs($dx) + abs($dy)}]
+    set path [macro_free_path $x0 $y0 $x1 $y1]
+    set legs {}
+    set length 0
+    foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+        if {$xb eq ""} {
+            break
+        }
+        lappend legs [list $xa $ya $xb $yb]
+        incr length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    }
     set count [expr {int(ceil($length / double($segment))) - 1}]
     set cells {}
     for {set step 1} {$step <= $count} {incr step} {
         set along [expr {$step * $length / double($count + 1)}]
-        if {$along <= abs($dx)} {
-            set x [expr {round($x0 + ($dx < 0 ? -$along : $along))}]
-            set y $y0
-        } else {
-            set x $x1
-            set y [expr {round($y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+        foreach leg $legs {
+            lassign $leg xa ya xb yb
+            set span [expr {abs($xb - $xa) + abs($yb - $ya)}]
+            if {$along <= $span} {
+                set x [expr {round($xa + ($xb - $xa) * $along / double(max($span, 1)))}]
+                set y [expr {round($ya + ($yb - $ya) * $along / double(max($span, 1)))}]
+                break
+            }
+            set along [expr {$along - $span}]
         }
+        lassign [free_point $x $y] x y
         set name ${prefix}_repeater_[incr ::repeater_count]
         set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
         [$repeater findITerm A] connect $net
@@ -135,6 +257,7 @@ proc grow {prefix net from items depth} {
         set ys [lmap item $part {lindex $item 1}]
         set x [expr {min(max($x0, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
         set y [expr {min(max($y0, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+        lassign [free_point $x $y] x y
         set buffer [add_buffer $prefix sg13g2_buf_16 $x $y]
         lappend cells [$buffer getName]
         lappend cells {*}[connect_through $prefix $net $from [list $x $y [$buffer findITerm A]]]
@@ -151,9 +274,18 @@ proc build_tree {prefix root leaves} {
     set loads [lmap iterm $leaves {concat [location [$iterm getInst]] [list $iterm]}]
     set cells {}
     set clusters {}
-    foreach group [split_groups $loads 8] {
+    set regions {}
+    foreach load $loads {
+        dict lappend regions [region {*}[lrange $load 0 1]] $load
+    }
+    set groups {}
+    dict for {key members} $regions {
+        lappend groups {*}[split_groups $members 8]
+    }
+    foreach group $groups {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+        lassign [free_point $x $y] x y
         set buffer [add_buffer $prefix sg13g2_buf_8 $x $y]
         lappend cells [$buffer getName]
         foreach item $group {
@@ -258,6 +390,7 @@ set tree_count {}
 set reset_trees {}
 set repeater_count 0
 set buffer_count 0
+set crossing_paths 0
 set segment [expr {round(350.0 * [$block getDbUnitsPerMicron])}]
 dict for {name root} $roots {
     set leaves {0 {} 1 {}}
@@ -322,6 +455,7 @@ dict for {name root} $roots {
     dict set reset_trees $prefix [list $name [concat [dict get $leaves 0] [dict get $leaves 1]]]
     puts "$prefix: [expr {$total - $inverted}] loads and $inverted inverted loads from $name in $levels levels, [llength $repeaters] repeaters removed"
 }
+puts "reset trees: $crossing_paths wires cross a macro for want of a free path"
 global_connect
 detailed_placement
 
