@@ -695,9 +695,48 @@ trees of commit 392871f bring the routed count to 107,712. The two links hold
 Floorplan
 ---------
 
-The die is a 4:3 rectangle with its long edges north and south, sized at 62%
-utilization of the core less the keep-out. A 350 um square at the southwest
-corner is kept free of cells and of routing below TopMetal2 for the PHY's PLL.
+The die is a 4:3 rectangle of 2,736 by 2,052 um (5.614 mm2) with its long
+edges north and south. The core stands 10 um inside the die edge. A 350 um
+square at the southwest corner is kept free of cells and of routing below
+TopMetal2 for the PHY's PLL.
+
+The outline is sized from the routed area at 62% utilization of the core less
+the keep-out, which is what the floorplan check measures (cell and SRAM area
+over the core area less the keep-out's part of it, with fill and antenna cells
+left out). The figures below come from the routed flow at the commit that set
+this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - standard cells after routing (107,577 cells)
+     - 2.454
+   * - of which 25,930 scan flip-flops with reset, 63.5 um2 each
+     - 1.647
+   * - SRAMs, eight 256x32 and two 256x16
+     - 0.885
+   * - cells and SRAMs
+     - 3.340
+   * - core less keep-out needed at 62%
+     - 5.387
+   * - keep-out inside the core (340 by 340 um)
+     - 0.116
+   * - core, 4:3 less the 10 um ring (2,712 by 2,029 um)
+     - 5.503
+   * - die (2,732 by 2,049 um)
+     - 5.598
+
+The die is rounded up to 2,736 by 2,052 um, which gives a core less keep-out
+of 5.398 mm2 and a measured utilization of 61.9%. The 5 um halos round the
+SRAMs (about 0.06 mm2) carry no rows and stay in the free area of the check.
+The die lies above the 4.3 mm2 estimate of the requirements for two reasons.
+The kit's SRAMs take 0.885 mm2 against the estimated 0.74 mm2 (0.08 and
+0.05 mm2 a macro). Every flip-flop is a scan flip-flop with an asynchronous
+reset pin, so flip-flops alone take two thirds of the cell area, and a routed
+cell takes 22.8 um2 on average, where the estimate leaves about 16 um2 for
+each of 112,000 cells.
 
 Link A's pins lie on the south edge from the keep-out's east side to mid-die,
 link B's on the east half of the south edge. The pixel output and

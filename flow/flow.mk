@@ -42,9 +42,9 @@ export SYNTH_DIR := $(FLOW_DIR)/synth
 export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 export AREA_TABLE := $(SYNTH_DIR)/area.txt
 
-# floorplan: die of 4:3, sized in the flow document from the area table
-export DIE_WIDTH ?= 2760.0
-export DIE_HEIGHT ?= 2070.0
+# floorplan: die of 4:3, sized in the specification from the routed area
+export DIE_WIDTH ?= 2736.0
+export DIE_HEIGHT ?= 2052.0
 
 # placement
 export PLACE_DENSITY ?= 0.62
