@@ -92,19 +92,33 @@ equiv:
 insertion:
 	@test -f $(CHECK_DEF) || { echo "insertion: FAIL, no layout $(CHECK_DEF)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/insertion
+	@rm -f $(CHECK_DIR)/insertion/*.txt $(CHECK_DIR)/insertion.txt
 	@status=0; \
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then libs="$(SLOW_LIB) $(SRAM_SLOW_LIBS)"; spef="$(CHECK_SPEF_SLOW)"; \
 		else libs="$(FAST_LIB) $(SRAM_FAST_LIBS)"; spef="$(CHECK_SPEF_FAST)"; fi; \
-		log=$(CHECK_DIR)/insertion/$$corner.log; \
-		rm -f $(CHECK_DIR)/insertion/$$corner.txt; \
-		CORNER=$$corner CORNER_LIBS="$$libs" INSERTION_DEF=$(CHECK_DEF) INSERTION_SPEF="$$spef" \
-			INSERTION_TABLE=$(CHECK_DIR)/insertion/$$corner.txt \
-			$(call pnr_run,scripts/clock_insertion.tcl) > $$log 2>&1 || status=1; \
-		cat $(CHECK_DIR)/insertion/$$corner.txt 2>/dev/null; \
-		grep -e '^fail: ' -e "^insertion $$corner: " $$log || { tail -20 $$log; echo "insertion $$corner: FAIL, no result"; status=1; }; \
+		jobs=""; \
+		for mode in func shift; do \
+			if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+			MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" INSERTION_DEF=$(CHECK_DEF) INSERTION_SDC=$$sdc \
+				INSERTION_SPEF="$$spef" INSERTION_TABLE=$(CHECK_DIR)/insertion/$${mode}_$$corner.txt \
+				timeout 900 $(call pnr_run,scripts/clock_insertion.tcl) > $(CHECK_DIR)/insertion/$${mode}_$$corner.log 2>&1 & \
+			jobs="$$jobs $$!"; \
+		done; \
+		for job in $$jobs; do wait $$job || status=1; done; \
 	done; \
-	cat $(CHECK_DIR)/insertion/slow.txt $(CHECK_DIR)/insertion/fast.txt > $(CHECK_DIR)/insertion.txt 2>/dev/null || status=1; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			name=$${mode}_$$corner; \
+			cat $(CHECK_DIR)/insertion/$$name.txt 2>/dev/null && echo; \
+			grep -e '^fail: ' -e "^insertion $$mode $$corner: " $(CHECK_DIR)/insertion/$$name.log; \
+			grep -q "^insertion $$mode $$corner: " $(CHECK_DIR)/insertion/$$name.log \
+				|| { tail -20 $(CHECK_DIR)/insertion/$$name.log; echo "insertion $$mode $$corner: FAIL, no result"; status=1; }; \
+			echo; \
+			{ cat $(CHECK_DIR)/insertion/$$name.txt && echo; } >> $(CHECK_DIR)/insertion.txt 2>/dev/null || status=1; \
+		done; \
+	done; \
+	if [ $$status = 0 ]; then echo "insertion: PASS"; else echo "insertion: FAIL"; fi; \
 	exit $$status
 
 tm2-spacing:
@@ -114,3 +128,4 @@ tm2-spacing:
 IR_DIR ?= build/signoff/edprx/ir
 current-density:
 	@python3 scripts/current_density.py $(TECH_LEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
+

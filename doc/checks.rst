@@ -200,23 +200,50 @@ registers, which needs locked links and a frame to show, ran out of its
 Clock and reset insertion
 -------------------------
 
-``scripts/clock_insertion.tcl`` reads the layout with the functional
-constraints at the slow corner (1.08 V, 125 C) and then at the fast one
-(1.32 V, -40 C, the SRAMs at -55 C). Parasitics are read from
+``scripts/clock_insertion.tcl`` measures the insertion delay and skew of each
+clock and each reset tree on the layout, in both modes and at both corners.
+``make insertion`` runs it in four sessions of the router, one for each mode
+and corner, two at a time. The functional mode reads ``constraints/func.sdc``,
+the shift mode ``constraints/shift.sdc``. The slow corner is 1.08 V, 125 C and
+the fast one 1.32 V, -40 C, with the SRAMs at -55 C. Parasitics are read from
 ``CHECK_SPEF_SLOW`` and ``CHECK_SPEF_FAST`` where these are given, extracted
 from the routed wires with the platform's rules where the layout is routed,
-and estimated from placement otherwise. The table names which. The 5% OCV
-derates of the constraints are removed, so that the table gives the delays
-as built. Clocks are propagated.
+and estimated from placement otherwise. Clocks are propagated, and the 5% OCV
+derates of the constraints are removed, so that the tables give the delays as
+built. The hold cut on the asynchronous inputs is also removed, because it
+leaves the reset pins with no early arrival from their ports.
 
 For each clock the rising arrival is read at every register clock pin and
-every SRAM clock pin of its domain. The table gives the count, minimum, mean
-and maximum of each group, and the skew over both (latest less earliest).
-Each register that drives asynchronous reset pins, that is each reset
-synchronizer and each link's domain reset in link control, gets a row with
-the arrival of the rising reset at those pins, its skew, and the delay of its
-tree from the register's output. Reset ports are left out, because they reach
-only the synchronizer chains.
+every SRAM clock pin of its domain, from the clock port. The clock trees are
+the same in both modes, because the shift mode only opens the clock gates.
+
+Each reset pin with a recovery check belongs to the tree that releases it.
+Its row gives the rising arrival at the reset pins, and the tree delay is the
+latest of these less the arrival at the tree's start. The start differs by
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Reset rows
+     - Arrival from
+     - Tree starts at
+   * - functional
+     - one for each register that drives reset pins (each reset
+       synchronizer's last stage and each link's domain reset in link
+       control)
+     - the clock port
+     - that register's clock pin, so its clock-to-output delay is part of
+       the tree
+   * - shift
+     - one for each bypass multiplexer, named after the register that it
+       bypasses, and one for each port's own synchronizer stages
+     - the reset port
+     - the reset port
+
+In the functional mode the reset ports are left out, because they reach only
+the synchronizer stages.
 
 .. list-table:: Limits
    :header-rows: 1
@@ -231,47 +258,127 @@ only the synchronizer chains.
      - 2.7 ns
      - 0.6 ns
 
-A clock fails when its latest arrival or its skew is over the limit. A reset
-fails when its tree or its skew is over the limit. Both corners are written
-to ``build/checks/insertion.txt``, which is handed off.
+A clock fails when its latest arrival or its skew (latest less earliest) is
+over the limit, and a reset tree fails when its tree delay or its skew is
+over the limit. Each miss is printed on a line that names the mode, corner,
+domain and figure, for example::
 
-On the first routed layout every clock passes at both corners (slow:
-``clk_core`` 1.21 to 1.71 ns, skew 0.50 ns; ``clk_lnkb`` 1.45 to 1.88 ns,
-skew 0.43 ns). The SRAM clock pins arrive 0.2 to 0.3 ns ahead of the
-registers, as planned. At the slow corner four reset trees exceed the skew
-limit::
+    fail: shift slow clk_core reset tree (rst_core_n via bypass of u_core_rst_sync.rst_q2) 3.127 ns over 3.0 ns
 
-    clk_core  reset from u_core_rst_sync.rst_q2             701   3.310   3.508   4.333   1.023   2.489  FAIL
-    clk_lnka  reset from u_link_a.u_ctrl.domain_rst_n_q     565   3.712   3.888   4.449   0.737   2.445  FAIL
-    clk_lnkb  reset from u_link_b.u_ctrl.domain_rst_n_q     565   3.948   4.180   4.568   0.620   2.488  FAIL
-    clk_lnkb  reset from u_link_b.u_rst_sync.rst_q2          87   3.928   4.046   4.716   0.788   2.633  FAIL
+The check also fails when a clock reaches no register, a domain has no reset
+tree, a reset pin in shift mode is released from a register instead of a
+port, or a session ends without its verdict. The tables are written to
+``build/checks/insertion/MODE_CORNER.txt`` and joined in
+``build/checks/insertion.txt``, which is handed off. Each table names the
+layout, corner, mode and parasitics, and gives the count, earliest, mean and
+latest arrival, the skew and the tree delay of every row.
 
-The layout of commit 75abb97 still missed link B's clock skew (0.669 ns,
-its write port registers delayed behind the SRAM clock pins) and three reset
-trees at the slow corner (core reset skew 1.413 ns; link B's domain reset tree
-3.534 ns, link A's 2.700 ns). With the padded reset trees and the capped SRAM
-leads (commit 392871f), every clock and reset passes at both corners; the
-slow corner reads::
+Results
+~~~~~~~
 
-    clk_core  all clock pins                               5169   1.310   1.490   1.745   0.435       -  pass
-    clk_lnka  all clock pins                              10163   1.552   1.748   1.813   0.261       -  pass
-    clk_lnkb  all clock pins                              10163   1.632   1.872   1.943   0.311       -  pass
-    clk_reg   all clock pins                                455   0.642   0.646   0.651   0.009       -  pass
-    clk_core  reset from u_core_rst_sync.rst_q2             686   4.162   4.324   4.543   0.382   2.724  pass
-    clk_lnka  reset from u_link_a.u_ctrl.domain_rst_n_q     594   3.445   3.586   3.715   0.270   1.621  pass
-    clk_lnka  reset from u_link_a.u_rst_sync.rst_q2          87   3.301   3.427   3.575   0.274   1.471  pass
-    clk_lnkb  reset from u_link_b.u_ctrl.domain_rst_n_q     594   3.459   3.736   3.908   0.449   1.777  pass
-    clk_lnkb  reset from u_link_b.u_rst_sync.rst_q2          87   3.566   3.814   3.955   0.389   1.788  pass
-    clk_reg   reset from u_reg_rst_sync.rst_q2              430   1.642   1.723   1.830   0.188   0.854  pass
+The layout of the flow at 57d920b was measured with the parasitics of
+sign-off run final3. Every clock passes in both modes at both corners:
 
-The placed layout, with no clock tree, fails every clock (``clk_lnka``
-reaches 230 ns through its unbuffered net), which is the failing input the
-check was first seen on.
+.. list-table:: Clocks, both modes (ns)
+   :header-rows: 1
 
-Limits. Only the functional mode is measured. Extraction uses the one model
-of the platform's rules at both corners, so the fast corner does not see
-minimum RC unless ``CHECK_SPEF_FAST`` is given. Each pin's arrival is its
-rising edge alone.
+   * - Clock
+     - Slow: earliest, latest, skew
+     - Fast: earliest, latest, skew
+   * - ``clk_core``
+     - 1.358, 1.799, 0.441
+     - 0.599, 0.792, 0.193
+   * - ``clk_lnka``
+     - 1.612, 1.877, 0.265
+     - 0.675, 0.807, 0.132
+   * - ``clk_lnkb``
+     - 1.700, 2.015, 0.315
+     - 0.736, 0.886, 0.150
+   * - ``clk_reg``
+     - 0.655, 0.665, 0.010
+     - 0.278, 0.285, 0.007
+
+The reset trees pass in the functional mode at both corners and in the shift
+mode at the fast corner. In the shift mode at the slow corner the core reset
+tree misses its limit:
+
+.. list-table:: Reset trees, tree delay and skew (ns)
+   :header-rows: 1
+
+   * - Tree
+     - Functional, slow
+     - Functional, fast
+     - Shift, slow
+     - Shift, fast
+   * - ``u_core_rst_sync.rst_q2``
+     - 2.800, 0.411
+     - 1.222, 0.216
+     - 3.127, 0.411 (fails)
+     - 1.354, 0.216
+   * - ``u_link_a.u_ctrl.domain_rst_n_q``
+     - 1.648, 0.265
+     - 0.745, 0.173
+     - 2.250, 0.265
+     - 0.991, 0.173
+   * - ``u_link_a.u_rst_sync.rst_q2``
+     - 1.520, 0.295
+     - 0.682, 0.147
+     - 2.118, 0.295
+     - 0.928, 0.147
+   * - ``u_link_b.u_ctrl.domain_rst_n_q``
+     - 1.796, 0.446
+     - 0.794, 0.226
+     - 2.336, 0.446
+     - 1.012, 0.226
+   * - ``u_link_b.u_rst_sync.rst_q2``
+     - 1.844, 0.422
+     - 0.791, 0.198
+     - 2.485, 0.422
+     - 1.052, 0.198
+   * - ``u_reg_rst_sync.rst_q2``
+     - 0.865, 0.195
+     - 0.381, 0.102
+     - 1.058, 0.195
+     - 0.466, 0.102
+
+The synchronizer stages themselves are released 0.13 to 0.65 ns after their
+ports in shift mode. The skews are equal in both modes, because the trees
+share every cell behind the bypass multiplexer.
+
+The core reset fails in shift mode because the port reaches the multiplexer
+through two repair buffers, while the tree behind the multiplexer is already
+2.55 ns deep with its padding. The worst path, at the slow corner::
+
+    0.023    0.023 ^ rst_core_n (in)
+    0.172    0.195 ^ load_slew26256/X (sg13g2_buf_4)
+    0.161    0.356 ^ load_slew21979/X (sg13g2_buf_1)
+    0.246    0.602 ^ _2109_/X (sg13g2_mux2_1)
+    ...
+    0.065    3.150 ^ u_read.u_half_b.rd_addr_q[2][1]$_DFFE_PP0P_/RESET_B (sg13g2_sdfrbpq_1)
+
+The routed wires, extracted with the platform's rules instead of sign-off's
+parasitics, give 3.041 ns for the same tree, which fails as well. The miss
+is open. The clock tree stage balances each reset tree behind its
+multiplexer, but not the port's path to the multiplexer.
+
+Planted faults: in a copy of the final DEF, three delay cells
+(``sg13g2_dlygate4sd3_1``) were put between a ``clk_lnka`` leaf net and the
+clock pin of ``u_link_a.u_channel.clear``, and one between link B's reset
+path and the port input of its synchronizer's bypass multiplexer. With the
+same parasitics the check failed in all four tables on ``clk_lnka`` (slow:
+latest 3.486 ns and skew 1.874 ns, fast: skew 0.819 ns), and in the shift
+mode at the slow corner on the tree from ``rst_lnkb_n`` through the bypass of
+``u_link_b.u_rst_sync.rst_q2`` (3.050 ns over 2.7 ns), which the functional
+tables do not see. A parasitics file that does not exist ended both slow
+sessions without a verdict, and the check failed.
+
+Limits. Each pin's arrival is its rising edge alone. The bypass multiplexers
+are found by their cell (``sg13g2_mux2``). Extraction uses the one model of
+the platform's rules at both corners, so the fast corner does not see minimum
+RC unless ``CHECK_SPEF_FAST`` is given. Sign-off's parasitics of the two
+corners differ only in the scale of their capacitance (1.12 slow, 0.88 fast),
+with the same resistance. The four sessions take about 6 s together with
+sign-off's parasitics and 14 s with their own extraction.
 
 Utilization
 -----------

@@ -9,11 +9,16 @@ foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
 read_def $::env(INSERTION_DEF)
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(INSERTION_SDC)
 
 # insertion is handed off as built, without the OCV derates of the constraints
 unset_timing_derate
 
+# The hold cut from the asynchronous inputs is taken back, because it leaves the reset pins
+# with no early arrival from their ports. No hold slack is read here.
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_lnka_n rst_lnkb_n rst_reg_n lnka_lock lnkb_lock}]
+
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -24,13 +29,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$::env(INSERTION_SPEF) ne ""} {
     read_spef $::env(INSERTION_SPEF)
-    set parasitics "read from [file tail $::env(INSERTION_SPEF)]"
+    set parasitics "read from $::env(INSERTION_SPEF)"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     set spef [file rootname $::env(INSERTION_TABLE)].spef
     write_spef $spef
     read_spef $spef
-    set parasitics "extracted from the routed wires"
+    set parasitics "extracted from the routed wires with the platform's rules"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
@@ -52,6 +57,16 @@ proc row {domain sinks early late skew tree verdict} {
     set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
     lappend rows [list $domain $sinks [llength $late] [tcl::mathfunc::min {*}$early] $mean \
         [tcl::mathfunc::max {*}$late] $skew $tree $verdict]
+}
+
+# a figure over its limit fails with mode, corner and domain
+proc judge {domain figure value limit} {
+    global failures mode corner
+    if {$value <= $limit} {
+        return pass
+    }
+    lappend failures [format "%s %s %s %s %.3f ns over %.1f ns" $mode $corner $domain $figure $value $limit]
+    return FAIL
 }
 
 # clocks: register and SRAM clock pins of each domain
@@ -78,28 +93,30 @@ foreach {clock target} $insertion_targets {
     set all_early [concat $register_early $sram_early]
     set all_late [concat $register_late $sram_late]
     if {![llength $all_late]} {
-        lappend failures "$clock reaches no register"
+        lappend failures "$mode $corner $clock reaches no register"
+        continue
+    }
+    if {[lsearch -not -regexp [concat $all_early $all_late] {^[-0-9.e]+$}] >= 0} {
+        lappend failures "$mode $corner $clock no arrival at some clock pins"
         continue
     }
     set earliest [tcl::mathfunc::min {*}$all_early]
     set latest [tcl::mathfunc::max {*}$all_late]
     set skew [expr {$latest - $earliest}]
-    set verdict pass
-    if {$latest > $target} {
+    set verdict [judge $clock insertion $latest $target]
+    if {[judge $clock skew $skew $skew_target] eq "FAIL"} {
         set verdict FAIL
-        lappend failures [format "%s insertion %.3f ns over %.1f ns" $clock $latest $target]
-    }
-    if {$skew > $skew_target} {
-        set verdict FAIL
-        lappend failures [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_target]
     }
     row $clock "register clock pins" $register_early $register_late - - -
     row $clock "SRAM clock pins" $sram_early $sram_late - - -
     row $clock "all clock pins" $all_early $all_late $skew - $verdict
 }
 
-# synchronized resets: every register that drives asynchronous clears, with the arrival of its
-# release at each reset pin; ports are left out, as they reach only the synchronizer chains
+# reset trees
+# Each reset pin with a recovery check is grouped by the start of its release path. In the
+# functional mode ports are left out, as they reach only the synchronizer stages. In shift mode
+# a tree is named after the register behind the last bypass multiplexer on its path, so that
+# its row matches the functional one.
 set reset_pins {}
 foreach pin [get_pins -hierarchical */RESET_B] {
     if {[get_property $pin arrival_max_rise] ne ""} {
@@ -107,66 +124,123 @@ foreach pin [get_pins -hierarchical */RESET_B] {
     }
 }
 set groups {}
+set bypasses {}
+
+# the register behind a bypass multiplexer's functional input, through repair buffers
+proc bypassed_register {mux} {
+    set inst [[ord::get_db_block] findInst $mux]
+    set net [[$inst findITerm A0] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] || [$inst findITerm A] eq "NULL"} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    regsub {\$_.*} [$inst getName] {} register
+    return $register
+}
 foreach path_end [find_timing_paths -to $reset_pins -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
     set start [get_property $path_end startpoint]
-    if {[get_property $start is_port]} {
-        continue
-    }
-    set name [get_full_name $start]
-    if {![dict exists $groups $name]} {
-        set launch 0.0
-        foreach point [get_property $path_end points] {
-            if {[get_full_name [get_property $point pin]] eq $name} {
-                set launch [get_property $point arrival]
-                break
+    set points [get_property $path_end points]
+    set pin [get_property $path_end endpoint]
+    set clock [get_full_name [get_property $path_end endpoint_clock]]
+    set is_port [get_property $start is_port]
+    if {$mode eq "func"} {
+        if {$is_port} {
+            continue
+        }
+        regsub {\$_.*} [get_full_name [get_cells -of_objects $start]] {} register
+        set sinks "reset from $register"
+    } else {
+        if {!$is_port} {
+            lappend failures "$mode $corner $clock reset pin [get_full_name $pin] released from [get_full_name $start], not from a port"
+            continue
+        }
+        set mux ""
+        foreach point [lrange $points 1 end] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            if {[string match sg13g2_mux2_* [get_property $cell ref_name]]} {
+                set mux [get_full_name $cell]
             }
         }
-        dict set groups $name [dict create clock [get_full_name [get_property $path_end startpoint_clock]] launch $launch early {} late {}]
+        if {$mux eq ""} {
+            set sinks "[get_full_name $start] to synchronizer stages"
+        } else {
+            if {![dict exists $bypasses $mux]} {
+                dict set bypasses $mux [bypassed_register $mux]
+            }
+            set sinks "[get_full_name $start] via bypass of [dict get $bypasses $mux]"
+        }
     }
-    set pin [get_property $path_end endpoint]
-    dict with groups $name {
+    set key [list $clock $sinks]
+    if {![dict exists $groups $key]} {
+        dict set groups $key [dict create launch [get_property [lindex $points 0] arrival] early {} late {}]
+    }
+    dict with groups $key {
         lappend early [get_property $pin arrival_min_rise]
         lappend late [get_property $path_end arrival]
     }
 }
-if {![dict size $groups]} {
-    lappend failures "no synchronized reset reaches a reset pin"
+foreach clock [dict keys $insertion_targets] {
+    set trees 0
+    foreach key [dict keys $groups] {
+        if {[lindex $key 0] eq $clock && ![string match "* to synchronizer stages" [lindex $key 1]]} {
+            incr trees
+        }
+    }
+    if {!$trees} {
+        lappend failures "$mode $corner $clock has no reset tree"
+    }
 }
-set order {}
-dict for {name group} $groups {
-    lappend order [list [dict get $group clock] $name]
-}
-foreach entry [lsort $order] {
-    set name [lindex $entry 1]
-    set group [dict get $groups $name]
+foreach key [lsort [dict keys $groups]] {
+    lassign $key clock sinks
+    set group [dict get $groups $key]
     dict with group {
-        set target [dict get $insertion_targets $clock]
+        if {![dict exists $insertion_targets $clock]} {
+            lappend failures "$mode $corner reset pins on unknown clock '$clock' ($sinks)"
+            continue
+        }
+        if {[lsearch -not -regexp [concat $early $late] {^[-0-9.e]+$}] >= 0} {
+            lappend failures "$mode $corner $clock no early arrival at some reset pins ($sinks)"
+            continue
+        }
         set earliest [tcl::mathfunc::min {*}$early]
         set latest [tcl::mathfunc::max {*}$late]
         set tree [expr {$latest - $launch}]
         set skew [expr {$latest - $earliest}]
-        set verdict pass
-        if {$tree > $target} {
+        set verdict [judge $clock "reset tree ($sinks)" $tree [dict get $insertion_targets $clock]]
+        if {[judge $clock "reset skew ($sinks)" $skew $skew_target] eq "FAIL"} {
             set verdict FAIL
-            lappend failures [format "%s reset tree %.3f ns over %.1f ns" $name $tree $target]
         }
-        if {$skew > $skew_target} {
-            set verdict FAIL
-            lappend failures [format "%s reset skew %.3f ns over %.1f ns" $name $skew $skew_target]
-        }
-        regsub {\$_.*} $name {} register
-        row $clock "reset from $register" $early $late $skew $tree $verdict
+        row $clock $sinks $early $late $skew $tree $verdict
     }
 }
 
 # table for the hand-off
+set conditions {slow "1.08 V, 125 C" fast "1.32 V, -40 C, SRAMs at -55 C"}
+set mode_names {func functional shift "scan shift"}
 set table [open $::env(INSERTION_TABLE) w]
-puts $table "[file tail $::env(INSERTION_DEF)], corner $corner, functional mode, parasitics $parasitics"
-puts $table "arrival in ns from the clock port; reset rows give the release at the reset pins and the"
-puts $table "tree from the synchronizer's output; limits: insertion and reset tree 3.0 ns core, 2.7 ns"
-puts $table "links and register, skew 0.6 ns"
-set layout "%-9s %-42s %6s %7s %7s %7s %7s %7s  %s"
-puts $table [format $layout domain sinks count min mean max skew tree verdict]
+puts $table "layout      $::env(INSERTION_DEF)"
+puts $table "corner      $corner ([dict get $conditions $corner])"
+puts $table "mode        [dict get $mode_names $mode] ($::env(INSERTION_SDC))"
+puts $table "parasitics  $parasitics"
+puts $table ""
+puts $table "Arrivals are in ns, without OCV derates. Clock rows give the rising edge at the clock"
+puts $table "pins, from the clock port. Reset rows give the release (rising edge) at the reset pins."
+if {$mode eq "func"} {
+    puts $table "Here a reset is timed from the clock port through the register that drives its tree,"
+    puts $table "and the tree is its latest release less the clock arrival at that register."
+} else {
+    puts $table "Here every synchronized reset is replaced by its port, so a reset is timed from the"
+    puts $table "reset port through the bypass multiplexers, and the tree is its latest release less"
+    puts $table "the arrival at the port."
+}
+puts $table "Limits: insertion and reset tree 3.0 ns clk_core, 2.7 ns clk_lnka, clk_lnkb and clk_reg,"
+puts $table "skew 0.6 ns."
+puts $table ""
+set layout "%-9s %-56s %6s %8s %7s %7s %7s %7s  %s"
+puts $table [format $layout domain sinks count earliest mean latest skew tree verdict]
 foreach row $rows {
     set cells {}
     foreach value $row {
@@ -179,14 +253,11 @@ foreach row $rows {
 }
 close $table
 
-set handle [open $::env(INSERTION_TABLE)]
-puts [read $handle]
-close $handle
 foreach failure $failures {
     puts "fail: $failure"
 }
 if {[llength $failures]} {
-    puts "insertion $corner: FAIL, [llength $failures] faults"
+    puts "insertion $mode $corner: FAIL, [llength $failures] faults"
     exit 1
 }
-puts "insertion $corner: PASS"
+puts "insertion $mode $corner: PASS"
