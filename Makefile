@@ -35,7 +35,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) own-checks
 
 # own checks, beside sign-off
-.PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv current-density
+.PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv current-density reset-wires
 
 CHECK_DIR := build/checks
 export CHECK_THREADS := 4
@@ -129,3 +129,14 @@ IR_DIR ?= build/signoff/edprx/ir
 current-density:
 	@python3 scripts/current_density.py $(TECH_LEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
 
+# reset nets against detours round the macros, with the couplings of the flow's extraction
+RESET_WIRES_SPEF ?= $(FLOW_DIR)/final.spef
+reset-wires:
+	@test -f $(CHECK_DEF) || { echo "reset-wires: FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@test -f $(RESET_WIRES_SPEF) || { echo "reset-wires: FAIL, no parasitics $(RESET_WIRES_SPEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/reset_wires.txt
+	@RESET_WIRES_DEF=$(CHECK_DEF) RESET_WIRES_SPEF=$(RESET_WIRES_SPEF) RESET_WIRES_REPORT=$(CHECK_DIR)/reset_wires.txt \
+		$(call pnr_run,scripts/reset_wires.tcl) > $(CHECK_DIR)/reset_wires.log 2>&1; status=$$?; \
+	cat $(CHECK_DIR)/reset_wires.txt 2>/dev/null || { tail -20 $(CHECK_DIR)/reset_wires.log; echo "reset-wires: FAIL, no report"; exit 1; }; \
+	exit $$status

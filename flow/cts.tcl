@@ -97,7 +97,7 @@ proc over_macro {x0 y0 x1 y1} {
 # one with least wire over macros, where repeaters could not stand
 proc macro_free_path {x0 y0 x1 y1} {
     global macro_boxes
-    set margin [expr {round(10.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set margin [expr {round(30.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set paths [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
     set core [[ord::get_db_block] getCoreArea]
     foreach box $macro_boxes {
@@ -298,7 +298,13 @@ proc build_tree {prefix root leaves} {
         incr depth
     }
 
-    set from [location [[driver_of $root] getInst]]
+    set driver [driver_of $root]
+    if {$driver ne ""} {
+        set from [location [$driver getInst]]
+    } else {
+        set box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
+        set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     set top [add_buffer $prefix sg13g2_buf_16 {*}$from]
     [$top findITerm A] connect $root
     lappend cells [$top getName]
@@ -454,6 +460,41 @@ dict for {name root} $roots {
     }
     dict set reset_trees $prefix [list $name [concat [dict get $leaves 0] [dict get $leaves 1]]]
     puts "$prefix: [expr {$total - $inverted}] loads and $inverted inverted loads from $name in $levels levels, [llength $repeaters] repeaters removed"
+}
+# in scan shift each reset port drives its domain through the bypass multiplexers, so the
+# wire from the port to them and to its synchronizer counts toward the tree's insertion;
+# the string of repair buffers on it gives way to repeaters on a macro-free path
+foreach port {rst_core_n rst_lnka_n rst_lnkb_n rst_reg_n} {
+    set root [[$block findBTerm $port] getNet]
+    set repeaters {}
+    set loads {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend repeaters $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach inst $repeaters {
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    build_tree reset_port_$port $root $loads
+    puts "reset_port_$port: [llength $loads] loads, [llength $repeaters] buffers removed"
 }
 puts "reset trees: $crossing_paths wires cross a macro for want of a free path"
 global_connect

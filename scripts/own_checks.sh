@@ -53,6 +53,7 @@ step utilization utilization
 step tm2-spacing make --no-print-directory tm2-spacing
 step clock-slew clock_slew
 step current-density make --no-print-directory current-density
+step reset-wires make --no-print-directory reset-wires
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do
