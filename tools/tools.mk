@@ -18,4 +18,5 @@ TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION)
 
 # own checks: netlist simulation and equivalence with the tools' own options
 NETLIST_SIM := tools/netlist_sim.sh
+NETLIST_LOSS_SIM := tools/netlist_loss_sim.sh
 EQUIV_RUN := tools/equiv.sh
