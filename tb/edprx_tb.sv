@@ -830,6 +830,12 @@ module edprx_tb;
     expect_status_up();
   endtask
 
+  // broken BS figures
+  string bs_phase = "";
+  int bs_worst_frame = 0;
+  real bs_worst_cycles = 0.0;
+  int bs_worst_restarts = 0;
+
   task automatic test_errors();
     logic [31:0] errors_a;
     logic [31:0] errors_b;
@@ -906,6 +912,15 @@ module edprx_tb;
       fail($sformatf("IRQ_STATUS %02h lacks CODE_A or CODE_B", data));
     if (data[IRQ_LOCK_LOST_A] || data[IRQ_LOCK_LOST_B])
       fail($sformatf("IRQ_STATUS %02h shows a lock loss", data));
+    expect_status_up();
+
+    // a BS that arrives as data on one lane, with no lane skew and with a late lane
+    broken_bs(0);
+    broken_bs(1);
+    $display("FIGURE bs_worst_first_exact_frame %0d", bs_worst_frame);
+    $display("FIGURE bs_worst_cycles_wrong %0d", longint'(bs_worst_cycles));
+    $display("FIGURE bs_worst_restarts %0d", bs_worst_restarts);
+    check_crc_rest(0);
     expect_status_up();
   endtask
 
@@ -1021,6 +1036,239 @@ module edprx_tb;
     reg_read(R_REALIGN, data);
     if (data[15:0] <= realigns[15:0])
       fail("no realignment counted after the overflow");
+    expect_status_up();
+    overflow_count();
+  endtask
+
+  // after a BS that arrives as data on one lane, output must be exact from this frame on,
+  // counted among the frames that start after the broken BS
+  localparam int BS_EXACT_FRAME = 2;
+
+  typedef enum int {BS_FIRST, BS_MIDDLE, BS_BLANK} bs_place_e;
+
+  // the next line after a margin whose marker is a BS of the given kind
+  function automatic int bs_target(int x, bs_place_e place);
+    line_c line;
+    line_c previous;
+    for (int n = source[x].number + 3; n < video.lines.size() - 1; n++) begin
+      line = video.lines[n];
+      previous = video.lines[n - 1];
+      if (line.sr)
+        continue;
+      case (place)
+        BS_FIRST: if (line.active && line.y == 0) return n;
+        BS_MIDDLE: if (line.active && line.y != 0) return n;
+        default: if (!line.active && !previous.active && previous.sr) return n;
+      endcase
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_line_of(int index);
+    foreach (video.lines[n])
+      if (video.lines[n].active && video.lines[n].frame == video.frames[index] && video.lines[n].y == 0)
+        return n;
+    return -1;
+  endfunction
+
+  // breaks the BS of one line on one lane into a valid data symbol and measures the damage
+  task automatic break_lane_bs(int x, int l, bs_place_e place);
+    logic [31:0] align_before;
+    logic [31:0] align_after;
+    logic [31:0] other_before;
+    logic [31:0] other_after;
+    int target = -1;
+    int done;
+    real event_t;
+    real deadline;
+    line_c line;
+    int owed;
+    int first_after;
+    int first_exact;
+    int rank;
+    int restarts;
+    int lines_wrong = 0;
+    real cycles_wrong = 0.0;
+    string name;
+
+    case (place)
+      BS_FIRST: name = "first";
+      BS_MIDDLE: name = "middle";
+      default: name = "blank";
+    endcase
+    name = $sformatf("bs_%s_%s%0d_%s", bs_phase, x ? "b" : "a", l, name);
+    reg_read(x ? R_ALIGN_B : R_ALIGN_A, align_before);
+    reg_read(x ? R_ALIGN_A : R_ALIGN_B, other_before);
+    deadline = $realtime + 20000.0;
+    while (target < 0 && $realtime < deadline) begin
+      target = bs_target(x, place);
+      if (target < 0)
+        ns_wait(100.0);
+    end
+    if (target < 0) begin
+      fail($sformatf("%s: no line to break", name));
+      return;
+    end
+
+    // arm the lane once the line before has opened, so that the target's own BS is broken
+    while (source[x].number < target - 1)
+      link_wait(x, 1);
+    if (source[x].number != target - 1)
+      fail($sformatf("%s: line %0d opened before the lane was armed", name, target));
+    done = source[x].lane[l].bs_corruptions_done;
+    source[x].lane[l].bs_corruptions = 1;
+    while (source[x].lane[l].bs_corruptions_done == done)
+      link_wait(x, 1);
+    event_t = $realtime;
+    if (source[x].number != target)
+      fail($sformatf("%s: the BS of line %0d was broken in place of line %0d", name, source[x].number, target));
+    chk.disrupt(event_t, BS_EXACT_FRAME);
+
+    // frames owed after the event
+    line = video.lines[target];
+    first_after = video.frames.size();
+    for (int f = video.frames.size() - 1; f >= 0 && video.frames[f].start_ns > event_t; f--)
+      first_after = f;
+    owed = (line.active && line.y != 0) ? line.frame.index : first_after;
+    deadline = $realtime + 20000.0;
+    while (!chk.frame_exact.exists(first_after + BS_EXACT_FRAME) && $realtime < deadline)
+      core_wait(16);
+    if (!chk.frame_exact.exists(first_after + BS_EXACT_FRAME))
+      fail($sformatf("%s: frame %0d never came out exact", name, first_after + BS_EXACT_FRAME));
+    first_exact = owed;
+    while (first_exact < first_after + BS_EXACT_FRAME && !chk.frame_exact.exists(first_exact))
+      first_exact++;
+    rank = first_exact - first_after + 1;
+    if (first_exact != owed && chk.first_beat_t.exists(first_exact)) begin
+      cycles_wrong = (chk.first_beat_t[first_exact] - event_t) / core_period;
+      lines_wrong = first_line_of(first_exact) - target;
+    end
+
+    ns_wait(ROUNDS_NS);
+    reg_read(x ? R_ALIGN_B : R_ALIGN_A, align_after);
+    reg_read(x ? R_ALIGN_A : R_ALIGN_B, other_after);
+    restarts = align_after[15:0] - align_before[15:0];
+    note($sformatf("%s: line %0d broken at %0.1f ns, frame %0d owed, frame %0d first to start after, frame %0d first exact", name, target, event_t, owed, first_after, first_exact));
+    $display("FIGURE %s_first_exact_frame %0d", name, rank);
+    $display("FIGURE %s_cycles_wrong %0d", name, longint'(cycles_wrong));
+    $display("FIGURE %s_lines_wrong %0d", name, lines_wrong);
+    $display("FIGURE %s_restarts %0d", name, restarts);
+    if (restarts < 1)
+      fail($sformatf("%s: no aligner restart counted", name));
+    if (other_after[15:0] != other_before[15:0])
+      fail($sformatf("%s: the other link counted %0d aligner restarts", name, other_after[15:0] - other_before[15:0]));
+    if (align_after[31:16] != align_before[31:16] || other_after[31:16] != other_before[31:16])
+      fail($sformatf("%s: a buffer overflow was counted", name));
+    if (rank > bs_worst_frame)
+      bs_worst_frame = rank;
+    if (cycles_wrong > bs_worst_cycles)
+      bs_worst_cycles = cycles_wrong;
+    if (restarts > bs_worst_restarts)
+      bs_worst_restarts = restarts;
+  endtask
+
+  // With a late lane the blanking starts are just over twice its skew apart, and the other
+  // lanes' markers of the line before are still within reach of the taps, which lets a group
+  // pair two lines.
+  localparam int BS_LATE_SYMBOLS = 128;
+
+  task automatic broken_bs(bit late);
+    int offset;
+    int late_lane;
+    producing = 0;
+    wait_frames_out();
+    bs_phase = late ? "late" : "zero";
+    traffic_width_min = 16;
+    traffic_width_max = 64;
+    traffic_lines_min = 2;
+    traffic_lines_max = 3;
+    traffic_blank_min = 2;
+    traffic_blank_max = 2;
+    traffic_ahead = 2500.0;
+    video.idle_period = late ? 520.0 : 250.0;
+    line_floor = late ? 520.0 : 0.0;
+    // a frame's first BS goes out a whole line before its BE, so that it stands as far from the
+    // BS of line 1 as from the one before it
+    video.frame_lead = late ? 520.0 : 0.0;
+    for (int x = 0; x < 2; x++)
+      source[x].bs_lead = late ? 520.0 : 30.0;
+    ns_wait(1000.0);
+
+    // lanes placed anew, then both links reset
+    for (int x = 0; x < 2; x++) begin
+      source[x].tu_data = rng.range(30, 50);
+      offset = place_rng.range(0, 39);
+      late_lane = place_rng.range(0, 3);
+      for (int l = 0; l < 4; l++)
+        source[x].place_lane(l, late && l == late_lane ? BS_LATE_SYMBOLS : 0, offset);
+      if (late)
+        note($sformatf("link %0d lane %0d is %0d symbols late", x, late_lane, BS_LATE_SYMBOLS));
+    end
+    fork
+      reset_link(0);
+      reset_link(1);
+    join
+    add_random_frame(first_start());
+    producing = 1;
+    wait_recovered();
+
+    // every lane of both links once, each place on both links
+    for (int i = 0; i < 8; i++)
+      break_lane_bs(i % 2, (i / 2 + i % 2) % 4, bs_place_e'(i % 3));
+    producing = 0;
+    wait_frames_out();
+  endtask
+
+  // one overflow of link A in every frame of the burst, which is more than 255 and stops short
+  // of the counter's saturation at 65535, far out of reach of a short run
+  localparam int OVERFLOW_FRAMES = 262;
+
+  task automatic overflow_count();
+    logic [31:0] align_a;
+    logic [31:0] align_b;
+    logic [31:0] realigns_before;
+    logic [31:0] realigns_after;
+    int last_line;
+    reg_write(R_CLEAR, 32'h1);
+    ns_wait(1000.0);
+    reg_expect(R_ALIGN_A, 32'h0);
+    reg_expect(R_ALIGN_B, 32'h0);
+    reg_read(R_REALIGN, realigns_before);
+    for (int x = 0; x < 2; x++)
+      source[x].tu_data = 60;
+    // Link B runs 24 words behind, so that link A alone fills up and the realignment that follows
+    // holds link B before its half is full.
+    set_link_skew(24.0 * 64.0 / 60.0 * LINK_NS);
+
+    // frames of one line of 321 words per lane, each of which overflows the 256 words of a half
+    ready_mode = READY_LOW;
+    chk.disrupt($realtime, 2);
+    for (int i = 0; i < OVERFLOW_FRAMES; i++)
+      add_frame(3424, 1, 0, 1, i == 0 ? $realtime + 500.0 - video.offset : 0.0);
+    last_line = video.lines.size() - 1;
+    while (source[1].number < last_line)
+      link_wait(1, 16);
+    ns_wait(1000.0);
+    // the checker looks only 16 frames ahead for a frame start
+    ready_mode = READY_HIGH;
+    chk.disrupt($realtime, 2);
+    chk.skip_to(video.frames.size());
+    add_random_frame($realtime + 500.0 - video.offset);
+    add_random_frame(0.0);
+    wait_recovered();
+    wait_frames_out();
+
+    reg_read(R_ALIGN_A, align_a);
+    reg_read(R_ALIGN_B, align_b);
+    reg_read(R_REALIGN, realigns_after);
+    note($sformatf("ALIGN_A %08h ALIGN_B %08h after %0d frames, %0d realignments", align_a, align_b, OVERFLOW_FRAMES, realigns_after[15:0] - realigns_before[15:0]));
+    $display("FIGURE overflows_a %0d", align_a[31:16]);
+    if (align_a !== {16'(OVERFLOW_FRAMES), 16'h0})
+      fail($sformatf("ALIGN_A reads %08h, expected %0d overflows and no restart", align_a, OVERFLOW_FRAMES));
+    if (align_b !== 32'h0)
+      fail($sformatf("ALIGN_B reads %08h, expected 0", align_b));
+    if (realigns_after[15:0] - realigns_before[15:0] < OVERFLOW_FRAMES)
+      fail("fewer realignments than overflows");
     expect_status_up();
   endtask
 
@@ -1490,6 +1738,8 @@ module edprx_tb;
       lnk_data[x] = 160'h0;
     end
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+    if (test_name == "overflow")
+      watchdog_ns = 2000000.0;
     configured = 1;
     case (test_name)
       "workload": test_workload();

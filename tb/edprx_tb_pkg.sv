@@ -328,6 +328,8 @@ package edprx_tb_pkg;
     int blank_run = 0;
     // the smaller time offset of the two sources, so that frame starts are real times
     real offset = 0.0;
+    // extra time before a frame's first BE, for sources that send its BS early
+    real frame_lead = 0.0;
 
     function real last_t();
       return lines.size() == 0 ? 0.0 : lines[lines.size() - 1].t;
@@ -358,7 +360,7 @@ package edprx_tb_pkg;
       real t;
       while (last_t() + 2.0 * idle_period < start)
         push_blank(last_t() + idle_period);
-      t = last_t() + idle_period;
+      t = last_t() + idle_period + frame_lead;
       if (start > t)
         t = start;
       frame.index = frames.size();
@@ -742,6 +744,9 @@ package edprx_tb_pkg;
     real line_first;
     real active_ns = 0.0;
     longint active_pixels = 0;
+    // per frame index: time of its first beat, and whether it came out exact
+    real first_beat_t[int];
+    bit frame_exact[int];
 
     function new(video_c video);
       this.video = video;
@@ -831,6 +836,7 @@ package edprx_tb_pkg;
           skipping = 1;
         end else begin
           skip_to(found);
+          first_beat_t[found] = now;
           current = video.frames[found];
           next_index = found + 1;
           in_frame = 1;
@@ -877,6 +883,7 @@ package edprx_tb_pkg;
         completion_exact.push_back(seen_exact && in_frame);
         if (in_frame) begin
           frames_exact++;
+          frame_exact[current.index] = 1;
           if (!optional(current) && current.start_ns > required_done_start)
             required_done_start = current.start_ns;
         end
