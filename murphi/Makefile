@@ -14,6 +14,8 @@ COUNTEREXAMPLES := \
   halves:REQUEST_WAIT=false:no_realignment_completes_after_the_last_drop \
   halves:ARM_AFTER_POINTER=false:word_overwritten_before_it_was_read \
   halves:FRAME_WORDS=2:words_of_different_frames_read_together_without_an_error \
+  halves:HOLD_BEFORE_POINTER=false:lone_half_flushed_while_its_writer_writes \
+  halves:HALF_FLUSH_WAIT=false:no_realignment_completes_after_the_last_drop \
   pipeline:ISSUE_AHEAD=false:word_read_before_its_write_was_published
 
 .PHONY: all counterexamples run clean

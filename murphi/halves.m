@@ -12,6 +12,8 @@ const
   ZERO_AFTER_LIVE: true;
   REQUEST_WAIT: true;
   ARM_AFTER_POINTER: true;
+  HOLD_BEFORE_POINTER: true;
+  HALF_FLUSH_WAIT: true;
 
 type
   half_t: enum { LINK_A, LINK_B };
@@ -26,7 +28,8 @@ type
   end;
 
   writer_t: enum { WR_CLEAR, WR_OFFER, WR_HOLD, WR_ARMED, WR_WRITE };
-  reader_t: enum { RD_DOWN, RD_REQUEST, RD_FLUSH, RD_ARM, RD_START, RD_RUN };
+  reader_t: enum { RD_DOWN, RD_REQUEST, RD_FLUSH, RD_ARM, RD_START, RD_RUN,
+                   RD_HALF_REQUEST, RD_HALF_FLUSH };
 
   link_t: record
     state: writer_t;
@@ -53,7 +56,10 @@ var
   link: array[half_t] of link_t;
   side: array[half_t] of side_t;
   reader: reader_t;
-  realign: boolean;
+  realign: array[half_t] of boolean;
+  lone: half_t;
+  half_done: boolean;
+  expected: array[half_t] of stream_t;
   buffer: array[half_t] of array[slot_t] of word_t;
   source: stream_t;
   lead: lead_t;
@@ -86,6 +92,11 @@ end;
 function checking(): boolean;
 begin
   return reader = RD_ARM | reader = RD_START | reader = RD_RUN;
+end;
+
+function halving(): boolean;
+begin
+  return reader = RD_HALF_REQUEST | reader = RD_HALF_FLUSH;
 end;
 
 function settled_wptr(x: half_t): boolean;
@@ -167,7 +178,7 @@ var
   index: stream_t;
 begin
   s := link[x].wptr % DEPTH;
-  if reader = RD_DOWN | reader = RD_REQUEST | reader = RD_FLUSH then
+  if reader = RD_DOWN | reader = RD_REQUEST | reader = RD_FLUSH | halving() & x = lone then
     -- the next flush discards it, so it is kept as unwritten
     undefine buffer[x][s];
   else
@@ -193,11 +204,30 @@ begin
 end;
 
 -- reader
+procedure realign_both();
+begin
+  for x: half_t do
+    realign[x] := true;
+    undefine expected[x];
+  endfor;
+  wrong_pairs := 0;
+  half_done := false;
+  undefine lone;
+end;
+
 procedure start_request();
 begin
   reader := RD_REQUEST;
-  realign := true;
-  wrong_pairs := 0;
+  realign_both();
+end;
+
+procedure start_half_request(x: half_t);
+begin
+  reader := RD_HALF_REQUEST;
+  realign[x] := true;
+  realign[other(x)] := false;
+  lone := x;
+  half_done := true;
 end;
 
 procedure half_down(x: half_t);
@@ -207,15 +237,13 @@ begin
   move_rptr(x, 0);
   forget(x);
   reader := RD_DOWN;
-  realign := true;
-  wrong_pairs := 0;
+  realign_both();
 end;
 
 procedure core_reset();
 begin
   reader := RD_DOWN;
-  realign := true;
-  wrong_pairs := 0;
+  realign_both();
   for x: half_t do
     side[x].up := false;
     side[x].clear_high := true;
@@ -248,10 +276,12 @@ begin
 end;
 
 -- synchronizer guards
--- live and hold rise two link cycles after the pointer settles
+-- live and hold rise two link cycles after the pointer settles, and an armed
+-- writer publishes its first word three link cycles after hold falls
 function sees_wptr(x: half_t): boolean;
 begin
-  return isundefined(side[x].wptr_seen) | side[x].wptr_seen != link[x].wptr;
+  return (isundefined(side[x].wptr_seen) | side[x].wptr_seen != link[x].wptr)
+         & !(HOLD_BEFORE_POINTER & writing(x) & side[x].hold_seen & !link[x].hold);
 end;
 
 function sees_live(x: half_t): boolean;
@@ -277,7 +307,7 @@ end;
 function sees_realign(x: half_t): boolean;
 begin
   return link[x].state != WR_CLEAR & link[x].state != WR_OFFER
-         & (isundefined(link[x].realign_seen) | link[x].realign_seen != realign);
+         & (isundefined(link[x].realign_seen) | link[x].realign_seen != realign[x]);
 end;
 
 function sync_pending(): boolean;
@@ -337,9 +367,12 @@ begin
   return !side[x].up & side[x].live_seen & seen_wptr(x) = 0;
 end;
 
+-- the rule counts cycles, so it may also fire on a single word once the other
+-- link has passed that word and the core sees the other half as it is
 function sees_skew(x: half_t): boolean;
 begin
-  return checking() & occupancy(x) > SKEW & occupancy(other(x)) = 0;
+  return checking() & occupancy(other(x)) = 0 & occupancy(x) > 0
+         & (occupancy(x) > SKEW | settled_wptr(other(x)) & (x = LINK_B | lead = 0));
 end;
 
 -- the request wait outlasts the realign and hold synchronizers, so a hold seen
@@ -366,6 +399,25 @@ begin
          & occupancy(LINK_A) > 0 & occupancy(LINK_B) > 0;
 end;
 
+-- the half realignment takes the hold level as it is seen
+function can_half_flush(): boolean;
+begin
+  return reader = RD_HALF_REQUEST & side[lone].hold_seen & occupancy(other(lone)) = 0;
+end;
+
+-- the half flush lasts eight cycles, as the full one does, so the writer sees realign
+function can_move_half(): boolean;
+begin
+  return reader = RD_HALF_FLUSH & occupancy(other(lone)) = 0
+         & (!HALF_FLUSH_WAIT | realign_high(lone));
+end;
+
+-- until realign falls, words in the other half end the half realignment
+function can_give_up(): boolean;
+begin
+  return (halving() | reader = RD_ARM & !isundefined(lone)) & occupancy(other(lone)) > 0;
+end;
+
 function can_read(): boolean;
 begin
   return reader = RD_RUN & occupancy(LINK_A) > 0 & occupancy(LINK_B) > 0;
@@ -374,7 +426,7 @@ end;
 function control_pending(): boolean;
 begin
   return can_request() | can_flush() | reader = RD_FLUSH | reader = RD_ARM
-    | can_start() | can_read()
+    | can_start() | can_read() | can_half_flush() | can_move_half() | can_give_up()
     | exists x: half_t do
         can_leave_reset(x) | can_zero(x) | can_offer(x) | can_hold_first(x)
         | must_hold(x) | can_raise_hold(x)
@@ -451,7 +503,7 @@ ruleset x: half_t do
     sees_hold(x)
   ==>
     side[x].hold_seen := link[x].hold;
-    if link[x].hold & checking() then start_request(); endif;
+    if link[x].hold & (checking() | halving() & x != lone) then start_request(); endif;
   endrule;
 
   rule "link sees read pointer"
@@ -470,8 +522,8 @@ ruleset x: half_t do
   rule "link sees realign"
     sees_realign(x)
   ==>
-    link[x].realign_seen := realign;
-    if link[x].state = WR_HOLD & realign then link[x].asked := true; endif;
+    link[x].realign_seen := realign[x];
+    if link[x].state = WR_HOLD & realign[x] then link[x].asked := true; endif;
   endrule;
 endruleset;
 
@@ -540,10 +592,15 @@ ruleset x: half_t do
     side[x].clear_high := false;
   endrule;
 
+  -- before RUN the half holding words alone is realigned by itself, once
   rule "reader sees skew"
     sees_skew(x)
   ==>
-    start_request();
+    if reader != RD_RUN & !half_done then
+      start_half_request(x);
+    else
+      start_request();
+    endif;
   endrule;
 endruleset;
 
@@ -569,10 +626,32 @@ rule "reader moves its pointers"
   reader := RD_ARM;
 endrule;
 
+rule "reader waits for the lone hold"
+  can_half_flush()
+==>
+  reader := RD_HALF_FLUSH;
+endrule;
+
+rule "reader moves the lone pointer"
+  can_move_half()
+==>
+  assert !writing(lone) & settled_wptr(lone) "lone half flushed while its writer writes";
+  move_rptr(lone, seen_wptr(lone));
+  forget(lone);
+  reader := RD_ARM;
+endrule;
+
+rule "reader gives up the half realignment"
+  can_give_up()
+==>
+  start_request();
+endrule;
+
 rule "reader arms"
   reader = RD_ARM
 ==>
-  realign := false;
+  for x: half_t do realign[x] := false; endfor;
+  undefine lone;
   reader := RD_START;
 endrule;
 
@@ -582,7 +661,10 @@ rule "reader starts"
   for x: half_t do
     assert !isundefined(buffer[x][side[x].rptr % DEPTH].position) "first word read before it was written";
     assert buffer[x][side[x].rptr % DEPTH].position = 0 "first word is not a frame start";
+    expected[x] := buffer[x][side[x].rptr % DEPTH].frame * FRAME_WORDS;
   endfor;
+  -- RUN never reads it, and clearing it here merges states
+  half_done := false;
   reader := RD_RUN;
 endrule;
 
@@ -592,9 +674,15 @@ rule "reader reads both halves"
 var
   a: word_t;
   b: word_t;
+  word: word_t;
+  index: stream_t;
 begin
   for x: half_t do
     assert !isundefined(buffer[x][side[x].rptr % DEPTH].position) "word read before it was written";
+    word := buffer[x][side[x].rptr % DEPTH];
+    index := word.frame * FRAME_WORDS + word.position;
+    assert index = expected[x] "word read out of stream order";
+    expected[x] := (index + 1) % STREAM;
   endfor;
   a := buffer[LINK_A][side[LINK_A].rptr % DEPTH];
   b := buffer[LINK_B][side[LINK_B].rptr % DEPTH];
@@ -625,7 +713,7 @@ begin
     forget(x);
   endfor;
   reader := RD_DOWN;
-  realign := true;
+  realign_both();
   source := 0;
   lead := 0;
   wrong_pairs := 0;
@@ -635,7 +723,23 @@ endstartstate;
 
 invariant "occupancy never above the depth"
   forall x: half_t do
-    checking() & !isundefined(side[x].wptr_seen)
+    (checking() | halving()) & !isundefined(side[x].wptr_seen)
     -> (side[x].wptr_seen + PTRS - side[x].rptr) % PTRS <= DEPTH
        & (link[x].wptr + PTRS - side[x].rptr) % PTRS <= DEPTH
   endforall;
+
+-- the half realignment must be exercised
+cover "half realignment requested"
+  reader = RD_HALF_REQUEST;
+
+cover "lone half flushed"
+  reader = RD_ARM & !isundefined(lone);
+
+cover "half realignment given up"
+  halving() & !isundefined(side[other(lone)].wptr_seen) & occupancy(other(lone)) > 0;
+
+cover "run starts after a half realignment"
+  reader = RD_START & half_done & !side[LINK_A].hold_seen & !side[LINK_B].hold_seen
+  & forall x: half_t do
+      !isundefined(side[x].wptr_seen) & occupancy(x) > 0
+    endforall;
