@@ -153,35 +153,13 @@ Synthesis adds 5,172 buffers (46,245 um2), and the ten SRAMs cover
 Die size
 ~~~~~~~~
 
-The core less the keep-out must hold the final cells and the SRAMs at 62%.
-Every flip-flop becomes a scan flip-flop (``sg13g2_dfrbpq_1`` to
-``sg13g2_sdfrbpq_1`` adds 14.5 um2), and the clock trees, repair and hold cells
-are taken as 15% of the scan netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Area (mm2)
-   * - synthesized cells, buffers included
-     - 1.670
-   * - scan flip-flops, 23,329 at 14.5 um2
-     - 0.339
-   * - trees, repair and hold cells, 15%
-     - 0.301
-   * - SRAMs
-     - 0.885
-   * - total
-     - 3.195
-   * - core less keep-out at 62%
-     - 5.153
-   * - keep-out inside the core
-     - 0.115
-
-A die of 2,672 x 2,004 um (4:3, 5.355 mm2) with the core 10 um inside it gives
-5.252 mm2 of core and 5.137 mm2 without the keep-out, so the estimate ends at
-62.2%. The placed design fills 58.6% (3.009 mm2), which leaves 8% of growth
-for the clock trees and hold repair.
+``DIE_WIDTH`` and ``DIE_HEIGHT`` in ``flow/flow.mk`` give a die of 2,736 x
+2,052 um, which the specification (Floorplan) derives from the routed cell and
+SRAM area at 62% of the core less the keep-out. The core stands 10 um inside
+the die. The first estimate from the synthesized area, with 15% for the trees
+and repairs, gave 2,672 x 2,004 um, but the routed cells came out larger, and
+a first routed pass on a die of 2,760 x 2,070 um measured 60.9%. On the
+present die the routed design fills 61.9% (floorplan check).
 
 Keep-out
 ~~~~~~~~
@@ -358,7 +336,9 @@ The placement stage runs these steps in order.
 4. Scan stitching. Each clock domain's flip-flops are cut by x into as many
    slices as it has chains, and each chain runs up the west half of its slice
    and down the east half in bands of four rows. No chain ends on a first
-   synchronizer stage, and a flip-flop left off a chain stops the run.
+   synchronizer stage or on a flip-flop without reset, whose state would show
+   at ``scan_out`` as unknown after reset, and a flip-flop left off a chain
+   stops the run.
 5. The scan enable tree: flip-flops in neighbouring groups of at most 8 get a
    buffer, and the buffers are grouped again, up to the port.
 6. Port buffers, one tie cell per tied pin, electrical repair, detailed
@@ -415,6 +395,22 @@ stands at the corner of its part of the die nearest to its parent, so that no
 path turns back, and a wire longer than 350 um gets a repeater every 350 um or
 less. The tree's cells and nets are held with ``set_dont_touch``, because the
 repairs would otherwise string buffers along them again.
+
+The SRAMs block Metal1 to Metal4, so no upright wire can cross a stack. Each
+leg of the tree therefore takes the shortest path of level and upright runs
+that crosses no macro upright, if need be through a column 30 um beside the
+stack, and clusters are formed only from loads that no macro separates (loads
+with the same macros below them in their own column). A tree cell whose place
+falls on a macro moves out past its nearest edge. Before this, 35 tree nets
+that joined loads in two channels of a stack were routed round its inner edge
+at up to four times their length, and the router's repair step warned that
+switching neighbours could pull them by up to 0.75 of the supply. With the
+macro-free paths the warning is gone (runs/outline.rst).
+
+Each reset port's wire to its synchronizer and bypass multiplexers is built
+the same way, with a buffer at the pin: in scan shift the port drives the
+domain through the multiplexers, so that wire is part of the tree's insertion.
+Repair had strung 18 buffers along link A's, round its stack, for 2.3 ns.
 
 A tree built so releases its near clusters long before its far ones (2.2 ns
 apart for the core reset on placement parasitics). ``flow/reset_pad.tcl``

@@ -299,7 +299,18 @@ foreach {clock chains} $domains {
                 odb::dbNet_destroy $tied
             }
         }
-        $scan_out connect $previous
+
+        # in functional mode the chain's last flip-flop carries data that can stay unknown for
+        # microseconds after reset, so the scan output is gated low by scan_mode, as the RTL
+        # ties it low
+        set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [port_net $block scan_mode]
+        [$gate findITerm X] connect [odb::dbNet_create $block "scan_out_$chain"]
+        $scan_out connect [[$gate findITerm X] getNet]
+        set box [$inst getBBox]
+        $gate setLocation [$box xMin] [$box yMin]
+        $gate setPlacementStatus PLACED
         incr chained [llength $order]
         puts "scan chain $chain ($clock): [llength $order] flip-flops"
     }

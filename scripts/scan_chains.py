@@ -42,6 +42,8 @@ def trace(drivers, chain):
                 raise RuntimeError(f"chain {chain} leaves {name} by its inverted output")
             flops += 1
             net = pins["SCD"]
+        elif name.startswith("scan_out_gate_") and "A" in pins:
+            net = pins["A"]
         elif set(pins) - OUTPUT_PINS == {"A"}:
             inverted ^= "inv" in cell
             net = pins["A"]
