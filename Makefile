@@ -8,6 +8,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+-include tests/netlist/netlist.mk
 
 # landing checks
 ci:

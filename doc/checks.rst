@@ -469,3 +469,108 @@ Limits. The currents are those of sign-off's power run (the workload run of
 the testbench, functional mode, at the typical corner), not of a worst-case
 electromigration corner. TopMetal2 carries no current in that run, because
 its pin shapes are the grid's ideal sources.
+
+Link A lock loss on the routed netlist
+--------------------------------------
+
+``make netlist-loss`` runs the netlist of the layout through a lock loss of
+link A while link B and the core carry traffic. The netlist is written from
+``CHECK_DEF`` as for the other checks. ``scripts/netlist_loss_gate.tcl`` finds
+link A's root clock gate in it by cell type (``sg13g2_slgcp_1`` under
+``u_link_a.u_root_gate``), and the testbench
+``tests/netlist/netlist_loss_tb.sv`` watches that cell's ``GCLK`` pin.
+
+Both links play the streams of the case ``rgb24_small`` in a loop of 572 link
+cycles, which holds three frames of 48 x 3 pixels. ``pix_ready`` is high and
+the registers keep their reset values. The four resets are asserted together
+for four register cycles and released with both locks high.
+``tests/netlist/frame_starts.py`` runs the reference model on link A's stream
+to find the link cycle at which each frame starts and ends. In the middle of
+the first pass's last frame (link cycle 528), ``lnka_lock`` falls 2 ns after a
+clock edge. The clock gives the eight clean cycles that the PHY guarantees
+and stops. It returns 270 link cycles (2 us) ahead of the next pass's first
+frame, and ``lnka_lock`` rises four cycles later, on a clean clock, as link
+control requires. The link A source keeps its place in the stream while the
+clock is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - unknown outputs
+     - from the release of the resets on, every output, ``scan_out``
+       included, is known 50 ps before each edge of its clock
+   * - gate
+     - at most four rising edges at the gate's output between the fall of
+       ``lnka_lock`` and its return, with an edge in the cycle before the fall
+   * - frames before the drop
+     - the two frames that end before the drop come out exactly and in order
+   * - frames after lock
+     - the first frame that starts after ``lnka_lock`` returns is free; from
+       the second on, every beat and flag equals the reference model's, in
+       order, to the end of the pass, and no beat follows
+
+The run prints the gating delay, each frame that came out with its case frame
+and whether it was exact, and the first exact frame after lock.
+
+The run is made three times: without cell timing, then with the layout's
+delays at the slow corner (1.08 V, 125 C) with link data 3.3 ns after its
+clock, and at the fast corner (1.32 V, -40 C) with link data 0.4 ns after
+it. ``flow/sdf.tcl`` writes the SDF of both corners from the layout and the
+final stage's extracted parasitics, one extraction for both. A failed timing
+check is reported without making the flip-flop unknown, because every
+synchronizer's first stage misses its window by design. The failures are
+counted afterwards, and one after the release of the resets that is not at a
+synchronizer's first stage (``sync_q1``, ``rst_q1``) fails the run. The run
+also fails when the gate's output does not lag ``clk_lnka``, which would mean
+that the delays were not applied.
+
+.. list-table:: Results on the layout of commit 265b0dc
+   :header-rows: 1
+
+   * - Run
+     - Gate edges after the fall
+     - Gate lag (ns)
+     - Frames
+     - Timing checks (during reset, synchronizers, other)
+   * - no delays
+     - 2
+     - 0
+     - all exact, first exact frame after lock is the first out
+     - not run
+   * - slow
+     - 2
+     - 0.478
+     - all exact
+     - 103, 11, 0
+   * - fast
+     - 2
+     - 0.226
+     - all exact
+     - 0, 5, 0
+
+The whole target takes about two minutes on four threads. On the layout of
+commit 7085dc1, before the scan outputs were gated, it failed because 12 of
+the 16 ``scan_out`` bits were unknown after the resets were released,
+``scan_out[13]`` until 3.17 us: each of those chains ended on a flip-flop
+whose data had not yet been set.
+
+Planted faults: ``make netlist-loss-stuck`` ties the gate's enable high in a
+copy of the netlist and passes only if the testbench fails on the gate. It
+printed::
+
+    gating delay: 12 link cycles (limit 4)
+    5218.33 ns: the link A root clock gate passed 12 edges after lnka_lock fell
+
+One bit flipped in beat 25 of a copy of the expected beats failed both frame
+checks (``frames after lock: beat 7 is ...a8, expected ...a9``). Link data
+6.9 ns after its clock at the slow corner failed 102 timing checks at the
+lane input registers.
+
+Limits. One phase of the lock fall and one outage length are run, with
+``pix_ready`` high and no register access. Link B's stream wraps in idle
+blanking without carrying its running disparity. The first frame after lock
+is checked for protocol only. The SDF carries no delay on the set and reset
+arcs that timing leaves out, and the fast corner uses the same extraction as
+the slow one.
