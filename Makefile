@@ -8,6 +8,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+-include flow/views.mk
 -include tests/netlist/netlist.mk
 
 # landing checks
@@ -30,10 +31,20 @@ model:
 vectors:
 	$(MAKE) -f model/Makefile vectors
 
-# the whole sign-off on a layout rebuilt from committed files, then the own checks
+# the whole sign-off on a layout rebuilt from committed files, then the own checks, the
+# hand-off views and the link A loss simulation on sign-off's parasitics; every step runs,
+# and any failure fails the target
+SIGNOFF_DIR := build/signoff/edprx
+SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
-	$(SIGNOFF) --out build/signoff/edprx
-	$(MAKE) own-checks
+	@status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	spef="CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef"; \
+	$(MAKE) --no-print-directory own-checks IR_DIR=$(SIGNOFF_DIR)/ir $$spef || status=1; \
+	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory netlist-loss $$spef || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	exit $$status
 
 # own checks, beside sign-off
 .PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv current-density reset-wires

@@ -574,3 +574,101 @@ blanking without carrying its running disparity. The first frame after lock
 is checked for protocol only. The SDF carries no delay on the set and reset
 arcs that timing leaves out, and the fast corner uses the same extraction as
 the slow one.
+
+Hand-off views
+--------------
+
+``make views`` ends with ``scripts/check_views.py``, which reads the port list
+from the routed DEF (686 signal ports and the ``VDD`` and ``VSS`` pins) and
+opens every file under ``build/views``. Each file must exist, be non-empty and
+name the block and every port, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked
+   * - DEF
+     - the same design and pins as the flow's DEF
+   * - database
+     - names the block, and written back as DEF it equals the flow's DEF byte
+       for byte (in the views session)
+   * - GDS
+     - a structure ``edprx`` and a label for every port
+   * - LEF
+     - macro ``edprx`` of the die's size, and every pin with the DEF's
+       direction, layers and rectangles, within 1 nm
+   * - Liberty
+     - cell ``edprx``, every port with the DEF's direction, supply pins
+   * - netlists
+     - module ``edprx`` with every signal port and its direction, and the
+       supply ports in the netlist with supplies
+   * - SPEF
+     - design ``edprx``, every signal port and its direction
+   * - SDC
+     - ``current_design edprx``, every signal port, no ``source`` and no
+       helper call, every clock propagated
+   * - insertion tables
+     - a table for each mode at each corner, each naming every clock of the
+       constraints
+
+The LEF is also held to the floorplan. Metal1 to Metal5 must be obstructed
+over the whole die, every layer blockage of the DEF (the keep-out) must lie
+inside an obstruction of its layer, and no obstruction on TopMetal2 may cover
+a supply pin. A LEF pin that is moved shows the edge it was found on and the
+edge of the DEF.
+
+Before any view is written, the sign-off run is checked. Its ``report.json``
+must name ``edprx`` as the top and record the sha256 of a DEF equal to the
+flow's ``final.def``, and the run's ``parasitics`` folder must hold the slow and
+fast SPEF of design ``edprx``. The GDS is compared too, but a difference
+there is only a note, because the GDS carries its date of writing, so a GDS
+rewritten from the same DEF differs. The check takes 4 s.
+
+Planted faults, each in a copy of the views folder, failed the check::
+
+    build/views/planted/edprx.lef: pin pix_valid missing (OUTPUT, north edge in the DEF)
+    views: FAIL, 1 faults
+
+    build/views/planted/edprx.lef: pin clk_lnka on ['Metal2'] at the north edge, the layout has ['Metal2'] at the south edge (2 shapes differ, such as Metal2 (490.46, 0.0, 490.66, 0.72))
+    views: FAIL, 1 faults
+
+The first removed the pin ``pix_valid`` from the LEF, the second moved
+``clk_lnka`` to the north edge. The other faults below were each found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Faults reported
+   * - ``reg_addr[0]`` one track along the west edge, ``reg_addr[1]`` on
+       Metal4, ``reg_ack`` an input (LEF)
+     - 3
+   * - Metal4 obstruction cut to 2000 um, the keep-out's Via2 obstruction
+       removed, a TopMetal2 obstruction over the die (LEF)
+     - 3
+   * - ``reg_we`` renamed (fast Liberty), ``VSS`` taken out of the netlist
+       with supplies, ``source`` of the helper file added and ``scan_mode``
+       removed (functional SDC)
+     - 4
+   * - the table of the shift mode at the slow corner left out
+     - 1
+
+The sign-off run ``xs``, made on an earlier layout, failed with::
+
+    build/signoff/xs/report.json: the run read build/edprx/final.def with sha256 a89c3688397a, build/edprx/final.def is now 179fe295e215
+
+A copy of the run ``full2`` with another DEF hash in its ``report.json``
+failed with the first of these lines alone.
+
+On the layout checked by the sign-off run ``full2`` the views pass.
+
+An insertion delay over its limit does not fail the views. The tables are
+handed off as measured, and the miss fails ``make insertion`` itself. On the
+layout of ``full2`` the reset tree of ``clk_core`` in shift mode reads
+3.127 ns at the slow corner, over its 3.0 ns.
+
+Limits. The database is compared only through the DEF written from it.
+Timing arcs and SPEF values are not checked. The GDS was rewritten after that
+sign-off run, from the same DEF, so its bytes differ from those that the run
+checked.
