@@ -23,11 +23,16 @@ module edprx_lane_align
   logic [39:0]        delay_q [4][LENGTH];
   logic [COUNT_W-1:0] count_q [4];
   logic [AGE_W-1:0]   age_q [4];
+  logic [AGE_W-1:0]   interval_q [4];
   logic [3:0]         seen_q;
   logic               reading_q;
   logic [3:0]         marker_in;
   logic [AGE_W-1:0]   age [4];
+  logic [AGE_W-1:0]   current [4];
+  logic [3:0]         below_current [4];
+  logic [3:0]         below_interval [4];
   logic [3:0]         reachable;
+  logic               near;
   logic [3:0]         closes;
   logic [39:0]        read_data [4];
   logic [3:0]         marker_out;
@@ -66,21 +71,24 @@ module edprx_lane_align
     end
   end
 
-  // cycles since each locked lane's last marker
+  // cycles since each locked lane's last marker, and between its last two
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_q <= '0;
       for (int l = 0; l < 4; l++) begin
         age_q[l] <= '0;
+        interval_q[l] <= '1;
       end
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (!locked[l]) begin
           seen_q[l] <= 1'b0;
           age_q[l] <= '0;
+          interval_q[l] <= '1;
         end else if (marker_in[l]) begin
           seen_q[l] <= 1'b1;
           age_q[l] <= AGE_W'(1);
+          interval_q[l] <= seen_q[l] ? age_q[l] : '1;
         end else if (age_q[l] != '1) begin
           age_q[l] <= age_q[l] + 1'b1;
         end
@@ -89,24 +97,39 @@ module edprx_lane_align
   end
 
   // A marker closes a group when every lane's last marker is within reach of the taps and
-  // nearer to it than this lane's previous marker, so a late lane is never paired a line early.
+  // nearer than half the shortest marker interval of any lane. A lane that missed a marker has
+  // a long interval of its own, and only the other lanes' intervals keep it from closing a line
+  // early. The ages are compared with each interval instead of their minimum to keep the
+  // comparators on register outputs, and the marker decode only selects their results.
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      current[k] = seen_q[k] ? age_q[k] : '1;
+    end
     for (int m = 0; m < 4; m++) begin
       age[m] = marker_in[m] ? '0 : age_q[m];
       reachable[m] = (marker_in[m] || seen_q[m]) && (age[m] < AGE_W'(LENGTH));
+      for (int k = 0; k < 4; k++) begin
+        below_current[m][k] = {age_q[m], 1'b0} < {1'b0, current[k]};
+        below_interval[m][k] = {age_q[m], 1'b0} < {1'b0, interval_q[k]};
+      end
     end
-    for (int l = 0; l < 4; l++) begin
-      closes[l] = marker_in[l] && seen_q[l];
-      for (int m = 0; m < 4; m++) begin
-        if ({age[m], 1'b0} >= {1'b0, age_q[l]}) begin
-          closes[l] = 1'b0;
+
+    near = 1'b1;
+    for (int m = 0; m < 4; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (!marker_in[m] && !(marker_in[k] ? below_current[m][k] : below_interval[m][k])) begin
+          near = 1'b0;
         end
       end
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      closes[l] = marker_in[l] && seen_q[l];
     end
   end
 
   assign all_locked = &locked;
-  assign start = !reading_q && all_locked && (&reachable) && (|closes);
+  assign start = !reading_q && all_locked && (&reachable) && near && (|closes);
 
   // restart conditions
   assign lost_lock = reading_q && !all_locked;
