@@ -8,6 +8,8 @@ module edprx_buf_tb_link #(
   input  logic         lock,
   input  var real      offset,
   input  logic         skip,
+  input  logic         stall,
+  input  logic         burst,
   input  logic         rd_clk,
   input  logic [4:0]   mem_rd_en,
   input  logic [39:0]  mem_rd_addr,
@@ -47,6 +49,7 @@ module edprx_buf_tb_link #(
   longint       last_slot;
   bit           skip_armed;
   int           overflows;
+  int           burst_count;
 
   edprx_reset_sync u_rst_sync (.clk(clk), .rst_n(rst_n), .scan_mode(1'b0), .rst_n_out(root_rst_n));
 
@@ -96,7 +99,7 @@ module edprx_buf_tb_link #(
     end
   end
 
-  assign ready = (ready_count_q == 4'd4);
+  assign ready = (ready_count_q == 4'd4) && !stall;
 
   // word stream on a timeline shared by both links
   always_ff @(posedge gclk or negedge domain_rst_n) begin
@@ -105,6 +108,7 @@ module edprx_buf_tb_link #(
     int     position;
     int     line;
     int     index;
+    bit     emit;
     if (!domain_rst_n) begin
       word_valid <= 1'b0;
       last_slot = -1;
@@ -116,7 +120,16 @@ module edprx_buf_tb_link #(
       end
       slot = longint'($floor(($realtime - offset) / SLOT));
       word_valid <= 1'b0;
-      if (slot > last_slot && slot >= 0) begin
+      emit = 0;
+
+      // back to back words, frame structure kept
+      if (burst) begin
+        frame = 20 + (burst_count / (LINES * LINE_WORDS)) % 12;
+        line = (burst_count / LINE_WORDS) % LINES;
+        index = burst_count % LINE_WORDS;
+        burst_count++;
+        emit = 1;
+      end else if (slot > last_slot && slot >= 0) begin
         last_slot = slot;
         frame = int'(slot / FRAME_SLOTS);
         position = int'(slot % FRAME_SLOTS);
@@ -124,19 +137,23 @@ module edprx_buf_tb_link #(
         index = position % LINE_SLOTS;
         if (skip_armed && line == 1 && index == 5) begin
           skip_armed = 0;
-        end else if (line < LINES && index < LINE_WORDS) begin
-          word_valid <= 1'b1;
-          for (int lane = 0; lane < 4; lane++) begin
-            word_data[32*lane +: 32] <= {LINK, 2'(lane), 5'(frame), 8'(line), 16'(index)};
-          end
-          word_marker <= '0;
-          word_marker[MARK_FRAME_START] <= (line == 0 && index == 0);
-          word_marker[MARK_LINE_START] <= (index == 0);
-          word_marker[MARK_LINE_END] <= (index == LINE_WORDS - 1);
-          word_marker[MARK_FRAME_END] <= (line == LINES - 1 && index == LINE_WORDS - 1);
-          word_marker[MARK_LAST_BYTES +: 2] <= (index == LINE_WORDS - 1) ? 2'd3 : 2'd0;
-          word_marker[15:8] <= 8'(line);
+        end else begin
+          emit = line < LINES && index < LINE_WORDS;
         end
+      end
+
+      if (emit) begin
+        word_valid <= 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          word_data[32*lane +: 32] <= {LINK, 2'(lane), 5'(frame), 8'(line), 16'(index)};
+        end
+        word_marker <= '0;
+        word_marker[MARK_FRAME_START] <= (line == 0 && index == 0);
+        word_marker[MARK_LINE_START] <= (index == 0);
+        word_marker[MARK_LINE_END] <= (index == LINE_WORDS - 1);
+        word_marker[MARK_FRAME_END] <= (line == LINES - 1 && index == LINE_WORDS - 1);
+        word_marker[MARK_LAST_BYTES +: 2] <= (index == LINE_WORDS - 1) ? 2'd3 : 2'd0;
+        word_marker[15:8] <= 8'(line);
       end
     end
   end
@@ -153,6 +170,7 @@ module edprx_buf_tb_link #(
 
   initial begin
     overflows = 0;
+    burst_count = 0;
     for (int i = 0; i < 256; i++) begin
       write_time[i] = -100.0;
       read_time[i] = -100.0;
@@ -197,6 +215,9 @@ module edprx_buf_tb;
   logic         lock_b;
   logic         skip_a;
   logic         skip_b;
+  logic         stall_a;
+  logic         stall_b;
+  logic         burst_b;
   real          period_a;
   real          period_b;
   real          period_core;
@@ -275,14 +296,16 @@ module edprx_buf_tb;
   end
 
   edprx_buf_tb_link #(.LINK(0)) u_link_a (
-    .clk(clk_a), .rst_n(rst_a_n), .lock(lock_a), .offset(offset_a), .skip(skip_a), .rd_clk(clk_core),
+    .clk(clk_a), .rst_n(rst_a_n), .lock(lock_a), .offset(offset_a), .skip(skip_a), .stall(stall_a), .burst(1'b0),
+    .rd_clk(clk_core),
     .mem_rd_en(mem_rd_en[4:0]), .mem_rd_addr(mem_rd_addr[39:0]), .mem_rd_data(mem_rd_data_a),
     .mem_rd_marker(mem_rd_marker_a), .wr_gray(wr_gray_a), .live(live_a), .hold(hold_a),
     .rd_gray(rd_gray_a), .clear(clear_a), .realign(realign[0])
   );
 
   edprx_buf_tb_link #(.LINK(1)) u_link_b (
-    .clk(clk_b), .rst_n(rst_b_n), .lock(lock_b), .offset(offset_b), .skip(skip_b), .rd_clk(clk_core),
+    .clk(clk_b), .rst_n(rst_b_n), .lock(lock_b), .offset(offset_b), .skip(skip_b), .stall(stall_b), .burst(burst_b),
+    .rd_clk(clk_core),
     .mem_rd_en(mem_rd_en[9:5]), .mem_rd_addr(mem_rd_addr[79:40]), .mem_rd_data(mem_rd_data_b),
     .mem_rd_marker(mem_rd_marker_b), .wr_gray(wr_gray_b), .live(live_b), .hold(hold_b),
     .rd_gray(rd_gray_b), .clear(clear_b), .realign(realign[1])
@@ -486,6 +509,132 @@ module edprx_buf_tb;
     end
   end
 
+  // lone writer frozen at every half flush move
+  int half_moves;
+  int lone_holds;
+
+  always @(posedge clk_core) begin
+    logic [1:0] writer_state;
+    logic [8:0] writer_ptr;
+    logic [8:0] target_ptr;
+    if (u_read.state_q == 3'd7 && (u_read.move_a || u_read.move_b)) begin
+      if (u_read.lead_b_q) begin
+        writer_state = u_link_b.u_write.state_q;
+        writer_ptr = u_link_b.u_write.wr_ptr_q;
+        target_ptr = u_read.u_half_b.wr_ptr_q;
+      end else begin
+        writer_state = u_link_a.u_write.state_q;
+        writer_ptr = u_link_a.u_write.wr_ptr_q;
+        target_ptr = u_read.u_half_a.wr_ptr_q;
+      end
+      half_moves++;
+      if (writer_state != 2'd1) begin
+        $error("half flush moves link %0d's read pointer while its writer is in state %0d",
+               u_read.lead_b_q, writer_state);
+        errors++;
+      end else begin
+        lone_holds++;
+      end
+      if (writer_ptr != target_ptr) begin
+        $error("half flush moves link %0d's read pointer to %0d, its writer is at %0d",
+               u_read.lead_b_q, target_ptr, writer_ptr);
+        errors++;
+      end
+    end
+  end
+
+  // lone writer leaves HOLD after every half flush
+  // Two synchronizer stages and the state register take three link cycles
+  // after realign falls, and one more is allowed for the phase of the fall.
+  localparam int LEAVE_CYCLES = 4;
+
+  bit half_exit [2];
+  int hold_cycles [2];
+  int half_exits;
+  int half_leaves;
+  int half_skips;
+  int max_hold_cycles;
+  int unseen_holds;
+
+  always @(posedge clk_core) begin
+    if (u_read.state_q == 3'd7 && u_read.state_d == 3'd3) begin
+      half_exit[u_read.lead_b_q] = 1;
+      hold_cycles[u_read.lead_b_q] = 0;
+      half_exits++;
+    end
+
+    // hold taken as the answer before the writer saw realign
+    if (u_read.state_q == 3'd6 && u_read.state_d == 3'd7) begin
+      if (u_read.lead_b_q ? !u_link_b.u_write.realign_armed_q : !u_link_a.u_write.realign_armed_q) begin
+        unseen_holds++;
+      end
+    end
+  end
+
+  task automatic watch_leave(int link, logic [1:0] writer_state, logic writer_ready, logic writer_realign);
+    if (!half_exit[link]) begin
+      return;
+    end
+    if (writer_state != 2'd1) begin
+      half_exit[link] = 0;
+      half_leaves++;
+      if (hold_cycles[link] > max_hold_cycles) begin
+        max_hold_cycles = hold_cycles[link];
+      end
+    end else if (writer_realign || !writer_ready) begin
+      half_exit[link] = 0;
+      half_skips++;
+    end else begin
+      hold_cycles[link]++;
+      if (hold_cycles[link] > LEAVE_CYCLES) begin
+        $error("link %0d writer still in HOLD %0d cycles after the half flush", link, hold_cycles[link]);
+        errors++;
+        half_exit[link] = 0;
+      end
+    end
+  endtask
+
+  always @(posedge u_link_a.gclk) begin
+    watch_leave(0, u_link_a.u_write.state_q, u_link_a.ready, realign[0]);
+  end
+
+  always @(posedge u_link_b.gclk) begin
+    watch_leave(1, u_link_b.u_write.state_q, u_link_b.ready, realign[1]);
+  end
+
+  // link cycles from hold falling to the first pointer published by writer B
+  bit         publish_tracking;
+  int         publish_cycles;
+  int         publish_delay;
+  logic [8:0] publish_gray;
+
+  always @(negedge u_link_b.gclk) begin
+    if (u_link_b.hold) begin
+      publish_tracking = 1;
+      publish_cycles = 0;
+    end else if (publish_tracking) begin
+      publish_cycles++;
+      if (u_link_b.wr_gray != publish_gray) begin
+        publish_delay = publish_cycles - 1;
+        publish_tracking = 0;
+      end
+    end
+    publish_gray = u_link_b.wr_gray;
+  end
+
+  task automatic wait_state(logic [1:0] levels, int limit_ns, string what);
+    int waited = 0;
+    while (realign != levels) begin
+      #(10.0);
+      waited += 10;
+      if (waited > limit_ns) begin
+        $error("%s: realign %b after %0d ns", what, realign, limit_ns);
+        errors++;
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_pushes(int count, int limit_us, string what);
     int start = pushes;
     int waited = 0;
@@ -520,11 +669,165 @@ module edprx_buf_tb;
     endcase
   endtask
 
+  // writer B arms onto a frame start while writer A holds, skew rule at once
+  task automatic hold_phase();
+    real frame_time;
+    real start;
+    real release_offset;
+    int  moves_before;
+    int  earliest;
+    int  phase_moves;
+    int  phase_holds;
+    int  phase_exits;
+    int  phase_leaves;
+    int  min_delay;
+
+    frame_time = 84.0 * 14.814;
+    phase_moves = half_moves;
+    phase_holds = lone_holds;
+    phase_exits = half_exits;
+    phase_leaves = half_leaves;
+    earliest = 0;
+    min_delay = 1000;
+    enable = 0;
+    repeat (4) @(posedge clk_core);
+    skew = 8'd0;
+    stall_a = 1;
+    for (int i = 0; i < 32; i++) begin
+      enable = 0;
+      repeat (4) @(posedge clk_core);
+      stall_b = 1;
+      enable = 1;
+      wait_state(2'b11, 2000, $sformatf("hold phase request %0d", i));
+      wait_state(2'b00, 2000, $sformatf("hold phase arm %0d", i));
+      repeat (10) @(posedge clk_b);
+
+      // release B from 8 ns before to 7.5 ns after its next frame start
+      release_offset = -8.0 + 0.5 * i;
+      start = offset_b + frame_time * $ceil(($realtime - offset_b + 100.0) / frame_time);
+      #(start + release_offset - $realtime);
+      moves_before = half_moves;
+      publish_delay = -1;
+      stall_b = 0;
+      for (int waited = 0; waited < 4000 && half_moves == moves_before; waited += 10) begin
+        #(10.0);
+      end
+      #(500.0);
+      if (half_moves == moves_before) begin
+        $error("hold phase %0d: no half flush", i);
+        errors++;
+      end else if (publish_delay >= 0) begin
+        if (publish_delay < min_delay) begin
+          min_delay = publish_delay;
+        end
+        if (publish_delay == 3) begin
+          earliest++;
+        end
+      end
+    end
+    phase_moves = half_moves - phase_moves;
+    phase_holds = lone_holds - phase_holds;
+    phase_exits = half_exits - phase_exits;
+    phase_leaves = half_leaves - phase_leaves;
+
+    enable = 0;
+    repeat (4) @(posedge clk_core);
+    stall_a = 0;
+    stall_b = 0;
+    skew = 8'd64;
+    enable = 1;
+    wait_pushes(150, 40, "after the hold phase");
+    $display("hold before pointer: %0d half flush moves, %0d with the lone writer in HOLD, %0d writers left HOLD after %0d half flushes",
+             phase_moves, phase_holds, phase_leaves, phase_exits);
+    $display("hold before pointer: first pointer at least %0d link cycles after hold falls, %0d runs at 3 cycles", min_delay, earliest);
+    if (phase_moves == 0 || phase_holds != phase_moves) begin
+      $error("hold phase reached %0d half flush moves, %0d with the writer in HOLD", phase_moves, phase_holds);
+      errors++;
+    end
+    if (phase_leaves != phase_exits) begin
+      $error("hold phase saw %0d half flushes and %0d writers leaving HOLD", phase_exits, phase_leaves);
+      errors++;
+    end
+    if (earliest == 0) begin
+      $error("hold phase never armed writer B onto a frame start");
+      errors++;
+    end
+  endtask
+
+  // writer B overflows alone while link A is not ready
+  // At 160 MHz the skew rule fires after 256 core cycles, before writer B can
+  // fill 256 words, so the core period is swept around the link period to
+  // bring the overflow onto the rule.
+  task automatic overflow_phase();
+    int exits_before;
+    int unseen_before;
+    int leaves_before;
+    int phase_exits;
+    int phase_unseen;
+    int phase_leaves;
+    int unseen_step;
+    string periods;
+
+    exits_before = half_exits;
+    unseen_before = unseen_holds;
+    leaves_before = half_leaves;
+    periods = "";
+    for (int i = 0; i < 24; i++) begin
+      enable = 0;
+      repeat (4) @(posedge clk_core);
+      period_core = 6.9 + 0.025 * i;
+      skew = 8'd255;
+      stall_a = 1;
+      burst_b = 1;
+      unseen_step = unseen_holds;
+      enable = 1;
+      #(8000.0);
+      if (unseen_holds != unseen_step) begin
+        periods = $sformatf("%s %.3f", periods, period_core);
+      end
+    end
+    phase_exits = half_exits - exits_before;
+    phase_unseen = unseen_holds - unseen_before;
+    phase_leaves = half_leaves - leaves_before;
+
+    enable = 0;
+    repeat (4) @(posedge clk_core);
+    period_core = 6.25;
+    skew = 8'd64;
+    stall_a = 0;
+    burst_b = 0;
+    enable = 1;
+    wait_pushes(150, 40, "after the overflow phase");
+    $display("half flush wait: %0d half flushes, %0d answered by a hold the writer raised before seeing realign, %0d writers left HOLD",
+             phase_exits, phase_unseen, phase_leaves);
+    $display("half flush wait: overflow holds answered at core periods (ns)%s", periods);
+    if (phase_unseen == 0) begin
+      $error("overflow phase never answered a half request with an overflow hold");
+      errors++;
+    end
+    if (phase_leaves != phase_exits) begin
+      $error("overflow phase saw %0d half flushes and %0d writers leaving HOLD", phase_exits, phase_leaves);
+      errors++;
+    end
+  endtask
+
+  task automatic report();
+    $display("half flush: %0d exits, %0d writers left HOLD within %0d cycles (at most %0d), %0d not watched",
+             half_exits, half_leaves, LEAVE_CYCLES, max_hold_cycles, half_skips);
+    if (errors == 0) begin
+      $display("PASS: %0d words checked", pushes);
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     int seed;
     int phase_step;
     int which;
     int toggles;
+    string phase;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -556,6 +859,17 @@ module edprx_buf_tb;
     lock_b = 0;
     skip_a = 0;
     skip_b = 0;
+    stall_a = 0;
+    stall_b = 0;
+    burst_b = 0;
+    half_moves = 0;
+    lone_holds = 0;
+    half_exits = 0;
+    half_leaves = 0;
+    half_skips = 0;
+    max_hold_cycles = 0;
+    unseen_holds = 0;
+    publish_tracking = 0;
     rst_a_n = 0;
     rst_b_n = 0;
     rst_core_n = 0;
@@ -572,6 +886,18 @@ module edprx_buf_tb;
     wait_pushes(1200, 60, "steady traffic");
     $display("steady: %0d words, %0d realignments, %0d overflows", pushes, realigns,
              u_link_a.overflows + u_link_b.overflows);
+
+    // one half realignment phase alone
+    if ($value$plusargs("phase=%s", phase)) begin
+      if (phase == "hold") begin
+        hold_phase();
+      end else if (phase == "overflow") begin
+        overflow_phase();
+      end else begin
+        $fatal(1, "unknown phase %s", phase);
+      end
+      report();
+    end
 
     // core phase sweep with the buffer near empty
     period_a = 7.5;
@@ -693,12 +1019,9 @@ module edprx_buf_tb;
       errors++;
     end
 
-    if (errors == 0) begin
-      $display("PASS: %0d words checked", pushes);
-    end else begin
-      $display("FAIL: %0d errors", errors);
-    end
-    $finish;
+    hold_phase();
+    overflow_phase();
+    report();
   end
 
 endmodule

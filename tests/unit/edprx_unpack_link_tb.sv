@@ -39,6 +39,32 @@ module edprx_unpack_link_tb;
     .restart     (restart)
   );
 
+  // two aligners on their own, one at the largest depth and one at DEPTH
+  localparam int ALIGN_DEPTH [2] = '{48, DEPTH};
+
+  logic [1:0]   align_rst_n;
+  logic [159:0] align_in [2];
+  logic [3:0]   align_locked [2];
+  logic [159:0] align_out [2];
+  logic [1:0]   align_valid;
+  logic [1:0]   align_restart;
+
+  for (genvar k = 0; k < 2; k++) begin : g_align
+    edprx_lane_align #(
+      .DEPTH (ALIGN_DEPTH[k])
+    ) u_align (
+      .clk       (clk),
+      .rst_n     (align_rst_n[k]),
+      .sym_in    (align_in[k]),
+      .locked    (align_locked[k]),
+      .scr_ready (4'hF),
+      .sym_out   (align_out[k]),
+      .sym_valid (align_valid[k]),
+      .ready     (),
+      .restart   (align_restart[k])
+    );
+  end
+
   always #5 clk = ~clk;
 
   int failures;
@@ -55,6 +81,7 @@ module edprx_unpack_link_tb;
   bit          lane_rd [4];
   logic [15:0] lane_lfsr [4];
   int          slot_time;
+  int          line_symbols;
   int          blank_length;
   int          code_injected;
   int          vote_injected;
@@ -66,6 +93,7 @@ module edprx_unpack_link_tb;
   } word_t;
 
   word_t expected [$];
+  int    optional_word;
 
   function automatic void put_symbol(input int l, input bit control, input logic [7:0] value, input bit broken);
     logic [7:0]  sent;
@@ -91,9 +119,9 @@ module edprx_unpack_link_tb;
     end
   endfunction
 
-  function automatic void put_control(input logic [7:0] value, input int broken_lane = -1);
+  function automatic void put_control(input logic [7:0] value, input int broken_lane = -1, input int data_lane = -1);
     for (int l = 0; l < 4; l++) begin
-      put_symbol(l, 1'b1, value, l == broken_lane);
+      put_symbol(l, l != data_lane, value, l == broken_lane);
     end
     slot_time++;
     if (broken_lane >= 0) begin
@@ -118,12 +146,12 @@ module edprx_unpack_link_tb;
 
   // blanking start in slot 0 with VB-ID, Mvid and Maud, then blanking data
   function automatic void blank_start(input bit reset_scrambler, input bit vertical, input int broken_lane = -1,
-                                      input int broken_flag_lane = -1);
+                                      input int broken_flag_lane = -1, input int data_lane = -1);
     logic [7:0] flag_byte;
-    while (slot_time % 4 != 0) begin
+    while (slot_time % line_symbols != 0) begin
       put_random();
     end
-    put_control(reset_scrambler ? K_SR : K_BS, broken_lane);
+    put_control(reset_scrambler ? K_SR : K_BS, broken_lane, data_lane);
     flag_byte = {7'($urandom), vertical};
     for (int l = 0; l < 4; l++) begin
       put_symbol(l, 1'b0, flag_byte, l == broken_flag_lane);
@@ -172,9 +200,9 @@ module edprx_unpack_link_tb;
     end
 
     // the tail up to the next blanking start is fill, with or without FE
-    if (slot_time % 4 != 0 || $urandom_range(0, 1) == 1) begin
+    if (slot_time % 4 != 0 || line_symbols > 4 || $urandom_range(0, 1) == 1) begin
       put_control(K_FS);
-      if ($urandom_range(0, 1) == 1 && slot_time % 4 != 0) begin
+      if (line_symbols == 4 && $urandom_range(0, 1) == 1 && slot_time % 4 != 0) begin
         while (slot_time % 4 != 3) begin
           put_random();
         end
@@ -210,6 +238,192 @@ module edprx_unpack_link_tb;
       expected.push_back(word);
     end
   endfunction
+
+  // aligner cases, symbols tagged with line and position
+  typedef struct {
+    int skew [4];
+    int lock_at [4];
+    int spacing;
+    int offset;
+    int broken_lane;
+    int broken_line;
+    int lines;
+  } align_case_t;
+
+  function automatic logic [39:0] align_entry(input align_case_t test, input int l, input int cycle);
+    int         local_time;
+    int         line;
+    int         position;
+    logic [9:0] first;
+
+    // the cycles before line 0 keep a position other than 0, so they carry no BS
+    local_time = cycle - test.skew[l] - test.offset;
+    line = (local_time < 0) ? -1 : local_time / test.spacing;
+    position = (local_time < 0) ? local_time + 1000 : local_time % test.spacing;
+    if (position != 0) begin
+      first = {2'b00, 8'(line + position)};
+    end else if (l == test.broken_lane && line == test.broken_line) begin
+      first = {2'b00, SYM_BS};
+    end else begin
+      first = {2'b01, SYM_BS};
+    end
+    return {2'b00, 8'(line * 3 + position), 2'b00, 8'(position), 2'b00, 8'(line), first};
+  endfunction
+
+  // one case on aligner k from reset
+  task automatic run_align(input int k, input align_case_t test, output int close_cycle);
+    int earlier_failures;
+    int cycles;
+    int restarts;
+    int wrong_reads;
+    bit read_before;
+    bit after_restart;
+    bit regrouped;
+    int last_lock;
+
+    earlier_failures = failures;
+    align_rst_n[k] = 1'b0;
+    align_locked[k] = '0;
+    align_in[k] = '0;
+    repeat (2) @(negedge clk);
+    align_rst_n[k] = 1'b1;
+
+    last_lock = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (test.skew[l] + test.lock_at[l] > last_lock) begin
+        last_lock = test.skew[l] + test.lock_at[l];
+      end
+    end
+    cycles = last_lock + test.offset + test.spacing * test.lines + ALIGN_DEPTH[k];
+    restarts = 0;
+    wrong_reads = 0;
+    read_before = 1'b0;
+    after_restart = 1'b0;
+    regrouped = 1'b0;
+    close_cycle = -1;
+
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int l = 0; l < 4; l++) begin
+        align_in[k][40 * l +: 40] = align_entry(test, l, cycle);
+        align_locked[k][l] = (cycle >= test.lock_at[l]);
+      end
+      @(posedge clk);
+      @(negedge clk);
+
+      // outputs now hold the read of this cycle
+      if (align_restart[k]) begin
+        restarts++;
+        after_restart = 1'b1;
+      end
+      if (align_valid[k]) begin
+        if (!after_restart) begin
+          read_before = 1'b1;
+        end else if (!regrouped) begin
+          regrouped = 1'b1;
+          close_cycle = cycle - 1;
+          if (align_out[k][9:0] != {2'b01, SYM_BS} || align_out[k][17:10] != 8'(test.broken_line + 1)) begin
+            fail($sformatf("aligner %0d: first read after the restart holds line %0d position %0d, expected the BS of line %0d",
+                           k, $signed(align_out[k][17:10]), align_out[k][27:20], test.broken_line + 1));
+          end
+        end
+        for (int l = 1; l < 4; l++) begin
+          if (align_out[k][40 * l +: 40] != align_out[k][39:0]) begin
+            wrong_reads++;
+            if (wrong_reads == 1) begin
+              fail($sformatf("aligner %0d cycle %0d: lane %0d reads line %0d position %0d, lane 0 line %0d position %0d",
+                             k, cycle, l, $signed(align_out[k][40 * l + 10 +: 8]), align_out[k][40 * l + 20 +: 8],
+                             $signed(align_out[k][17:10]), align_out[k][27:20]));
+            end
+          end
+        end
+      end
+    end
+
+    if (!read_before) begin
+      fail($sformatf("aligner %0d: no group before the broken line", k));
+    end
+    if (restarts != 1) begin
+      fail($sformatf("aligner %0d: %0d restarts, expected 1", k, restarts));
+    end
+    if (!regrouped) begin
+      fail($sformatf("aligner %0d: no group after the restart", k));
+    end
+    if (wrong_reads != 0) begin
+      fail($sformatf("aligner %0d: %0d reads with lanes of different lines", k, wrong_reads));
+    end
+    if (failures != earlier_failures) begin
+      $display("aligner %0d case: skews %0d %0d %0d %0d, lock at %0d %0d %0d %0d, spacing %0d, offset %0d, BS of line %0d as data on lane %0d",
+               k, test.skew[0], test.skew[1], test.skew[2], test.skew[3], test.lock_at[0], test.lock_at[1],
+               test.lock_at[2], test.lock_at[3], test.spacing, test.offset, test.broken_line, test.broken_lane);
+    end
+    align_locked[k] = '0;
+  endtask
+
+  task automatic check_aligner(input int random_cases);
+    align_case_t test;
+    int          close_cycle;
+    int          taps [4];
+    int          earlier_failures;
+    int          failed_cases;
+
+    align_rst_n = '0;
+    for (int k = 0; k < 2; k++) begin
+      align_in[k] = '0;
+      align_locked[k] = '0;
+    end
+
+    // Lanes 0 to 2 without skew and lane 3 twenty cycles behind, a BS every 45 cycles, and the BS
+    // of line 3 sent as data on lane 2. The next group must close on lane 3's BS of line 4.
+    test.skew = '{0, 0, 0, 20};
+    test.lock_at = '{0, 0, 0, 0};
+    test.spacing = 45;
+    test.offset = 10;
+    test.broken_lane = 2;
+    test.broken_line = 3;
+    test.lines = 10;
+    run_align(0, test, close_cycle);
+    for (int l = 0; l < 4; l++) begin
+      taps[l] = int'(g_align[0].u_align.count_q[l]);
+    end
+    $display("aligner: group after the broken BS closed at cycle %0d with taps %0d %0d %0d %0d", close_cycle,
+             taps[0], taps[1], taps[2], taps[3]);
+    if (close_cycle != 210 || taps[0] != 20 || taps[1] != 20 || taps[2] != 20 || taps[3] != 0) begin
+      fail("aligner: expected the group to close at cycle 210 with taps 20 20 20 0");
+    end
+
+    // random skews, spacings, lock moments and broken lanes
+    failed_cases = 0;
+    for (int i = 0; i < random_cases; i++) begin
+      int k;
+      int spread;
+      k = $urandom_range(0, 1);
+      spread = $urandom_range(0, ALIGN_DEPTH[k] - 2);
+      for (int l = 0; l < 4; l++) begin
+        test.skew[l] = $urandom_range(0, spread);
+      end
+      test.skew[$urandom_range(0, 3)] = 0;
+      spread = 0;
+      for (int l = 0; l < 4; l++) begin
+        spread = (test.skew[l] > spread) ? test.skew[l] : spread;
+      end
+      test.spacing = 2 * spread + 1 + $urandom_range(0, ALIGN_DEPTH[k] - 1);
+      test.spacing = (test.spacing < 3) ? 3 : test.spacing;
+      test.offset = $urandom_range(0, test.spacing - 1);
+      for (int l = 0; l < 4; l++) begin
+        test.lock_at[l] = ($urandom_range(0, 1) == 1) ? $urandom_range(0, 3 * test.spacing) : 0;
+      end
+      test.broken_lane = $urandom_range(0, 3);
+      test.broken_line = 7 + $urandom_range(0, 2);
+      test.lines = test.broken_line + 6;
+      earlier_failures = failures;
+      run_align(k, test, close_cycle);
+      if (failures != earlier_failures) begin
+        failed_cases++;
+      end
+    end
+    $display("aligner: %0d random cases at depths %0d and %0d, %0d failed", random_cases, ALIGN_DEPTH[0],
+             ALIGN_DEPTH[1], failed_cases);
+  endtask
 
   // DUT words and counts
   word_t seen [$];
@@ -247,6 +461,8 @@ module edprx_unpack_link_tb;
     int first;
     int stream_cycles;
     bit short_lines;
+    bit data_bs;
+    int aligner_failures;
     int late;
     int release_cycle;
 
@@ -261,7 +477,10 @@ module edprx_unpack_link_tb;
     invert = 4'($urandom);
     scramble = !$test$plusargs("plain");
     short_lines = $test$plusargs("short");
+    data_bs = $test$plusargs("bsdata");
     slot_time = 0;
+    line_symbols = 4;
+    optional_word = -1;
     code_injected = 0;
     vote_injected = 0;
     code_total = 0;
@@ -270,7 +489,21 @@ module edprx_unpack_link_tb;
     ready_seen = 1'b0;
     counting = 1'b0;
 
-    if (short_lines) begin
+    check_aligner(200);
+    aligner_failures = failures;
+
+    if (data_bs) begin
+      // Lanes 0 to 2 together and lane 3 twenty cycles behind, a blanking start every 45 cycles,
+      // and one BS sent as data on lane 2. The lines are shorter than the skew window from
+      // DEPTH 27 on.
+      if (DEPTH < 22) begin
+        fail("+bsdata needs DEPTH 22 or more");
+      end
+      line_symbols = 180;
+      blank_length = 16;
+      release_cycle = 0;
+      delay = '{0, 0, 0, 800};
+    end else if (short_lines) begin
       // Blanking starts 33 or 34 cycles apart, shorter than the window at DEPTH 40, and one
       // lane 8 to 11 symbols behind the others. The aligner must still pair each lane's
       // marker with the same line's marker on the other lanes.
@@ -315,9 +548,28 @@ module edprx_unpack_link_tb;
 
     for (int f = 0; f < FRAMES; f++) begin
       for (int n = 0; n < LINES; n++) begin
-        blank_start(1'b0, 1'b0, (f == 1 && n == 2) ? 1 : -1);
-        active_line(f, n, n == 0, n == LINES - 1, (f == 1 && n == 1) ? 5 : -1, f == 1 && n == 3,
-                    f == 2 && n == 0);
+        int kept;
+        if (data_bs && f == 1 && n == 2) begin
+          blank_start(1'b0, 1'b0, -1, -1, 2);
+        end else begin
+          blank_start(1'b0, 1'b0, (f == 1 && n == 2) ? 1 : -1);
+        end
+        kept = expected.size();
+
+        // The restart at the data BS drops the words that the unpacker still holds for the line
+        // before, the last one and the one before it when both completed in one cycle, and the
+        // whole line. The later lines of the frame are numbered one lower.
+        active_line(f, (data_bs && f == 1 && n > 2) ? n - 1 : n, n == 0, n == LINES - 1,
+                    (f == 1 && n == 1) ? 5 : -1, f == 1 && n == 3, f == 2 && n == 0);
+        if (data_bs && f == 1 && n == 1) begin
+          expected.pop_back();
+          optional_word = (expected.size() > kept) ? expected.size() - 1 : -1;
+        end
+        if (data_bs && f == 1 && n == 2) begin
+          while (expected.size() > kept) begin
+            expected.pop_back();
+          end
+        end
       end
       blank_start(1'b1, 1'b1, -1, (f == 1) ? 3 : -1);
       repeat (BLANK_LINES - 1) blank_start(1'b0, 1'b1);
@@ -363,6 +615,9 @@ module edprx_unpack_link_tb;
     end else begin
       int count;
       count = seen.size() - first;
+      if (optional_word >= 0 && count == expected.size() - 1) begin
+        expected.delete(optional_word);
+      end
       if (count != expected.size()) begin
         fail($sformatf("%0d words after the first frame start, expected %0d", count, expected.size()));
       end
@@ -389,12 +644,12 @@ module edprx_unpack_link_tb;
     if (!ready_seen) begin
       fail("link never ready");
     end
-    if (restarts_after_ready != 0) begin
-      fail($sformatf("%0d aligner restarts after ready", restarts_after_ready));
+    if (restarts_after_ready != (data_bs ? 1 : 0)) begin
+      fail($sformatf("%0d aligner restarts after ready, expected %0d", restarts_after_ready, data_bs ? 1 : 0));
     end
 
-    $display("link: %0d cycles, %0d words checked, %0d code errors, %0d vote errors", stream_cycles,
-             expected.size(), code_total, vote_total);
+    $display("link: %0d cycles, %0d words checked, %0d code errors, %0d vote errors, %0d failures", stream_cycles,
+             expected.size(), code_total, vote_total, failures - aligner_failures);
     if (failures == 0) begin
       $display("PASS edprx_unpack_link_tb");
     end else begin
