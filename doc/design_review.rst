@@ -254,3 +254,124 @@ changed the specification.
      - serious
      - The level timing rules of the Realignment and Read pipeline sections.
      - murphi/ models, ``make model``; buffer unit bench.
+   * - M6, M7
+     - The extended message model's two counterexamples on the half
+       realignment: HALF_REQUEST taking an old ``hold`` as the lone writer's
+       answer, and a HALF_FLUSH shorter than the ``realign`` synchronizer
+       (specification, Protocol model).
+     - serious
+     - The two rules at the end of Realignment, which the RTL already kept.
+     - murphi/ models (``halves-HOLD_BEFORE_POINTER``,
+       ``halves-HALF_FLUSH_WAIT``); buffer unit bench.
+
+Review of the half realignment and the aligner's group rule
+-----------------------------------------------------------
+
+The half realignment (HALF_REQUEST, HALF_FLUSH) and the aligner's group rule
+were added after the second review, from findings V1 and V2. They were
+reviewed by a reader who saw only the requirements, the specification and
+the change, and who worked lock loss in every reader state, both links
+dropping together, resets in HALF_FLUSH, frame starts on either side of the
+arm, overflow, the skew rule, pointer wrap, synchronizer latency, the deepest
+lane skew, adjacent lines, a late lane and a broken BS. Findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Lanes 0 to 2 without skew, lane 3 20 cycles late, a BS every 45 link
+       cycles. Lane 2's BS arrives as a valid data symbol, the aligner
+       restarts, and at the next marker lane 2, whose previous marker is two
+       lines back, closes the group with lane 3 a line behind. Every later
+       read pairs line k+1 with line k, and with a constant line period
+       nothing breaks it.
+     - serious
+     - A group closes only when every lane's age is less than half the
+       shortest interval between the last two markers of any lane. Post-freeze
+       RTL change (specification, Lane aligner).
+     - Link unit bench case with these skews and the period held constant;
+       testbench errors run (16 broken BS a seed).
+   * - A2
+     - Frames of 1.63 us at CTRL.SKEW = 255: the skew rule cannot see frame N
+       of one link paired with frame N+1 of the other when a frame lasts less
+       than CTRL.SKEW + 2 core cycles plus the inter-link skew.
+     - minor
+     - The frame period bound of 2 x (CTRL.SKEW + 2) core cycles, in
+       Realignment and the CTRL.SKEW field.
+     - Documentation. The testbench's random small frames were not all
+       measured against the bound.
+   * - A3
+     - Realignment said that the skew rule starts a REQUEST from ARM and
+       START, where it first tries the half realignment.
+     - minor
+     - The sentence names the exception.
+     - Documentation.
+
+No fault was found in the reader's states under lock loss, resets, overflow,
+pointer wrap or synchronizer latency, nor in the aligner with the deepest
+skew, adjacent lines or a late lane.
+
+Closure review
+--------------
+
+These findings came with the closure at the specified outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The router's repair step warned that switching neighbours could pull
+       35 to 49 reset tree nets by up to 0.78 of the supply. An
+       asynchronously asserted reset glitch of that size resets flip-flops in
+       mid-traffic. The nets were tree legs routed round an SRAM stack at up
+       to four times their length, 88 fF of 153 coupled.
+     - serious
+     - Tree legs take macro-free paths and clusters stay between macros
+       (flow document, Reset trees).
+     - Own check ``reset-wires`` (no detoured reset net); no coupling warning
+       in the flow logs (runs/outline.rst).
+   * - C2
+     - The insertion check timed the functional mode only. In shift mode the
+       core reset tree took 3.127 ns from its port on final3's layout, and
+       link A's 3.837 ns on the smaller die, behind a string of repair buffers
+       from the port.
+     - serious
+     - The check times both modes at both corners; each reset port's wire is
+       built as part of its tree.
+     - Own check ``insertion`` in both modes (checks document).
+   * - C3
+     - The protocol models left out the half realignment.
+     - serious
+     - Message model extended (M6, M7 above).
+     - ``make model``.
+   * - C4
+     - One BS received as data on one lane: the bench required only a
+       restart, and the specification gave no recovery bound.
+     - serious
+     - Bound: exact output from the second frame that starts after the
+       event, as for the other events; the aligner's rule fixed (A1).
+     - Testbench errors run, 16 events a seed at every lane and place.
+   * - C5
+     - Mutant survivor: the overflow counter above 255.
+     - minor
+     - None needed in the design.
+     - Testbench overflow run reads the count at 262.
+   * - C6
+     - The routed netlist's scan outputs were unknown for up to 3.2 us after
+       reset, because each chain's last flip-flop carried data not yet set.
+     - serious
+     - Each scan output is gated low by ``scan_mode`` at stitching, as the
+       RTL ties it low.
+     - Link A loss netlist simulation (``make netlist-loss``).

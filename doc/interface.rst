@@ -297,7 +297,9 @@ Field meanings:
   undefined beat.
 - SKEW: the most ``clk_core`` cycles one half may hold words while the other
   is empty before the core realigns. It must exceed the inter-link skew at
-  the pins plus the lane skew of either link, since the buffer sees both.
+  the pins plus the lane skew of either link, since the buffer sees both, and
+  the frame period must exceed 2 x (SKEW + 2) core cycles, or frames can be
+  paired one frame apart without an error.
 - SCRAMBLE: 1 descrambles the link's data symbols.
 - INVERT: inverts every bit of a lane's input before the comma search.
 - LOCK_x: ``lnkX_lock`` through a synchronizer.

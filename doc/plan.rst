@@ -260,21 +260,27 @@ that shifts every cycle and is read at a tap fixed per lane when reading
 starts.
 
 For each locked lane the aligner counts the cycles since the last entry that
-held BS or SR in slot 0 (its age). A lane that sees a marker closes a group
-when it has seen a marker before, all four lanes are locked, and every lane's
-age is less than ``LANE_FIFO_DEPTH - 1`` and less than half the cycles since
-this lane's previous marker. Each lane's tap is then its age, and reading
-starts on all four at once in the next cycle. The group therefore takes, for
-every lane, the marker nearest to the latest lane's, whatever the moment at
-which the lanes locked or the aligner restarted. Blanking starts must lie more
-than twice the lane skew apart, or markers of different lines could be
-paired.
+held BS or SR in slot 0 (its age). It also keeps the number of cycles between
+the lane's last two such entries (its interval), which reads as all ones until
+the lane has seen two markers since lock. A lane that sees a marker closes a
+group when it has seen a marker before and all four lanes are locked. Every
+lane's age must also be less than ``LANE_FIFO_DEPTH - 1`` and less than half
+the shortest interval of the four lanes, where a lane that sees a marker in
+that cycle counts with the interval that this marker ends. Each lane's tap is
+then its age, and reading starts on all four at once in the next cycle. The
+group therefore takes, for every lane, the marker nearest to the latest
+lane's, whatever the moment at which the lanes locked or the aligner
+restarted. A lane that missed a marker has a long interval of its own, and
+the shorter intervals of the other lanes keep it from closing a group a line
+early. Blanking starts must lie more than twice the lane skew apart, or
+markers of different lines could be paired.
 
 From then on every read must show either BS or SR in slot 0 on all four lanes
 or on none. A read that breaks this, or a lane that loses lock while the
 aligner reads, restarts the aligner, which stops reading until the next group
-closes. The ages run on through a restart and are cleared only while their
-lane is not locked, so the next group can close at the next marker. A lane
+closes. The ages and intervals run on through a restart and are cleared only
+while their lane is not locked, so the next group can close at the next
+marker. A lane
 whose slot 0 carries the error flag counts as either marker or data, so one
 broken BS does not restart the link. The link is ready when all four lanes
 are locked, the aligner reads, and each descrambler is ready.
@@ -399,14 +405,20 @@ FLUSH, ARM, START, RUN, HALF_REQUEST and HALF_FLUSH. Each writer has its own
    FIFO has room. Each read compares the two markers' bits 3:0 and 15:8.
 
 Any of these starts a new REQUEST from RUN, START or ARM, and counts a
-realignment error: a marker mismatch; a ``hold`` level raised by a writer
+realignment error (in ARM and START the skew rule first tries the half
+realignment below): a marker mismatch; a ``hold`` level raised by a writer
 (overflow); one half holding words while the other has been empty for more
 than CTRL.SKEW core cycles (the skew rule); a half going down. A half that
 goes down stops reading at once and the state becomes DOWN, which holds both
 ``realign`` levels high. A change of CTRL.ENABLE from 0 to 1 starts a
 REQUEST. The skew rule counts cycles rather than words so that it also holds
-for frames shorter than the bound, and it sees a write pointer in the same
-cycle as the decision to enter RUN does.
+for frames with fewer words than the bound, and it sees a write pointer in the
+same cycle as the decision to enter RUN does. It can see that frame N of one
+link was paired with frame N+1 of the other only if a frame lasts longer than
+CTRL.SKEW + 2 core cycles plus the inter-link skew. The frame period must
+therefore exceed 2 x (CTRL.SKEW + 2) core cycles (0.83 us at the default
+CTRL.SKEW of 64); shorter frames can be paired one frame apart without an
+error.
 
 When the two writers see ``realign`` fall on either side of a frame start,
 one writer takes frame N and the other waits for frame N+1, and the skew rule
@@ -439,6 +451,14 @@ reader takes a half up only once it has seen ``live`` low and then high with
 the writer's pointer at zero, so a ``live`` level from before the clear is
 never trusted. A writer that sees ``clear`` while live drops ``live`` at
 once, and it rises again only two cycles after the pointer is zero.
+
+Two more rules hold the half realignment. An armed writer publishes its first
+pointer three link cycles after it drops ``hold``, and both pass the same
+two-stage synchronizers, so the reader sees ``hold`` low before that pointer
+and HALF_REQUEST never takes an old ``hold`` as the lone writer's answer.
+HALF_FLUSH, like FLUSH, keeps that writer's ``realign`` high for eight cycles
+after its ``hold`` is seen, so a writer that held on an overflow before the
+request still sees ``realign`` high and leaves HOLD when it falls.
 
 While a half is down the other writer holds, so nothing is stored and nothing
 needs draining. Output stops at the next beat boundary; a frame cut by a
@@ -566,9 +586,35 @@ ways, each shown by a counterexample that murphi/README.rst keeps and that
    bound.
 
 The rules above answer each one, and the buffer unit bench covers them with
-unrelated clocks, one-sided resets and enable toggles. The models leave out
-link bit errors, blanking, CTRL.ENABLE, the half realignment and throughput,
-and their progress check is bounded rather than a full liveness proof.
+unrelated clocks, one-sided resets and enable toggles.
+
+The message model was extended later with the half realignment (a
+``realign`` level for each writer, HALF_REQUEST and HALF_FLUSH, one try, and
+the fall-back to a full REQUEST). It checks stream order on each half and that
+only the lone half is flushed, besides the checks above, in 22.2 million
+states. Taken literally, the text then failed twice more:
+
+6. HALF_REQUEST took the old ``hold`` of a writer that had just armed and
+   written as its answer, and HALF_FLUSH moved that half's read pointer while
+   the writer still wrote;
+7. a HALF_FLUSH shorter than the ``realign`` synchronizer let a writer that
+   held on an overflow miss ``realign`` and stay in HOLD until a full
+   realignment.
+
+The two rules at the end of Realignment answer them, and the RTL keeps both
+(three link cycles, eight flush cycles). The buffer unit bench checks each
+HALF_FLUSH against them.
+
+The models leave out link bit errors (and with them marker mismatches),
+blanking, CTRL.ENABLE, a link that is up but not ready, link A trailing
+link B, throughput and the aligner's group rule, which is a cycle rule inside
+one link with no message to model. The message model's skew rule may fire but
+is never forced, and its progress check lets every synchronizer settle between
+two link words. It therefore cannot show why the half realignment is tried
+only once or why words in the other half end it, and it passes with either
+rule removed; short frames against the cycle-counting skew rule are covered
+by the testbench alone. Its progress check is bounded at 12 words rather than
+a full liveness proof.
 
 Registers and control copies
 ----------------------------
@@ -823,10 +869,12 @@ with ``pix_ready`` high (sign-off bench check, figure
 (model/) generates link streams from the cases in tests/cases/ and predicts
 their beats and CRCs; it checks itself against the generator's pixels. Unit
 benches for each unit stand in tests/unit/. The sign-off command's coverage
-check reaches its 90% bars, and its mutant check catches 27 of 30 general and
-20 of 20 control mutants. The three general survivors are a bank address
-reset that every path through FLUSH repeats, a synchronizer stage reset that
-a reset of minimum length hides, and an overflow counter above 255 counts.
+check reaches its 90% bars, and its mutant check catches 28 of 30 general and
+20 of 20 control mutants (mutants check on the testbench of commit dd5e053).
+The two general survivors are a bank address reset that every path through
+FLUSH repeats and a synchronizer stage reset that a reset of minimum length
+hides. The overflow counter above 255, which survived before, is caught by
+the overflow run, which reads the count at 262.
 
 RTL freeze
 ----------
@@ -834,25 +882,37 @@ RTL freeze
 The RTL was frozen at commit 01e8076, after the routed runs of the first
 full pass called for no further change. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
+One change followed: the lane aligner's group rule, for the review finding
+A1 (design review), which a broken BS on one lane showed.
 
 Known limits
 ------------
 
-- After one BS arrives as data on one lane, the aligner can restart twice.
-  The broken lane's last marker is then two lines back, and the next group can
-  close early with markers of different lines paired, until the following
-  restart. The testbench only requires at least one restart there.
+- After one BS arrives as a valid data symbol on one lane, the aligner
+  restarts once, when that line is read, and the next group closes at the
+  next marker of the latest lane. The link loses the broken line and the last
+  words of the line before, which the unpacker still held, and the later
+  lines of that frame come out shifted. Output is exact again from the second
+  frame that starts after the broken BS at the latest, as after the other
+  events (testbench errors run; the frame is lost when the BS opens its first
+  line). Before the change of the aligner's rule after RTL freeze, a group
+  could close a line early after such a restart and, with a constant line
+  period, pair lines of one link wrongly for good (design review, A1).
 - The unpacker's assertion of its one-word rule samples on the clock while
   its reset is released. From a random start state with a link clock edge
   before the first reset, it can fire before reset has acted. Sign-off's
   bench and netlist runs are not affected, since the first starts from zero
   and the second has no assertions.
-- The protocol models do not include the half realignment or the aligner's
-  group rule, which were added after them.
-- The router's repair step warns that switching neighbours could pull up to
-  49 reset tree nets by up to 0.78 of the supply (its estimate, at the clock
-  tree and routing stages). Stronger cluster drivers and repeaters every
-  200 um in place of 350 um kept it at 43 to 49 nets a stage, and twice the
-  spacing on the tree nets made global routing overflow by 146 tracks. The sign-off
-  command does not analyse crosstalk, and no other check here does, so the
-  reset nets' noise margin is not shown.
+- The protocol models do not include the aligner's group rule, and the
+  message model cannot show the need for the half realignment's single try
+  or its fall-back on words in the other half (Protocol model).
+- Crosstalk is not analysed. The router's repair step had warned that
+  switching neighbours could pull up to 49 reset tree nets by up to 0.78 of
+  the supply. Stronger cluster drivers with repeaters every 200 um, and twice
+  the spacing on every tree net (global routing then overflowed by 146
+  tracks), did not change that. The cause was tree legs routed round the
+  SRAM stacks at up to four times their length, and since the tree keeps off
+  the stacks the warning no longer appears (runs/outline.rst, own check
+  ``reset-wires``). The sign-off command computes no coupling noise or delay,
+  and neither does any check here, so the reset nets' noise margin is
+  estimated by the router only.
