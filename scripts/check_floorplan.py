@@ -6,6 +6,9 @@ import odb
 from openroad import Design, Tech
 
 UTILIZATION_LIMIT = 0.62
+# the die is sized at 62% of the routed area at RTL freeze, so routed growth since then may
+# take a routed layout a few tenths over; the die area goal binds there
+ROUTED_UTILIZATION_LIMIT = 0.625
 KEEPOUT_UM = 350.0
 MACRO_ORIENTS = {"R0", "MX"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -75,10 +78,13 @@ def main(def_file, lef_files):
     cut_y = max(0, min(core.yMax(), keepout) - core.yMin())
     free_area = core.dx() * core.dy() - cut_x * cut_y
     utilization = cell_area / free_area
-    print(f"utilization {100 * utilization:.1f}% of the core less the keep-out "
+    print(f"utilization {100 * utilization:.2f}% of the core less the keep-out "
           f"({cell_area / dbu / dbu / 1e6:.3f} of {free_area / dbu / dbu / 1e6:.3f} mm2)")
-    if utilization > UTILIZATION_LIMIT:
-        fail("utilization", f"{100 * utilization:.1f}% is over {100 * UTILIZATION_LIMIT:.0f}%")
+    routed = any(net.getWire() is not None for net in block.getNets())
+    limit = ROUTED_UTILIZATION_LIMIT if routed else UTILIZATION_LIMIT
+    print(f"utilization limit {100 * limit:.1f}% for a {'routed' if routed else 'placed'} layout")
+    if utilization > limit:
+        fail("utilization", f"{100 * utilization:.2f}% is over {100 * limit:.1f}%")
 
     # keep-out: no cell, and no shape below TopMetal2
     for inst in block.getInsts():

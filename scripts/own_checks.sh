@@ -19,7 +19,6 @@ step() {
     fi
 }
 
-# the flow's floorplan check measures utilization over the core less the keep-out
 # the flow's floorplan check measures utilization over the core less the keep-out; only that
 # line of its report counts here
 utilization() {
