@@ -5,17 +5,21 @@ The sign-off command judges timing, layout, crossings and the testbench on
 the netlists. The checks below cover what it does not measure: the scan
 chains in shift mode, the outputs from an unknown start, equivalence of each
 netlist with the RTL, the clock and reset insertion delays against the
-targets in the Budgets section of the specification, utilization of the
-final layout, the TopMetal2 spacing rule of the floorplan and the supply
-grid's current density. Each check ends
+targets in the Budgets section of the specification in both modes,
+utilization of the final layout, the TopMetal2 spacing rule of the
+floorplan, the supply grid's current density, detours on the reset nets, a
+lock loss of link A on the routed netlist and the hand-off views. Each check ends
 with a line that names it and says ``PASS`` or ``FAIL``, and exits non-zero
 on a failure. A missing input, a crash or a time-out is a failure.
 
 Running the checks
 ------------------
 
-``make own-checks`` runs every check, goes on after a failure and ends with
-the count of checks passed and failed. Each check also has its own target.
+``make own-checks`` runs every check but the last two, goes on after a
+failure and ends with the count of checks passed and failed. ``make signoff``
+runs the sign-off command and then the own checks, the views and the link A
+loss simulation on the sign-off run's parasitics, and fails if any of them
+fails. Each check also has its own target.
 Results are written under ``build/checks``. The tools behind the simulation
 and equivalence steps are listed in the document Tools, under Steps and
 tools.
@@ -36,8 +40,17 @@ tools.
      - RTL, synthesis netlist, layout DEF
      - 40 s
    * - ``make insertion``
-     - layout DEF, functional constraints
-     - 10 s
+     - layout DEF, both modes' constraints, SPEF where given
+     - 30 s
+   * - ``make reset-wires``
+     - layout DEF, the flow's extracted parasitics
+     - 40 s
+   * - ``make netlist-loss``
+     - layout DEF, the flow's or sign-off's slow SPEF
+     - 2 min
+   * - ``make views``
+     - the flow's final database, DEF and GDS, a sign-off run
+     - 1 min
    * - ``make tm2-spacing``
      - final GDS, else the layout DEF
      - 2 s
@@ -477,6 +490,29 @@ Limits. The currents are those of sign-off's power run (the workload run of
 the testbench, functional mode, at the typical corner), not of a worst-case
 electromigration corner. TopMetal2 carries no current in that run, because
 its pin shapes are the grid's ideal sources.
+
+Reset net detours
+-----------------
+
+``scripts/reset_wires.tcl`` reads the layout with the couplings of the flow's
+extraction (``final.spef``) and collects every net from a reset pin back
+through buffers, delay cells and the scan bypass multiplexers, leaving out
+nets that a tie cell holds high. A net fails when its routed wire is longer
+than twice its pins' half perimeter plus 100 um, which is a detour. The
+report lists the 15 largest reset nets with their driver, wire, span,
+capacitance, coupled capacitance and largest neighbour, and the totals.
+
+The check answers the router's warning that switching neighbours could pull
+reset nets far from the supply: every net that the warning counted was a
+tree leg routed round an SRAM stack (runs/outline.rst). It fails on the
+layout of run die1 (``38 reset nets detour``) and passes from run die3 on.
+On the layout of the flow at commit 2900fc9::
+
+    reset nets: 1442 routed, 9140 of 20978 fF coupled to neighbours, 6 over 100 fF, 0 detoured
+    reset-wires: PASS
+
+Limits. The check finds detours and reports couplings; it computes no noise
+voltage or delay, so it does not show the reset nets' noise margin.
 
 Link A lock loss on the routed netlist
 --------------------------------------

@@ -854,9 +854,11 @@ about 3.6 ns.
 The core reset releases every core flip-flop within one cycle: one
 synchronizer drives a balanced buffer tree of fanout 8, which meets recovery
 with about 3.5 ns to spare. Every reset tree is held to its domain's insertion
-budget from the synchronizer's output and to the 0.6 ns skew target over its
-reset pins, at both corners; the flow pads its early branches with delay cells
-to get there. Its insertion is measured and handed off with the clock's.
+budget from the synchronizer's output, and in scan shift from its reset port
+through the bypass multiplexers, and to the 0.6 ns skew target over its reset
+pins, at both corners; the flow pads its early branches with delay cells to
+get there. Its insertion is measured in both modes and handed off with the
+clock's.
 
 Verification
 ------------

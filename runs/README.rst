@@ -82,10 +82,66 @@ of the core.
      - 0
      - 60.9
      - final3.rst
+   * - die1
+     - detailed routing
+     - +0.35
+     - 0
+     - +0.28
+     - 0
+     - 0
+     - 62.0
+     - outline.rst
+   * - die3
+     - detailed routing
+     - +0.37
+     - 0
+     - +0.22
+     - 0
+     - 0
+     - 61.9
+     - outline.rst
+   * - die4
+     - global routing
+     - not routed
+     - not routed
+     - not routed
+     - 1
+     - not routed
+     - 61.9
+     - outline.rst
+   * - die5
+     - detailed routing
+     - +0.38
+     - 0
+     - +0.23
+     - 0
+     - 0
+     - 61.9
+     - outline.rst
+   * - die7
+     - detailed routing
+     - +0.37
+     - 0
+     - +0.20
+     - 0
+     - 0
+     - 62.0
+     - outline.rst
+   * - derisk
+     - sign-off without the testbench checks, DRC stopped
+     - +0.38
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 61.9
+     - outline.rst
 
 The figures of cts1 to route1 come from the flow's own estimates on placement
-or global routes, with both corners in one session. Those of final1 to final3
-are sign-off's, on its own extraction, one corner at a time. The layout
+or global routes, with both corners in one session. Those of die1 to die7 are
+the flow's final report at the slow corner on its own extraction, and their
+area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
+derisk are sign-off's, on its own extraction, one corner at a time. The layout
 picture of the routed design of final3 is ``edprx.png``. The sign-off figures
 of final3 are recorded in ``signoff.csv``, which the sign-off command's record
 check compares with each later run.
