@@ -118,7 +118,8 @@ each chain's last flip-flop carried functional data that had not yet been set.
 Ending each chain on a flip-flop with a reset (die6) did not help, because such
 a flip-flop also loads unknown data after reset. Each scan output is now
 gated low by ``scan_mode`` (die7), as the RTL ties it low, and the simulation
-passes with and without the layout's delays.
+passes with and without the layout's delays. Run die7 was synthesized from an
+intermediate copy of the aligner change that followed (runs/aligner.rst).
 
 A sign-off run without the testbench checks (``derisk``, every other check
 of the whole run) on die3's layout passed placement, grid, antenna, macros,
