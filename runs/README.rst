@@ -127,6 +127,24 @@ of the core.
      - 0
      - 62.0
      - outline.rst
+   * - die8
+     - detailed routing
+     - +0.37
+     - 0
+     - +0.20
+     - 0
+     - 0
+     - 62.0
+     - aligner.rst
+   * - release1
+     - sign-off, own checks, views
+     - +0.375
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 62.0
+     - release1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -141,7 +159,8 @@ The figures of cts1 to route1 come from the flow's own estimates on placement
 or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
 area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
-derisk are sign-off's, on its own extraction, one corner at a time. The layout
-picture of the routed design of final3 is ``edprx.png``. The sign-off figures
-of final3 are recorded in ``signoff.csv``, which the sign-off command's record
-check compares with each later run.
+derisk and release1 are sign-off's, on its own extraction, one corner at a
+time. The layout
+picture of the routed design of release1 is ``edprx.png``. The sign-off
+figures of release1 are recorded in ``signoff.csv``, which the sign-off
+command's record check compares with each later run.

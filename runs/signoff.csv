@@ -1,16 +1,84 @@
 name,figure,value
+edprx,bench_bs_late_a0_first_cycles_wrong,571
+edprx,bench_bs_late_a0_first_first_exact_frame,2
+edprx,bench_bs_late_a0_first_lines_wrong,4
+edprx,bench_bs_late_a0_first_restarts,1
+edprx,bench_bs_late_a1_blank_cycles_wrong,0
+edprx,bench_bs_late_a1_blank_first_exact_frame,1
+edprx,bench_bs_late_a1_blank_lines_wrong,0
+edprx,bench_bs_late_a1_blank_restarts,1
+edprx,bench_bs_late_a2_middle_cycles_wrong,566
+edprx,bench_bs_late_a2_middle_first_exact_frame,1
+edprx,bench_bs_late_a2_middle_lines_wrong,4
+edprx,bench_bs_late_a2_middle_restarts,1
+edprx,bench_bs_late_a3_first_cycles_wrong,569
+edprx,bench_bs_late_a3_first_first_exact_frame,2
+edprx,bench_bs_late_a3_first_lines_wrong,4
+edprx,bench_bs_late_a3_first_restarts,1
+edprx,bench_bs_late_b0_middle_cycles_wrong,484
+edprx,bench_bs_late_b0_middle_first_exact_frame,1
+edprx,bench_bs_late_b0_middle_lines_wrong,3
+edprx,bench_bs_late_b0_middle_restarts,1
+edprx,bench_bs_late_b1_middle_cycles_wrong,482
+edprx,bench_bs_late_b1_middle_first_exact_frame,1
+edprx,bench_bs_late_b1_middle_lines_wrong,3
+edprx,bench_bs_late_b1_middle_restarts,1
+edprx,bench_bs_late_b2_first_cycles_wrong,654
+edprx,bench_bs_late_b2_first_first_exact_frame,2
+edprx,bench_bs_late_b2_first_lines_wrong,5
+edprx,bench_bs_late_b2_first_restarts,1
+edprx,bench_bs_late_b3_blank_cycles_wrong,0
+edprx,bench_bs_late_b3_blank_first_exact_frame,1
+edprx,bench_bs_late_b3_blank_lines_wrong,0
+edprx,bench_bs_late_b3_blank_restarts,1
+edprx,bench_bs_worst_cycles_wrong,654
+edprx,bench_bs_worst_first_exact_frame,2
+edprx,bench_bs_worst_restarts,1
+edprx,bench_bs_zero_a0_first_cycles_wrong,149
+edprx,bench_bs_zero_a0_first_first_exact_frame,2
+edprx,bench_bs_zero_a0_first_lines_wrong,5
+edprx,bench_bs_zero_a0_first_restarts,1
+edprx,bench_bs_zero_a1_blank_cycles_wrong,0
+edprx,bench_bs_zero_a1_blank_first_exact_frame,1
+edprx,bench_bs_zero_a1_blank_lines_wrong,0
+edprx,bench_bs_zero_a1_blank_restarts,1
+edprx,bench_bs_zero_a2_middle_cycles_wrong,131
+edprx,bench_bs_zero_a2_middle_first_exact_frame,1
+edprx,bench_bs_zero_a2_middle_lines_wrong,3
+edprx,bench_bs_zero_a2_middle_restarts,1
+edprx,bench_bs_zero_a3_first_cycles_wrong,140
+edprx,bench_bs_zero_a3_first_first_exact_frame,2
+edprx,bench_bs_zero_a3_first_lines_wrong,4
+edprx,bench_bs_zero_a3_first_restarts,1
+edprx,bench_bs_zero_b0_middle_cycles_wrong,137
+edprx,bench_bs_zero_b0_middle_first_exact_frame,1
+edprx,bench_bs_zero_b0_middle_lines_wrong,4
+edprx,bench_bs_zero_b0_middle_restarts,1
+edprx,bench_bs_zero_b1_middle_cycles_wrong,140
+edprx,bench_bs_zero_b1_middle_first_exact_frame,1
+edprx,bench_bs_zero_b1_middle_lines_wrong,4
+edprx,bench_bs_zero_b1_middle_restarts,1
+edprx,bench_bs_zero_b2_first_cycles_wrong,155
+edprx,bench_bs_zero_b2_first_first_exact_frame,2
+edprx,bench_bs_zero_b2_first_lines_wrong,5
+edprx,bench_bs_zero_b2_first_restarts,1
+edprx,bench_bs_zero_b3_blank_cycles_wrong,0
+edprx,bench_bs_zero_b3_blank_first_exact_frame,1
+edprx,bench_bs_zero_b3_blank_lines_wrong,0
+edprx,bench_bs_zero_b3_blank_restarts,1
 edprx,bench_cycles,7802
+edprx,bench_overflows_a,262
 edprx,bench_pixel_rate_mps,947.9
-edprx,cell_area_um2,2.45539e+06
-edprx,core_area_um2,5.60292e+06
-edprx,die_area_um2,5.7132e+06
-edprx,excepted_endpoints,6256
+edprx,cell_area_um2,2.46177e+06
+edprx,core_area_um2,5.51277e+06
+edprx,die_area_um2,5.61427e+06
+edprx,excepted_endpoints,6368
 edprx,exceptions,12
-edprx,hold_slack_ns,0.108326
+edprx,hold_slack_ns,0.100001
 edprx,max_delays_ns,6
 edprx,period_ns,6.25
-edprx,power_mw,319.542
-edprx,setup_slack_ns,0.397395
-edprx,synth_cells,84487
-edprx,timed_endpoints,110254
-edprx,wire_length_um,6.78349e+06
+edprx,power_mw,317.469
+edprx,setup_slack_ns,0.374839
+edprx,synth_cells,84747
+edprx,timed_endpoints,110574
+edprx,wire_length_um,6.75152e+06
