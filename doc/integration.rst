@@ -1,0 +1,454 @@
+Boxer-EDPRX integration notes
+=============================
+
+``edprx`` is a routed hard block in IHP SG13G2 with ten two-port SRAMs, on a
+single 1.2 V supply. It is handed off as a layout with its abstract, timing
+models, netlists, parasitics, constraints and measured insertion delays. The
+ports and registers are specified in the interface document, and the
+specification gives the function, clocks and resets.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,736 x 2,052 um (5.614 mm2), long edges north and south
+   * - core
+     - 10 um inside the die edge
+   * - keep-out
+     - 350 x 350 um at the southwest corner of the die, for the PHY's PLL:
+       no cells, and every layer below TopMetal2 blocked, contact and via
+       layers included
+   * - SRAMs
+     - link A's five banks against the west edge above the keep-out, link
+       B's against the east edge, from y = 355 um to 1,301 um
+   * - routing layers of the block
+     - Metal1 to Metal5 for signals; Metal5, TopMetal1 and TopMetal2 for the
+       grid
+
+The chip may route over the block on TopMetal2 only, between and beside the
+block's supply straps, and over the keep-out on TopMetal2 and above.
+
+Pins
+----
+
+Every signal pin is on the die edge, with the layer that the floorplan
+gives its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - south, from the keep-out's east side to mid-die
+     - Metal2
+     - ``clk_lnka``, ``rst_lnka_n``, ``lnka_lock``, ``lnka_data[159:0]``,
+       ``scan_in[5:0]``, ``scan_out[5:0]``
+   * - south, east half
+     - Metal2
+     - ``clk_lnkb``, ``rst_lnkb_n``, ``lnkb_lock``, ``lnkb_data[159:0]``,
+       ``scan_in[11:6]``, ``scan_out[11:6]``
+   * - north
+     - Metal2
+     - ``clk_core``, ``rst_core_n``, ``pix_*``, ``pix_ready``,
+       ``scan_in[14:12]``, ``scan_out[14:12]``
+   * - west, above the SRAM stack
+     - Metal3
+     - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``scan_en``, ``scan_mode``,
+       ``scan_in[15]``, ``scan_out[15]``
+
+The exact pin shapes are in the LEF abstract and the DEF.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on TopMetal2: 27 horizontal straps each, 6 um
+wide at a pitch of 75.6 um, with 6 um between the two nets of a pair, running
+the full width of the die. Below them TopMetal1 straps (2.2 um, pitch 75.6 um)
+feed the Metal1 rails, and Metal5 stripes cross the SRAMs' Metal4 supply pins.
+The chip's grid must connect to every TopMetal2 strap. Sign-off's static IR
+drop, fed from all the straps, is given in the README; the chip's drop from
+its bumps to the straps comes on top of it and shares the 3% budget.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk_core``
+     - 6.25 ns (160 MHz)
+     - chip PLL
+   * - ``clk_lnka``, ``clk_lnkb``
+     - 7.407 ns (135 MHz with 0.5% down-spread), asynchronous
+     - each PHY's recovered clock, forwarded with its data
+   * - ``clk_reg``
+     - 20 ns (50 MHz), asynchronous
+     - register bridge
+   * - all, scan shift
+     - 40 ns (25 MHz)
+     - tester
+
+A link clock may stop and glitch while its PHY retrains, provided the PHY
+gives eight clean cycles after ``lnkX_lock`` falls. The block gates the link's
+clock at its root within four of them (two in the link A loss netlist
+simulation of run release1) and holds the link in reset until lock returns on a clean clock.
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its domain. The minimum assertion is 3 cycles of
+the domain's clock with the clock running, for every reset (specification,
+Resets). A link reset held while its clock is stopped takes effect when the
+clock returns. The reset and lock inputs are asynchronous: the chip must
+bound them with a 6.0 ns maximum delay to the block's first stages and no
+hold check, as the block's constraints do.
+
+Insertion delays
+----------------
+
+The tables below come from ``make insertion`` on the layout of run release1
+(commit 628ff91) with the sign-off run's parasitics, without the OCV derates.
+Clock rows give the rising edge at every register and SRAM clock pin of the
+domain, from the clock port. In ``func`` a reset row gives the release at its
+tree's reset pins, from the clock port through the register that drives the
+tree; in ``shift`` the same pins are released from the reset port through the
+bypass multiplexers. The second table gives each reset tree's delay: from the
+driving register's clock pin in ``func``, from the reset port in ``shift``.
+The full tables, with the means and counts, are handed off under
+``insertion/`` of the views.
+
+.. list-table:: Insertion: earliest, latest and skew at the sinks, in ns from the port
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - ``clk_core`` clock
+     - 5169
+     - 1.080, 1.521, 0.441
+     - 0.495, 0.707, 0.212
+     - 1.080, 1.521, 0.441
+     - 0.495, 0.707, 0.212
+   * - ``clk_lnka`` clock
+     - 10191
+     - 1.313, 1.633, 0.320
+     - 0.604, 0.749, 0.145
+     - 1.313, 1.633, 0.320
+     - 0.604, 0.749, 0.145
+   * - ``clk_lnkb`` clock
+     - 10191
+     - 1.371, 1.635, 0.264
+     - 0.633, 0.777, 0.144
+     - 1.371, 1.635, 0.264
+     - 0.633, 0.777, 0.144
+   * - ``clk_reg`` clock
+     - 455
+     - 0.607, 0.622, 0.015
+     - 0.289, 0.307, 0.018
+     - 0.607, 0.622, 0.015
+     - 0.289, 0.307, 0.018
+   * - clk_core reset, ``u_core_rst_sync.rst_q2``
+     - 686
+     - 3.488, 3.792, 0.305
+     - 1.513, 1.651, 0.138
+     - 2.150, 2.455, 0.305
+     - 0.912, 1.050, 0.138
+   * - clk_lnka reset, ``u_link_a.u_ctrl.domain_rst_n_q``
+     - 622
+     - 3.064, 3.358, 0.295
+     - 1.300, 1.435, 0.135
+     - 1.815, 2.109, 0.295
+     - 0.761, 0.896, 0.135
+   * - clk_lnka reset, ``u_link_a.u_rst_sync.rst_q2``
+     - 87
+     - 2.689, 2.990, 0.301
+     - 1.137, 1.277, 0.139
+     - 1.512, 1.813, 0.301
+     - 0.630, 0.770, 0.139
+   * - clk_lnkb reset, ``u_link_b.u_ctrl.domain_rst_n_q``
+     - 622
+     - 3.061, 3.526, 0.466
+     - 1.283, 1.511, 0.228
+     - 1.773, 2.239, 0.466
+     - 0.739, 0.966, 0.228
+   * - clk_lnkb reset, ``u_link_b.u_rst_sync.rst_q2``
+     - 87
+     - 2.899, 3.502, 0.604
+     - 1.220, 1.474, 0.254
+     - 1.568, 2.172, 0.604
+     - 0.665, 0.919, 0.254
+   * - clk_reg reset, ``u_reg_rst_sync.rst_q2``
+     - 430
+     - 1.833, 2.019, 0.185
+     - 0.820, 0.912, 0.092
+     - 1.123, 1.309, 0.185
+     - 0.488, 0.580, 0.092
+   * - clk_core port to its synchronizer
+     - 2
+     - not applicable
+     - not applicable
+     - 0.254, 0.254, 0.000
+     - 0.110, 0.110, 0.000
+   * - clk_lnka port to its synchronizer
+     - 2
+     - not applicable
+     - not applicable
+     - 0.714, 0.715, 0.001
+     - 0.298, 0.299, 0.001
+   * - clk_lnkb port to its synchronizer
+     - 2
+     - not applicable
+     - not applicable
+     - 0.545, 0.545, 0.000
+     - 0.231, 0.231, 0.000
+   * - clk_reg port to its synchronizer
+     - 2
+     - not applicable
+     - not applicable
+     - 0.229, 0.230, 0.000
+     - 0.100, 0.100, 0.000
+
+.. list-table:: Reset trees against their budgets (ns)
+   :header-rows: 1
+
+   * - Tree
+     - Budget
+     - func, slow
+     - func, fast
+     - shift, slow
+     - shift, fast
+   * - clk_core reset, ``u_core_rst_sync.rst_q2``
+     - 3.0
+     - 2.215
+     - 0.944
+     - 2.431
+     - 1.039
+   * - clk_lnka reset, ``u_link_a.u_ctrl.domain_rst_n_q``
+     - 2.7
+     - 1.518
+     - 0.644
+     - 2.081
+     - 0.884
+   * - clk_lnka reset, ``u_link_a.u_rst_sync.rst_q2``
+     - 2.7
+     - 1.131
+     - 0.479
+     - 1.785
+     - 0.758
+   * - clk_lnkb reset, ``u_link_b.u_ctrl.domain_rst_n_q``
+     - 2.7
+     - 1.714
+     - 0.742
+     - 2.214
+     - 0.955
+   * - clk_lnkb reset, ``u_link_b.u_rst_sync.rst_q2``
+     - 2.7
+     - 1.658
+     - 0.696
+     - 2.147
+     - 0.908
+   * - clk_reg reset, ``u_reg_rst_sync.rst_q2``
+     - 2.7
+     - 1.100
+     - 0.487
+     - 1.286
+     - 0.570
+   * - clk_core port to its synchronizer
+     - 3.0
+     - not applicable
+     - not applicable
+     - 0.230
+     - 0.099
+   * - clk_lnka port to its synchronizer
+     - 2.7
+     - not applicable
+     - not applicable
+     - 0.686
+     - 0.287
+   * - clk_lnkb port to its synchronizer
+     - 2.7
+     - not applicable
+     - not applicable
+     - 0.520
+     - 0.220
+   * - clk_reg port to its synchronizer
+     - 2.7
+     - not applicable
+     - not applicable
+     - 0.207
+     - 0.089
+
+Link B's root reset tree spreads 0.604 ns over its pins at the slow corner,
+4 ps over the 0.6 ns target (``signoff/pending``). Recovery and removal hold
+with +3.16 ns and +0.48 ns at sign-off, so the spread costs no timing, but the
+chip's reset timing should allow for it.
+
+Port timing
+-----------
+
+The budgets below are those of the block's constraints, measured from the
+mean clock arrival at the port registers (the ``-reference_pin`` in the
+written SDC), so they hold at the pins whatever the tree's insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget at the pin
+   * - ``lnkX_data``
+     - valid from 0.4 ns to 3.3 ns after the rising edge of ``clk_lnkX``
+       (the PHY's window, held at the pin)
+   * - ``pix_valid``, ``pix_data``, ``pix_sof``, ``pix_sol``, ``pix_eol``,
+       ``pix_eof``
+     - 2.8 ns output delay on ``clk_core``
+   * - ``pix_ready``
+     - 3.1 ns input delay on ``clk_core``
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 8 ns input delay on ``clk_reg``
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
+     - 9 ns output delay on ``clk_reg``
+   * - ``scan_in``, ``scan_out``
+     - a quarter of the chain's clock period, in both modes
+   * - ``rst_*_n``, ``lnkX_lock``
+     - asynchronous, 6.0 ns maximum delay, no hold check
+
+Inputs are driven like ``sg13g2_buf_4`` and outputs see 10 fF in the block's
+sign-off. The timing models carry the arcs of the functional mode at each
+corner. Exceptions that end inside the block are left out of the models, so
+the asynchronous inputs appear with setup arcs to the clocks that sample them
+and must be constrained as above.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop with an asynchronous reset, on 16 chains
+by clock domain (chains 0 to 5 on ``clk_lnka``, 6 to 11 on ``clk_lnkb``, 12
+to 14 on ``clk_core``, 15 on ``clk_reg``), stitched by location, 455 to about
+1,720 flip-flops a chain. Shift mode is entered with ``scan_mode`` = 1, which
+opens every clock gate and replaces each synchronized reset by its port, and
+``scan_en`` = 1, which selects the scan inputs; all four clocks then run at
+25 MHz. The reset ports must be held inactive during shift. In functional
+mode ``scan_mode`` and ``scan_en`` must be 0, and each ``scan_out`` is then
+held low. The block has no compression and no test points; capture uses the
+functional clocks at the shift rate.
+
+Left to the chip
+----------------
+
+- Metal fill and the kit's density rules: the block carries no metal fill,
+  and the density rules were not run on it.
+- The chip's IR drop from its bumps to the block's TopMetal2 straps.
+- The constraints of the asynchronous inputs as above, and the clocks'
+  down-spread and stops, which the block's timing takes from the shortest
+  period.
+- Crosstalk: no check here computes coupling noise or delay. The block's
+  reset nets are kept off detours (own check ``reset-wires``) and the
+  router's coupling warning no longer appears, but noise margins were not
+  analysed.
+
+Views
+-----
+
+``make views`` builds the views under ``build/views`` from the routed layout
+of the flow and from the sign-off run in ``build/signoff/edprx``
+(``SIGNOFF_RUN``), and ``make signoff`` runs it after the sign-off run. It
+refuses a sign-off run that read another DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``edprx.odb``, ``edprx.def``, ``edprx.gds``
+     - the routed and filled layout, as signed off
+     - copies of ``final.odb``, ``final.def`` and ``final.gds`` of the flow
+   * - ``edprx.lef``
+     - abstract: pins, obstructions and supply pins
+     - ``write_abstract_lef`` on the database, obstructions then edited
+       (``flow/views_abstract.tcl``)
+   * - ``edprx_slow_1p08V_125C.lib``, ``edprx_fast_1p32V_m40C.lib``
+     - timing model of the functional mode at each corner
+     - ``write_timing_model``, one session a corner (``flow/views_model.tcl``)
+   * - ``edprx.v``, ``edprx.pg.v``
+     - routed netlist, without and with the ``VDD`` and ``VSS`` connections
+     - ``write_verilog`` on the database (``flow/views_abstract.tcl``)
+   * - ``edprx_slow_1p08V_125C.spef``, ``edprx_fast_1p32V_m40C.spef``
+     - parasitics of the routed wires at each corner
+     - copies of the sign-off run's ``parasitics`` folder
+   * - ``edprx_func.sdc``, ``edprx_shift.sdc``
+     - constraints of the functional and scan shift modes, clocks propagated
+     - ``write_sdc`` after the mode's constraints are read on the routed
+       design (``flow/views_sdc.tcl``)
+   * - ``insertion/*.txt``
+     - clock and reset insertion delays by mode and corner
+     - copies of the tables of ``make insertion``, run on the sign-off
+       parasitics
+   * - ``logs/``
+     - one log for each session, and the check's result
+     - ``make views``
+
+Abstract
+~~~~~~~~
+
+The abstract is obstructed over the whole die on Metal1 to Metal5 and on
+TopMetal1. The 350 um square at the southwest corner, which holds the PHY's
+PLL, is obstructed on every layer below TopMetal2, the contact and via layers
+included, exactly as the layout's blockages. TopMetal2 carries no obstruction,
+so that the chip's grid can reach the supply pins and pass over the keep-out.
+
+Each supply pin is 27 straps of 6 um, running east to west across the block
+at a pitch of 75.6 um, with ``VDD`` and ``VSS`` 6 um apart in each pair. The
+pins carry the antenna areas that the router reports for their nets.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the functional constraints with the sign-off
+parasitics of its corner and with propagated clocks. Only one corner is loaded
+in each session, because with both loaded the fast model takes the slow
+clock-to-output, which would hide hold misses at the chip. The input driving
+cell of the constraints (``set_driving_cell``) is left out, since the model
+would otherwise add it into every arc. The 5% OCV derates are also removed,
+because the chip applies its own derates to the model's arcs.
+
+Note that the models time the asynchronous inputs (``rst_*_n``,
+``lnka_lock``, ``lnkb_lock``) with setup arcs to the clocks that sample them.
+The chip must constrain these inputs as the block's constraints do, with a
+6.0 ns maximum delay and no hold check. Exceptions that end on pins inside
+the block (``-to``, ``-through``) are left out of the models, so the paths from
+the ports into the synchronizers' first stages are timed as ordinary paths,
+which is pessimistic.
+
+Constraints
+~~~~~~~~~~~
+
+The mode files stand alone. The port budgets of the constraints are measured
+from the mean clock arrival of the port registers, which the constraints find
+through a helper procedure of the sign-off tools. Here that procedure runs on
+the routed design at the slow corner, and the written file names the
+register clock pin it chose with ``-reference_pin``. The files keep the
+input driving cell, the output load and the 5% OCV derates of the mode.
+
+Read back on the routed design with the slow parasitics, the functional file
+gives a worst setup slack of 0.37 ns and a worst hold slack of 0.10 ns, the
+figures of sign-off run release1 at that corner (+0.375 and +0.100 ns).
+
+Insertion tables
+~~~~~~~~~~~~~~~~
+
+The tables are written by ``make insertion`` with the sign-off parasitics,
+one for each mode and corner, and copied as they are. Their limits and
+columns are described with the check in the document Boxer-EDPRX own checks,
+section Clock and reset insertion. A delay over its limit is shown as
+``FAIL`` in its table and does not stop ``make views``.
