@@ -289,8 +289,9 @@ latest arrival, the skew and the tree delay of every row.
 Results
 ~~~~~~~
 
-The layout of the flow at 57d920b was measured with the parasitics of
-sign-off run final3. Every clock passes in both modes at both corners:
+The layout of run release1 (``make signoff`` at commit 628ff91) was measured
+with that run's sign-off parasitics. Every clock passes in both modes at both
+corners:
 
 .. list-table:: Clocks, both modes (ns)
    :header-rows: 1
@@ -299,21 +300,21 @@ sign-off run final3. Every clock passes in both modes at both corners:
      - Slow: earliest, latest, skew
      - Fast: earliest, latest, skew
    * - ``clk_core``
-     - 1.358, 1.799, 0.441
-     - 0.599, 0.792, 0.193
+     - 1.080, 1.521, 0.441
+     - 0.495, 0.707, 0.212
    * - ``clk_lnka``
-     - 1.612, 1.877, 0.265
-     - 0.675, 0.807, 0.132
+     - 1.313, 1.633, 0.320
+     - 0.604, 0.749, 0.145
    * - ``clk_lnkb``
-     - 1.700, 2.015, 0.315
-     - 0.736, 0.886, 0.150
+     - 1.371, 1.635, 0.264
+     - 0.633, 0.777, 0.144
    * - ``clk_reg``
-     - 0.655, 0.665, 0.010
-     - 0.278, 0.285, 0.007
+     - 0.607, 0.622, 0.015
+     - 0.289, 0.307, 0.018
 
-The reset trees pass in the functional mode at both corners and in the shift
-mode at the fast corner. In the shift mode at the slow corner the core reset
-tree misses its limit:
+Every reset tree is within its insertion budget in both modes at both
+corners. Link B's root tree misses the skew target at the slow corner, in
+both modes, by 4 ps:
 
 .. list-table:: Reset trees, tree delay and skew (ns)
    :header-rows: 1
@@ -324,55 +325,53 @@ tree misses its limit:
      - Shift, slow
      - Shift, fast
    * - ``u_core_rst_sync.rst_q2``
-     - 2.800, 0.411
-     - 1.222, 0.216
-     - 3.127, 0.411 (fails)
-     - 1.354, 0.216
+     - 2.215, 0.305
+     - 0.944, 0.138
+     - 2.431, 0.305
+     - 1.039, 0.138
    * - ``u_link_a.u_ctrl.domain_rst_n_q``
-     - 1.648, 0.265
-     - 0.745, 0.173
-     - 2.250, 0.265
-     - 0.991, 0.173
+     - 1.518, 0.295
+     - 0.644, 0.135
+     - 2.081, 0.295
+     - 0.884, 0.135
    * - ``u_link_a.u_rst_sync.rst_q2``
-     - 1.520, 0.295
-     - 0.682, 0.147
-     - 2.118, 0.295
-     - 0.928, 0.147
+     - 1.131, 0.301
+     - 0.479, 0.139
+     - 1.785, 0.301
+     - 0.758, 0.139
    * - ``u_link_b.u_ctrl.domain_rst_n_q``
-     - 1.796, 0.446
-     - 0.794, 0.226
-     - 2.336, 0.446
-     - 1.012, 0.226
+     - 1.714, 0.466
+     - 0.742, 0.228
+     - 2.214, 0.466
+     - 0.955, 0.228
    * - ``u_link_b.u_rst_sync.rst_q2``
-     - 1.844, 0.422
-     - 0.791, 0.198
-     - 2.485, 0.422
-     - 1.052, 0.198
+     - 1.658, 0.604 (fails)
+     - 0.696, 0.254
+     - 2.147, 0.604 (fails)
+     - 0.908, 0.254
    * - ``u_reg_rst_sync.rst_q2``
-     - 0.865, 0.195
-     - 0.381, 0.102
-     - 1.058, 0.195
-     - 0.466, 0.102
+     - 1.100, 0.185
+     - 0.487, 0.092
+     - 1.286, 0.185
+     - 0.570, 0.092
 
-The synchronizer stages themselves are released 0.13 to 0.65 ns after their
-ports in shift mode. The skews are equal in both modes, because the trees
-share every cell behind the bypass multiplexer.
+The synchronizer stages themselves are released 0.23 to 0.71 ns after their
+ports in shift mode at the slow corner. The skews are equal in both modes,
+because the trees share every cell behind the bypass multiplexer.
 
-The core reset fails in shift mode because the port reaches the multiplexer
-through two repair buffers, while the tree behind the multiplexer is already
-2.55 ns deep with its padding. The worst path, at the slow corner::
+Link B's root tree fails because its earliest pin,
+``u_link_b.u_ctrl.u_clear_sync.sync_q1``, hangs directly on the cluster
+buffer ``reset_tree_clk_lnkb_1_376`` (2.899 ns), whose other loads are
+repeaters to pins released up to 3.502 ns. The routing stage pads clusters by
+their latest pin and saw the tree's clusters within 0.263 ns on its own
+extraction, so the spread inside that cluster was never padded. The miss is
+open (``signoff/pending``).
 
-    0.023    0.023 ^ rst_core_n (in)
-    0.172    0.195 ^ load_slew26256/X (sg13g2_buf_4)
-    0.161    0.356 ^ load_slew21979/X (sg13g2_buf_1)
-    0.246    0.602 ^ _2109_/X (sg13g2_mux2_1)
-    ...
-    0.065    3.150 ^ u_read.u_half_b.rd_addr_q[2][1]$_DFFE_PP0P_/RESET_B (sg13g2_sdfrbpq_1)
-
-The routed wires, extracted with the platform's rules instead of sign-off's
-parasitics, give 3.041 ns for the same tree, which fails as well. The miss
-is open. The clock tree stage balances each reset tree behind its
-multiplexer, but not the port's path to the multiplexer.
+On the layout of the flow at 57d920b (sign-off run final3's parasitics), the
+first run of the check in both modes found the core reset tree at 3.127 ns in
+shift mode at the slow corner, over its 3.0 ns, because the port reached the
+bypass multiplexer through a string of repair buffers. The reset port trees
+of the clock tree stage answer that (flow document, Reset trees).
 
 Planted faults: in a copy of the final DEF, three delay cells
 (``sg13g2_dlygate4sd3_1``) were put between a ``clk_lnka`` leaf net and the
@@ -407,9 +406,9 @@ on a routed one. The die is sized at 62% of the routed area at RTL freeze
 port trees and the scan output gates came after that sizing, so the routed
 layout may end a few tenths over 62%. There the die area goal of the limits
 (at most 5,620,000 um2, met at 5,614,272 um2) binds, and the routed bound only
-keeps growth from going unseen. The layout of the flow at commit 2900fc9 is at
-59.63% placed and 62.01% routed (3.347 of 5.398 mm2); with the 62% bound the
-routed figure failed the check.
+keeps growth from going unseen. The layout of run release1 (commit 628ff91)
+is at 59.63% placed and 62.01% routed (3.347 of 5.398 mm2); with the 62% bound
+the routed figure of the same layout failed the check.
 
 TopMetal2 spacing
 -----------------
@@ -506,7 +505,7 @@ The check answers the router's warning that switching neighbours could pull
 reset nets far from the supply: every net that the warning counted was a
 tree leg routed round an SRAM stack (runs/outline.rst). It fails on the
 layout of run die1 (``38 reset nets detour``) and passes from run die3 on.
-On the layout of the flow at commit 2900fc9::
+On the layout of run release1 (commit 628ff91)::
 
     reset nets: 1442 routed, 9140 of 20978 fF coupled to neighbours, 6 over 100 fF, 0 detoured
     reset-wires: PASS
@@ -570,7 +569,7 @@ synchronizer's first stage (``sync_q1``, ``rst_q1``) fails the run. The run
 also fails when the gate's output does not lag ``clk_lnka``, which would mean
 that the delays were not applied.
 
-.. list-table:: Results on the layout of commit 265b0dc
+.. list-table:: Results on the layout of run release1 (commit 628ff91), sign-off's slow SPEF
    :header-rows: 1
 
    * - Run
@@ -585,14 +584,14 @@ that the delays were not applied.
      - not run
    * - slow
      - 2
-     - 0.478
+     - 0.515
      - all exact
-     - 103, 11, 0
+     - 104, 10, 0
    * - fast
      - 2
-     - 0.226
+     - 0.260
      - all exact
-     - 0, 5, 0
+     - 0, 6, 0
 
 The whole target takes about two minutes on four threads. On the layout of
 commit 7085dc1, before the scan outputs were gated, it failed because 12 of
@@ -705,14 +704,18 @@ The sign-off run ``xs``, made on an earlier layout, failed with::
 A copy of the run ``full2`` with another DEF hash in its ``report.json``
 failed with the first of these lines alone.
 
-On the layout checked by the sign-off run ``full2`` the views pass.
+On the layout checked by the sign-off run ``full2`` the views passed, and on
+that of run release1 (commit 628ff91) they pass with 16 files and 688 ports::
+
+    views: 16 files, 688 ports of edprx from build/edprx/final.def, 688 LEF pins, clocks clk_core clk_lnka clk_lnkb clk_reg
+    views: PASS
 
 An insertion delay over its limit does not fail the views. The tables are
 handed off as measured, and the miss fails ``make insertion`` itself. On the
-layout of ``full2`` the reset tree of ``clk_core`` in shift mode reads
-3.127 ns at the slow corner, over its 3.0 ns.
+layout of run release1 the skew of link B's root reset tree reads 0.604 ns
+at the slow corner, over its 0.6 ns, and the views pass with that table.
 
 Limits. The database is compared only through the DEF written from it.
-Timing arcs and SPEF values are not checked. The GDS was rewritten after that
-sign-off run, from the same DEF, so its bytes differ from those that the run
-checked.
+Timing arcs and SPEF values are not checked. A GDS rewritten from the same DEF
+differs in its bytes from the one that a sign-off run checked, which is only
+a note.
