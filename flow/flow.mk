@@ -55,6 +55,7 @@ export SRAM_CLOCK_LEAD ?= 0.35
 export SRAM_LEAD_CAP ?= 0.5
 export RESET_SKEW_WINDOW ?= 0.45
 export RESET_ECO_WINDOW ?= 0.25
+export RESET_PIN_WINDOW ?= 0.45
 export RESET_SKEW_LIMIT := 0.6
 export HOLD_MARGIN ?= 0.1
 
@@ -142,7 +143,7 @@ $(CTS_DEF): $(FLOW_DIR)/cts.key
 	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
 
 $(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl FORCE
-	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_SKEW_LIMIT),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl)
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl)
 
 $(ROUTE_DEF): $(FLOW_DIR)/route.key
 	$(call run_logged,route,$(call pnr_run,flow/route.tcl))

@@ -130,3 +130,61 @@ proc pad_reset_trees {trees window label {chain 0}} {
     }
     return $padded
 }
+
+# pins that a cluster buffer drives directly while its other loads lie behind repeaters can
+# release far earlier than the tree's latest pin, which no cluster pad mends; each pin that
+# is early by more than the window gets its own delay cells, chosen by the pads' measured
+# delays, ahead of its reset pin
+proc pad_reset_pins {trees window} {
+    set block [ord::get_db_block]
+    set delays [pad_delays]
+    set padded 0
+    dict for {tree clusters} $trees {
+        set pins [concat {*}[lmap cluster $clusters {lindex $cluster 1}]]
+        set arrivals [lmap iterm $pins {arrival $iterm}]
+        set top [tcl::mathfunc::max {*}$arrivals]
+        foreach iterm $pins late $arrivals {
+            set deficit [expr {$top - $late}]
+            if {$deficit <= $window} {
+                continue
+            }
+            set remaining [expr {$deficit - $window / 2.0}]
+            set masters {}
+            dict for {master delay} $delays {
+                while {$remaining >= 0.8 * $delay} {
+                    lappend masters $master
+                    set remaining [expr {$remaining - $delay}]
+                }
+            }
+            set parent [$iterm getNet]
+            $parent setDoNotTouch 0
+            if {[$parent getWire] ne "NULL"} {
+                odb::dbWire_destroy [$parent getWire]
+            }
+            set box [[$iterm getInst] getBBox]
+            set net $parent
+            set names {}
+            foreach master $masters {
+                set name reset_pin_pad_[incr ::pin_pad_count]
+                set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+                set next [odb::dbNet_create $block ${name}_net]
+                [$cell findITerm A] connect $net
+                [$cell findITerm X] connect $next
+                $cell setLocation [$box xMin] [$box yMin]
+                $cell setPlacementStatus PLACED
+                lappend names $name
+                set net $next
+            }
+            $iterm disconnect
+            $iterm connect $net
+            $parent setDoNotTouch 1
+            foreach name $names {
+                set_dont_touch [get_cells $name]
+                set_dont_touch [get_nets ${name}_net]
+            }
+            incr padded
+            puts [format "%s: pin %s/RESET_B %.3f ns early, %d cells" $tree [[$iterm getInst] getName] $deficit [llength $masters]]
+        }
+    }
+    return $padded
+}

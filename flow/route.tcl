@@ -83,6 +83,9 @@ source flow/reset_pad.tcl
 set pad_count 0
 pad_reset_trees [reset_clusters] $::env(RESET_ECO_WINDOW) "extracted wires" 1
 puts "reset trees: $pad_count pad cells added on extracted wires"
+set pin_pad_count 0
+set early_pins [pad_reset_pins [reset_clusters] $::env(RESET_PIN_WINDOW)]
+puts "reset trees: $early_pins early pins padded with $pin_pad_count cells"
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
