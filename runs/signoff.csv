@@ -69,7 +69,7 @@ edprx,bench_bs_zero_b3_blank_restarts,1
 edprx,bench_cycles,7802
 edprx,bench_overflows_a,262
 edprx,bench_pixel_rate_mps,947.9
-edprx,cell_area_um2,2.46177e+06
+edprx,cell_area_um2,2.46179e+06
 edprx,core_area_um2,5.51277e+06
 edprx,die_area_um2,5.61427e+06
 edprx,excepted_endpoints,6368
@@ -77,7 +77,7 @@ edprx,exceptions,12
 edprx,hold_slack_ns,0.100001
 edprx,max_delays_ns,6
 edprx,period_ns,6.25
-edprx,power_mw,317.469
+edprx,power_mw,317.471
 edprx,setup_slack_ns,0.374839
 edprx,synth_cells,84747
 edprx,timed_endpoints,110574
