@@ -289,7 +289,7 @@ latest arrival, the skew and the tree delay of every row.
 Results
 ~~~~~~~
 
-The layout of run release1 (``make signoff`` at commit 628ff91) was measured
+The layout of run release2 (``make signoff`` at commit bfd1daf) was measured
 with that run's sign-off parasitics. Every clock passes in both modes at both
 corners:
 
@@ -306,15 +306,14 @@ corners:
      - 1.313, 1.633, 0.320
      - 0.604, 0.749, 0.145
    * - ``clk_lnkb``
-     - 1.371, 1.635, 0.264
-     - 0.633, 0.777, 0.144
+     - 1.371, 1.640, 0.268
+     - 0.633, 0.779, 0.146
    * - ``clk_reg``
      - 0.607, 0.622, 0.015
      - 0.289, 0.307, 0.018
 
-Every reset tree is within its insertion budget in both modes at both
-corners. Link B's root tree misses the skew target at the slow corner, in
-both modes, by 4 ps:
+Every reset tree is within its insertion budget and the skew target in both
+modes at both corners:
 
 .. list-table:: Reset trees, tree delay and skew (ns)
    :header-rows: 1
@@ -325,10 +324,10 @@ both modes, by 4 ps:
      - Shift, slow
      - Shift, fast
    * - ``u_core_rst_sync.rst_q2``
-     - 2.215, 0.305
-     - 0.944, 0.138
-     - 2.431, 0.305
-     - 1.039, 0.138
+     - 2.216, 0.305
+     - 0.943, 0.137
+     - 2.432, 0.305
+     - 1.038, 0.137
    * - ``u_link_a.u_ctrl.domain_rst_n_q``
      - 1.518, 0.295
      - 0.644, 0.135
@@ -345,10 +344,10 @@ both modes, by 4 ps:
      - 2.214, 0.466
      - 0.955, 0.228
    * - ``u_link_b.u_rst_sync.rst_q2``
-     - 1.658, 0.604 (fails)
-     - 0.696, 0.254
-     - 2.147, 0.604 (fails)
-     - 0.908, 0.254
+     - 1.658, 0.449
+     - 0.696, 0.193
+     - 2.147, 0.449
+     - 0.908, 0.193
    * - ``u_reg_rst_sync.rst_q2``
      - 1.100, 0.185
      - 0.487, 0.092
@@ -359,13 +358,13 @@ The synchronizer stages themselves are released 0.23 to 0.71 ns after their
 ports in shift mode at the slow corner. The skews are equal in both modes,
 because the trees share every cell behind the bypass multiplexer.
 
-Link B's root tree fails because its earliest pin,
-``u_link_b.u_ctrl.u_clear_sync.sync_q1``, hangs directly on the cluster
-buffer ``reset_tree_clk_lnkb_1_376`` (2.899 ns), whose other loads are
-repeaters to pins released up to 3.502 ns. The routing stage pads clusters by
-their latest pin and saw the tree's clusters within 0.263 ns on its own
-extraction, so the spread inside that cluster was never padded. The miss is
-open (``signoff/pending``).
+On the layout of run release1 (commit 628ff91) link B's root tree failed at
+0.604 ns in both modes at the slow corner. Its earliest pin,
+``u_link_b.u_ctrl.u_clear_sync.sync_q1``, hung directly on the cluster buffer
+``reset_tree_clk_lnkb_1_376`` (2.899 ns), whose other loads were repeaters to
+pins released up to 3.502 ns, and cluster padding could not mend the spread
+inside one cluster. The routing stage's pin padding (flow document, Reset
+trees) gave that pin one delay cell, and release2 reads 0.449 ns.
 
 On the layout of the flow at 57d920b (sign-off run final3's parasitics), the
 first run of the check in both modes found the core reset tree at 3.127 ns in
@@ -406,9 +405,9 @@ on a routed one. The die is sized at 62% of the routed area at RTL freeze
 port trees and the scan output gates came after that sizing, so the routed
 layout may end a few tenths over 62%. There the die area goal of the limits
 (at most 5,620,000 um2, met at 5,614,272 um2) binds, and the routed bound only
-keeps growth from going unseen. The layout of run release1 (commit 628ff91)
-is at 59.63% placed and 62.01% routed (3.347 of 5.398 mm2); with the 62% bound
-the routed figure of the same layout failed the check.
+keeps growth from going unseen. The layout of run release2 (commit bfd1daf)
+is at 62.01% routed (3.347 of 5.398 mm2), as was release1's, which measured
+59.63% placed; with the 62% bound the routed figure failed the check.
 
 TopMetal2 spacing
 -----------------
@@ -505,9 +504,9 @@ The check answers the router's warning that switching neighbours could pull
 reset nets far from the supply: every net that the warning counted was a
 tree leg routed round an SRAM stack (runs/outline.rst). It fails on the
 layout of run die1 (``38 reset nets detour``) and passes from run die3 on.
-On the layout of run release1 (commit 628ff91)::
+On the layout of run release2 (commit bfd1daf)::
 
-    reset nets: 1442 routed, 9140 of 20978 fF coupled to neighbours, 6 over 100 fF, 0 detoured
+    reset nets: 1443 routed, 9149 of 20982 fF coupled to neighbours, 6 over 100 fF, 0 detoured
     reset-wires: PASS
 
 Limits. The check finds detours and reports couplings; it computes no noise
@@ -569,7 +568,7 @@ synchronizer's first stage (``sync_q1``, ``rst_q1``) fails the run. The run
 also fails when the gate's output does not lag ``clk_lnka``, which would mean
 that the delays were not applied.
 
-.. list-table:: Results on the layout of run release1 (commit 628ff91), sign-off's slow SPEF
+.. list-table:: Results on the layout of run release2 (commit bfd1daf), sign-off's slow SPEF
    :header-rows: 1
 
    * - Run
@@ -586,7 +585,7 @@ that the delays were not applied.
      - 2
      - 0.515
      - all exact
-     - 104, 10, 0
+     - 102, 10, 0
    * - fast
      - 2
      - 0.260
@@ -705,15 +704,15 @@ A copy of the run ``full2`` with another DEF hash in its ``report.json``
 failed with the first of these lines alone.
 
 On the layout checked by the sign-off run ``full2`` the views passed, and on
-that of run release1 (commit 628ff91) they pass with 16 files and 688 ports::
+that of run release2 (commit bfd1daf) they pass with 16 files and 688 ports::
 
     views: 16 files, 688 ports of edprx from build/edprx/final.def, 688 LEF pins, clocks clk_core clk_lnka clk_lnkb clk_reg
     views: PASS
 
 An insertion delay over its limit does not fail the views. The tables are
 handed off as measured, and the miss fails ``make insertion`` itself. On the
-layout of run release1 the skew of link B's root reset tree reads 0.604 ns
-at the slow corner, over its 0.6 ns, and the views pass with that table.
+layout of run release1 the skew of link B's root reset tree read 0.604 ns at
+the slow corner, over its 0.6 ns, and the views passed with that table.
 
 Limits. The database is compared only through the DEF written from it.
 Timing arcs and SPEF values are not checked. A GDS rewritten from the same DEF

@@ -350,9 +350,9 @@ These findings came with the closure at the specified outline.
      - serious
      - The check times both modes at both corners; each reset port's wire is
        built as part of its tree.
-     - Own check ``insertion`` in both modes (checks document). Open: on
-       the layout of run release1, link B's root reset tree spreads
-       0.604 ns against 0.6 ns at the slow corner (``signoff/pending``).
+     - Own check ``insertion`` in both modes (checks document), which
+       passes on run release2. Run release1 missed link B's root reset tree
+       skew by 4 ps (0.604 ns), mended by padding early reset pins.
    * - C3
      - The protocol models left out the half realignment.
      - serious

@@ -424,7 +424,12 @@ pads once more on the extracted wires of the first detailed route, to a window
 of 0.25 ns (``RESET_ECO_WINDOW``), with a chain of cells whose delays it reads
 from the pads that already stand, before its last repair and routing round.
 The padding raises no tree's latest release, so the insertion stays that of the
-longest branch.
+longest branch. A cluster buffer can drive a near pin directly while its
+other loads lie behind repeaters, and no cluster pad mends the spread inside
+one cluster: after the cluster pads, the routing stage gives each reset pin
+that releases more than 0.45 ns (``RESET_PIN_WINDOW``) before its tree's
+latest pin its own delay cells. Run release1 missed link B's root tree skew
+by 4 ps for want of this (runs/release1.rst).
 
 Both stages hold the trees to the targets. The clock tree stage stops when a
 tree's latest release, from the bypass multiplexer's output, exceeds its

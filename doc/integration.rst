@@ -100,7 +100,7 @@ Clocks and resets
 A link clock may stop and glitch while its PHY retrains, provided the PHY
 gives eight clean cycles after ``lnkX_lock`` falls. The block gates the link's
 clock at its root within four of them (two in the link A loss netlist
-simulation of run release1) and holds the link in reset until lock returns on a clean clock.
+simulation of run release2) and holds the link in reset until lock returns on a clean clock.
 
 Each reset is active low, asserted asynchronously and released through a
 two-stage synchronizer in its domain. The minimum assertion is 3 cycles of
@@ -113,8 +113,8 @@ hold check, as the block's constraints do.
 Insertion delays
 ----------------
 
-The tables below come from ``make insertion`` on the layout of run release1
-(commit 628ff91) with the sign-off run's parasitics, without the OCV derates.
+The tables below come from ``make insertion`` on the layout of run release2
+(commit bfd1daf) with the sign-off run's parasitics, without the OCV derates.
 Clock rows give the rising edge at every register and SRAM clock pin of the
 domain, from the clock port. In ``func`` a reset row gives the release at its
 tree's reset pins, from the clock port through the register that drives the
@@ -122,7 +122,8 @@ tree; in ``shift`` the same pins are released from the reset port through the
 bypass multiplexers. The second table gives each reset tree's delay: from the
 driving register's clock pin in ``func``, from the reset port in ``shift``.
 The full tables, with the means and counts, are handed off under
-``insertion/`` of the views.
+``insertion/`` of the views. Every figure is within its budget and the 0.6 ns
+skew target.
 
 .. list-table:: Insertion: earliest, latest and skew at the sinks, in ns from the port
    :header-rows: 1
@@ -147,10 +148,10 @@ The full tables, with the means and counts, are handed off under
      - 0.604, 0.749, 0.145
    * - ``clk_lnkb`` clock
      - 10191
-     - 1.371, 1.635, 0.264
-     - 0.633, 0.777, 0.144
-     - 1.371, 1.635, 0.264
-     - 0.633, 0.777, 0.144
+     - 1.371, 1.640, 0.268
+     - 0.633, 0.779, 0.146
+     - 1.371, 1.640, 0.268
+     - 0.633, 0.779, 0.146
    * - ``clk_reg`` clock
      - 455
      - 0.607, 0.622, 0.015
@@ -159,10 +160,10 @@ The full tables, with the means and counts, are handed off under
      - 0.289, 0.307, 0.018
    * - clk_core reset, ``u_core_rst_sync.rst_q2``
      - 686
-     - 3.488, 3.792, 0.305
-     - 1.513, 1.651, 0.138
+     - 3.488, 3.793, 0.305
+     - 1.513, 1.651, 0.137
      - 2.150, 2.455, 0.305
-     - 0.912, 1.050, 0.138
+     - 0.912, 1.049, 0.137
    * - clk_lnka reset, ``u_link_a.u_ctrl.domain_rst_n_q``
      - 622
      - 3.064, 3.358, 0.295
@@ -183,10 +184,10 @@ The full tables, with the means and counts, are handed off under
      - 0.739, 0.966, 0.228
    * - clk_lnkb reset, ``u_link_b.u_rst_sync.rst_q2``
      - 87
-     - 2.899, 3.502, 0.604
-     - 1.220, 1.474, 0.254
-     - 1.568, 2.172, 0.604
-     - 0.665, 0.919, 0.254
+     - 3.054, 3.502, 0.449
+     - 1.281, 1.474, 0.193
+     - 1.723, 2.172, 0.449
+     - 0.726, 0.919, 0.193
    * - clk_reg reset, ``u_reg_rst_sync.rst_q2``
      - 430
      - 1.833, 2.019, 0.185
@@ -229,10 +230,10 @@ The full tables, with the means and counts, are handed off under
      - shift, fast
    * - clk_core reset, ``u_core_rst_sync.rst_q2``
      - 3.0
-     - 2.215
-     - 0.944
-     - 2.431
-     - 1.039
+     - 2.216
+     - 0.943
+     - 2.432
+     - 1.038
    * - clk_lnka reset, ``u_link_a.u_ctrl.domain_rst_n_q``
      - 2.7
      - 1.518
@@ -287,11 +288,6 @@ The full tables, with the means and counts, are handed off under
      - not applicable
      - 0.207
      - 0.089
-
-Link B's root reset tree spreads 0.604 ns over its pins at the slow corner,
-4 ps over the 0.6 ns target (``signoff/pending``). Recovery and removal hold
-with +3.16 ns and +0.48 ns at sign-off, so the spread costs no timing, but the
-chip's reset timing should allow for it.
 
 Port timing
 -----------
@@ -442,7 +438,7 @@ input driving cell, the output load and the 5% OCV derates of the mode.
 
 Read back on the routed design with the slow parasitics, the functional file
 gives a worst setup slack of 0.37 ns and a worst hold slack of 0.10 ns, the
-figures of sign-off run release1 at that corner (+0.375 and +0.100 ns).
+figures of sign-off run release2 at that corner (+0.375 and +0.100 ns).
 
 Insertion tables
 ~~~~~~~~~~~~~~~~

@@ -736,7 +736,7 @@ declared RTL freeze. At 40 the design would end near 100,000 cells, so the
 depth is 48, the top of the accepted range, which ends 6,000 cells (5%)
 short of the estimate. No cells are added to reach it. With the balanced
 reset trees, the aligner change and the scan output gates, the released
-layout holds 108,555 placed cells (sign-off run release1). The two links hold
+layout holds 108,556 placed cells (sign-off run release2). The two links hold
 54,998 of the synthesized cells at depth 48 (27,499 each, buffers aside).
 
 Floorplan
@@ -873,8 +873,8 @@ with ``pix_ready`` high (sign-off bench check, figure
 their beats and CRCs; it checks itself against the generator's pixels. Unit
 benches for each unit stand in tests/unit/. The sign-off command's coverage
 check reaches its 90% bars (98.7% of lines, 96.9% of branches), and its mutant
-check catches 27 of 30 general and 20 of 20 control mutants (sign-off run
-release1). The three general survivors are a lane's shift line that reads the
+check catches 27 of 30 general and 20 of 20 control mutants (sign-off runs
+release1 and release2). The three general survivors are a lane's shift line that reads the
 next lane at one entry, which no test catches yet, a bank address reset that
 every path through FLUSH repeats, and a synchronizer stage reset that a reset
 of minimum length hides. The overflow counter above 255, which survived an
@@ -902,10 +902,6 @@ Known limits
   line). Before the change of the aligner's rule after RTL freeze, a group
   could close a line early after such a restart and, with a constant line
   period, pair lines of one link wrongly for good (design review, A1).
-- Link B's root reset tree spreads 0.604 ns over its pins at the slow corner
-  in both modes, 4 ps over the 0.6 ns skew target (own insertion check, run
-  release1). One cluster buffer drives a near pin directly and far pins
-  through repeaters, and the flow pads clusters, not pins within one.
 - The unpacker's assertion of its one-word rule samples on the clock while
   its reset is released. From a random start state with a link clock edge
   before the first reset, it can fire before reset has acted. Sign-off's
