@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/views.mk
 -include tests/netlist/netlist.mk
+include eco/eco.mk
 
 # landing checks
 ci:
@@ -31,19 +32,27 @@ model:
 vectors:
 	$(MAKE) -f model/Makefile vectors
 
-# the whole sign-off on a layout rebuilt from committed files, then the own checks, the
-# hand-off views and the link A loss simulation on sign-off's parasitics; every step runs,
-# and any failure fails the target
+# the whole sign-off on the released layout rebuilt from committed files, then the own checks,
+# the hand-off views and the link A loss simulation on sign-off's parasitics; then the same on
+# the ECO's layout, built on the released one. Every step runs, and any failure fails the target.
 SIGNOFF_DIR := build/signoff/edprx
 SIGNOFF_ARGS ?=
-signoff: $(FINAL_GDS)
+.PHONY: signoff-released
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	exit $$status
+
+signoff-released: $(FINAL_GDS)
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	spef="CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef"; \
 	$(MAKE) --no-print-directory own-checks IR_DIR=$(SIGNOFF_DIR)/ir $$spef || status=1; \
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory netlist-loss $$spef || status=1; \
-	if [ $$status = 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	if [ $$status = 0 ]; then echo "make signoff-released: PASS"; else echo "make signoff-released: FAIL"; fi; \
 	exit $$status
 
 # own checks, beside sign-off
