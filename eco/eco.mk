@@ -1,4 +1,4 @@
-.PHONY: eco eco-sources eco-synth eco-ci-bench eco-bench signoff-eco equiv-eco own-checks-eco views-eco netlist-loss-eco
+.PHONY: eco eco-sources eco-synth eco-ci-bench eco-bench signoff-eco equiv-eco own-checks-eco views-eco netlist-loss-eco domain-margins-eco
 
 ECO_NAME := eco1
 ECO_DIR := build/$(ECO_NAME)
@@ -127,9 +127,14 @@ views-eco:
 netlist-loss-eco:
 	@$(MAKE) --no-print-directory netlist-loss $(ECO_CHECKS)
 
+# setup and hold of the domains that the patch does not touch, against the released run
+domain-margins-eco:
+	@python3 scripts/domain_margins.py $(SIGNOFF_DIR) $(ECO_SIGNOFF_DIR) clk_core
+
 signoff-eco: $(ECO_DIR)/final.gds eco-sources
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory domain-margins-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory netlist-loss-eco || status=1; \
