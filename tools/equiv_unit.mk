@@ -1,0 +1,2 @@
+# unit equivalence, register by register
+EQUIV_UNIT_RUN := tools/equiv_unit.sh
