@@ -7,9 +7,11 @@ SIGNOFF := signoff run $(CONFIG)
 all: place
 
 include tools/tools.mk
+include tools/equiv_unit.mk
 include flow/flow.mk
 -include flow/views.mk
 -include tests/netlist/netlist.mk
+include tests/equiv/crc.mk
 include eco/eco.mk
 
 # landing checks

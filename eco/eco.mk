@@ -22,6 +22,10 @@ eco: $(ECO_DIR)/final.gds
 eco-sources: $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp
 eco-synth: $(ECO_DIR)/synth.v
 
+# The own checks, views and loss simulation of the ECO run with FLOW_DIR set to its folder,
+# where the flow's rules take these names; they build nothing there.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
+
 # patched copies of the released RTL and testbench
 $(ECO_DIR)/rtl.key: $(wildcard rtl/*.sv) eco/rtl.patch FORCE
 	$(call write_key,,$(filter-out FORCE,$^))
@@ -100,6 +104,8 @@ $(ECO_DIR)/gds.key: $(ECO_DIR)/final.def flow/gds.py $(SC_GDS) $(SRAM_GDS) FORCE
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.key
 	$(call eco_logged,gds,GDS_DEF=$(ECO_DIR)/final.def GDS_FILE=$@ GDS_CELLS="$(SC_GDS) $(SRAM_GDS)" klayout -zz -r flow/gds.py)
+
+endif
 
 # sign-off bench on the patched RTL and testbench; CI runs the first
 eco-ci-bench: eco-sources

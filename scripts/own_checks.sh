@@ -47,6 +47,7 @@ clock_slew() {
 step scan-sim make --no-print-directory scan-sim
 step xprop-sim make --no-print-directory xprop-sim
 step equiv make --no-print-directory equiv
+step equiv-crc make --no-print-directory equiv-crc
 step insertion make --no-print-directory insertion
 step utilization utilization
 step tm2-spacing make --no-print-directory tm2-spacing
