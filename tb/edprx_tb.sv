@@ -424,8 +424,10 @@ module edprx_tb;
 
   function automatic void add_frame(int width, int lines, bit wide, int blank_lines, real start);
     frame_c frame = new(width, lines, wide, rng);
+    real earliest = frame_spacing();
     last_line_period = line_period(width, wide);
-    video.add_frame(frame, start, last_line_period, blank_lines, video.idle_period);
+    video.add_frame(frame, start > earliest ? start : earliest, last_line_period, blank_lines, video.idle_period);
+    last_frame_t = frame.start_ns - video.offset;
   endfunction
 
   function automatic void add_random_frame(real start);
@@ -450,6 +452,66 @@ module edprx_tb;
     wait (configured);
     producer();
   end
+
+  // frame period
+  // Frames of one link are kept more than 2 x (CTRL.SKEW + 2) core cycles apart, because shorter
+  // ones can be paired one frame apart without an error. Two link cycles are added, since a
+  // source sends a frame's first BE up to one link cycle after its time.
+  real last_frame_t = -1.0e9;
+  real frame_period_min = 0.0;
+  real frame_period_bound = 0.0;
+
+  function automatic real frame_bound();
+    int skew = ctrl_value[15:8];
+    return 2.0 * (skew + 2);
+  endfunction
+
+  function automatic real frame_spacing();
+    return last_frame_t + frame_bound() * core_period + 2.0 * slowest_link();
+  endfunction
+
+  task automatic frame_period_monitor(int x);
+    frame_c last_frame;
+    real last_start = 0.0;
+    real period;
+    real bound;
+    line_c line;
+    forever begin
+      link_wait(x, 1);
+      line = source[x].current;
+      if (line != null && line.active && line.y == 0 && line.frame != last_frame
+          && (source[x].state == ST_DATA || source[x].state == ST_PAD)) begin
+        period = ($realtime - last_start) / core_period;
+        bound = frame_bound();
+        if (last_frame != null && period <= bound)
+          fail($sformatf("link %0d frame %0d starts %0.1f core cycles after the one before, within the bound of %0.0f",
+                         x, line.frame.index, period, bound));
+        if (last_frame != null && (frame_period_min == 0.0 || period < frame_period_min)) begin
+          frame_period_min = period;
+          frame_period_bound = bound;
+        end
+        last_frame = line.frame;
+        last_start = $realtime;
+      end
+    end
+  endtask
+
+  initial begin
+    wait (configured);
+    frame_period_monitor(0);
+  end
+
+  initial begin
+    wait (configured);
+    frame_period_monitor(1);
+  end
+
+  function automatic void frame_period_report();
+    if (frame_period_min == 0.0)
+      fail("no frame period measured");
+    $display("FIGURE frame_period_min_cycles %0.1f", frame_period_min);
+    $display("FIGURE frame_period_bound_cycles %0.0f", frame_period_bound);
+  endfunction
 
   // the schedule may already hold frames up to traffic_ahead later
   function automatic real horizon();
@@ -812,10 +874,11 @@ module edprx_tb;
     offset = rng.range(0, 39);
     for (int l = 0; l < 4; l++)
       source[0].place_lane(l, l == 2 ? limit : 0, offset);
+    // link B lane 1 halfway, so that a lane other than lane 0 is read at an inner tap
     offset = rng.range(0, 39);
     for (int l = 0; l < 4; l++)
-      source[1].place_lane(l, l == 0 ? 0 : limit, offset);
-    note($sformatf("lane skew of %0d symbols: link A lane 2 late, link B lane 0 early", limit));
+      source[1].place_lane(l, l == 0 ? 0 : l == 1 ? limit / 2 : limit, offset);
+    note($sformatf("lane skew of %0d symbols: link A lane 2 late, link B lane 0 early and lane 1 halfway", limit));
     // blanking starts must lie further apart than the skew, or the aligner cannot tell them apart
     line_floor = 1000.0;
     video.idle_period = 1000.0;
@@ -1037,7 +1100,10 @@ module edprx_tb;
     if (data[15:0] <= realigns[15:0])
       fail("no realignment counted after the overflow");
     expect_status_up();
+    count_interrupts();
     overflow_count();
+    overflow_after_clear();
+    expect_status_up();
   endtask
 
   // after a BS that arrives as data on one lane, output must be exact from this frame on,
@@ -1536,7 +1602,7 @@ module edprx_tb;
     // nothing else sets while FRAME keeps changing
     reg_write(R_IRQ_STATUS, 32'h7F);
     source[1].lane[2].code_errors = 1;
-    ns_wait(1500.0);
+    ns_wait(3500.0);
     reg_read(R_IRQ_STATUS, data);
     if (!data[IRQ_CODE_B] || !data[IRQ_FRAME])
       fail($sformatf("IRQ_STATUS %02h lacks CODE_B or FRAME", data));
@@ -1569,6 +1635,9 @@ module edprx_tb;
     reg_read(R_IRQ_STATUS, data);
     if (data[IRQ_CODE_B])
       fail("CODE_B not cleared by writing 1");
+    // clear the FRAME events of the steps before, or a first W1C that meets a new event leaves
+    // reg_irq high for four cycles
+    reg_write(R_IRQ_STATUS, 32'h1 << IRQ_FRAME);
     reg_write(R_IRQ_ENABLE, 32'h10);
 
     // W1C every second cycle while frames complete: no FRAME event may be lost
@@ -1680,12 +1749,300 @@ module edprx_tb;
     expect_status_up();
   endtask
 
+  // count-based interrupts at a register reset, a CLEAR, an event right after a CLEAR and a
+  // saturated count
+  typedef enum int {COUNT_CODE_A, COUNT_CODE_B, COUNT_OVERFLOW, COUNT_REALIGN, COUNT_FRAME} count_e;
+
+  localparam int COUNTS = 5;
+  localparam logic [31:0] COUNT_IRQS = 32'h7C;
+
+  function automatic int count_irq(count_e c);
+    case (c)
+      COUNT_CODE_A: return IRQ_CODE_A;
+      COUNT_CODE_B: return IRQ_CODE_B;
+      COUNT_OVERFLOW: return IRQ_OVERFLOW;
+      COUNT_REALIGN: return IRQ_REALIGN;
+      default: return IRQ_FRAME;
+    endcase
+  endfunction
+
+  function automatic string count_name(count_e c);
+    case (c)
+      COUNT_CODE_A: return "CODE_A";
+      COUNT_CODE_B: return "CODE_B";
+      COUNT_OVERFLOW: return "OVERFLOW";
+      COUNT_REALIGN: return "REALIGN";
+      default: return "FRAME";
+    endcase
+  endfunction
+
+  // OVERFLOW follows both links, so the larger of their counts stands for it
+  task automatic read_count(count_e c, output int value);
+    logic [31:0] data;
+    logic [31:0] other;
+    case (c)
+      COUNT_CODE_A: reg_read(R_ERRORS_A, data);
+      COUNT_CODE_B: reg_read(R_ERRORS_B, data);
+      COUNT_REALIGN: reg_read(R_REALIGN, data);
+      COUNT_FRAME: reg_read(R_FRAMES, data);
+      default: begin
+        reg_read(R_ALIGN_A, data);
+        reg_read(R_ALIGN_B, other);
+        data = data[31:16] > other[31:16] ? data[31:16] : other[31:16];
+      end
+    endcase
+    value = data[15:0];
+  endtask
+
+  // expected is a count, or -1 for any count but 0; bit c of mask selects count c
+  task automatic expect_counts(string name, int expected, logic [COUNTS-1:0] mask = '1);
+    int value;
+    for (int c = 0; c < COUNTS; c++)
+      if (mask[c]) begin
+        read_count(count_e'(c), value);
+        if (expected < 0 ? value == 0 : value != expected)
+          fail($sformatf("%s: %s count is %0d, expected %0d", name, count_name(count_e'(c)), value, expected));
+      end
+  endtask
+
+  task automatic expect_count_irq(string name, logic [COUNTS-1:0] expected, logic [COUNTS-1:0] mask = '1);
+    logic [31:0] data;
+    reg_read(R_IRQ_STATUS, data);
+    note($sformatf("%s: IRQ_STATUS %02h", name, data));
+    for (int c = 0; c < COUNTS; c++)
+      if (mask[c] && data[count_irq(count_e'(c))] != expected[c])
+        fail($sformatf("%s: %s reads %0d, expected %0d", name, count_name(count_e'(c)), data[count_irq(count_e'(c))], expected[c]));
+  endtask
+
+  // Reads the counts from the CLEAR write on. A round lasts longer than three reads, so a round
+  // that took a count of 0 is always seen. An event that was counted without a 0 before it fell
+  // between the CLEAR and the next round.
+  task automatic poll_after_clear(logic [COUNTS-1:0] mask, real duration, output bit placed);
+    int value;
+    real stop = $realtime + duration;
+    placed = 1;
+    while ($realtime < stop)
+      for (int c = 0; c < COUNTS; c++)
+        if (mask[c]) begin
+          read_count(count_e'(c), value);
+          if (value == 0)
+            placed = 0;
+        end
+  endtask
+
+  task automatic count_clear();
+    reg_write(R_CLEAR, 32'h1);
+    ns_wait(2.0 * ROUNDS_NS);
+  endtask
+
+  // one event of the given counts after a CLEAR of a count of start_count, moved later each try
+  // until it falls before the next round
+  task automatic count_event_after_clear(count_e c, int start_count);
+    bit placed = 0;
+    logic [COUNTS-1:0] mask = c == COUNT_CODE_A ? 5'b00011 : 5'b00001 << c;
+    string name = $sformatf("%s after a CLEAR of a count of %0d", c == COUNT_CODE_A ? "one code error on each link" : count_name(c), start_count);
+    int attempt;
+    for (attempt = 1; attempt <= 8 && !placed; attempt++) begin
+      count_clear();
+      case (c)
+        COUNT_FRAME: begin
+          for (int i = 0; i < start_count; i++)
+            add_random_frame(i == 0 ? $realtime + 1000.0 - video.offset : 0.0);
+          wait_frames_out();
+        end
+        COUNT_REALIGN:
+          repeat (start_count) begin
+            write_ctrl(0, 0, int'(ctrl_value[15:8]));
+            ns_wait(ROUNDS_NS);
+            chk.disrupt($realtime, 2);
+            write_ctrl(1, 0, int'(ctrl_value[15:8]));
+            ns_wait(2.0 * ROUNDS_NS);
+          end
+        default: begin
+          source[0].lane[2].code_errors = start_count;
+          source[1].lane[1].code_errors = start_count;
+        end
+      endcase
+      ns_wait(2.0 * ROUNDS_NS);
+      expect_counts({"before ", name}, start_count, mask);
+      reg_write(R_IRQ_STATUS, COUNT_IRQS);
+
+      // the frame waits behind pix_ready, and ENABLE goes back to 1 right after the CLEAR, so
+      // that the round that carries the CLEAR usually carries it too
+      if (c == COUNT_FRAME) begin
+        ready_mode = READY_LOW;
+        add_random_frame($realtime + 500.0 - video.offset);
+        ns_wait(3000.0);
+        expect_counts({"frame held before ", name}, start_count, mask);
+      end
+      if (c == COUNT_REALIGN) begin
+        write_ctrl(0, 0, int'(ctrl_value[15:8]));
+        ns_wait(ROUNDS_NS);
+      end
+      ns_wait(10.0 * (attempt - 1));
+      reg_write(R_CLEAR, 32'h1);
+      if (c == COUNT_REALIGN) begin
+        chk.disrupt($realtime, 2);
+        write_ctrl(1, 0, int'(ctrl_value[15:8]));
+      end
+      fork
+        begin
+          ns_wait(50.0 * (attempt - 1));
+          if (c == COUNT_FRAME)
+            ready_mode = READY_HIGH;
+          else if (c == COUNT_CODE_A) begin
+            source[0].lane[0].code_errors = 1;
+            source[1].lane[0].code_errors = 1;
+          end
+        end
+        poll_after_clear(mask, 1500.0, placed);
+      join
+      if (c == COUNT_FRAME)
+        wait_frames_out();
+      if (placed)
+        expect_counts({"after ", name}, 1, mask);
+    end
+    if (!placed)
+      fail($sformatf("%s: no try placed the event before the round after the CLEAR", name));
+    else
+      note($sformatf("%s: placed at try %0d", name, attempt - 1));
+    expect_count_irq(name, start_count == 1 ? 5'b00000 : 5'b11111, mask);
+  endtask
+
+  // OVERFLOW after a CLEAR of a count of 1. Every frame overflows link A once, so the next
+  // overflow comes one frame period after the last one read, and each try sends the CLEAR a
+  // little earlier before it.
+  task automatic overflow_step(output real step_t, output int value);
+    logic [31:0] data;
+    int start_value;
+    real deadline = $realtime + 10000.0;
+    reg_read(R_ALIGN_A, data);
+    start_value = data[31:16];
+    do
+      reg_read(R_ALIGN_A, data);
+    while (data[31:16] == start_value && $realtime < deadline);
+    step_t = $realtime;
+    value = data[31:16];
+  endtask
+
+  task automatic overflow_after_clear();
+    real first_t;
+    real step_t;
+    real period;
+    real stop;
+    int value;
+    bit placed = 0;
+    int attempt;
+    int last_line;
+    logic [31:0] data;
+    ready_mode = READY_LOW;
+    chk.disrupt($realtime, 2);
+    for (int i = 0; i < 24; i++)
+      add_frame(3424, 1, 0, 1, i == 0 ? $realtime + 500.0 - video.offset : 0.0);
+    last_line = video.lines.size() - 1;
+    overflow_step(first_t, value);
+    overflow_step(step_t, value);
+    period = step_t - first_t;
+    for (attempt = 1; attempt <= 8 && !placed; attempt++) begin
+      reg_write(R_CLEAR, 32'h1);
+      do
+        overflow_step(step_t, value);
+      while (value != 1 && $realtime < first_t + 100000.0);
+      reg_write(R_IRQ_STATUS, 32'h1 << IRQ_OVERFLOW);
+      ns_wait(step_t + period - 150.0 - 50.0 * attempt - $realtime);
+      reg_write(R_CLEAR, 32'h1);
+      placed = 1;
+      stop = $realtime + 1500.0;
+      while ($realtime < stop) begin
+        reg_read(R_ALIGN_A, data);
+        if (data[31:16] == 0)
+          placed = 0;
+      end
+      placed = placed && data[31:16] == 1;
+    end
+    if (!placed)
+      fail("OVERFLOW after a CLEAR of a count of 1: no try placed the overflow before the round after the CLEAR");
+    else
+      note($sformatf("OVERFLOW after a CLEAR of a count of 1: placed at try %0d", attempt - 1));
+    expect_count_irq("OVERFLOW after a CLEAR of a count of 1", 5'b00000, 5'b00100);
+
+    while (source[1].number < last_line)
+      link_wait(1, 16);
+    ns_wait(1000.0);
+    ready_mode = READY_HIGH;
+    chk.disrupt($realtime, 2);
+    chk.skip_to(video.frames.size());
+    add_random_frame($realtime + 500.0 - video.offset);
+    add_random_frame(0.0);
+    wait_recovered();
+    wait_frames_out();
+  endtask
+
+  // called from the overflow run, whose first burst has left every count but the code errors
+  // above 0
+  task automatic count_interrupts();
+    source[0].lane[1].code_errors = 3;
+    source[1].lane[2].code_errors = 3;
+    ns_wait(1500.0);
+    expect_counts("counts at start", -1);
+
+    // register reset
+    reg_write(R_IRQ_STATUS, COUNT_IRQS);
+    reset_register(3, R_ID, ID_VALUE);
+    ns_wait(2.0 * ROUNDS_NS);
+    expect_count_irq("register reset with counts above 0", 5'b11111);
+
+    // CLEAR
+    reg_write(R_IRQ_STATUS, COUNT_IRQS);
+    count_clear();
+    expect_counts("counts after a CLEAR", 0);
+    expect_count_irq("CLEAR with counts above 0", 5'b11111);
+    reg_write(R_IRQ_STATUS, COUNT_IRQS);
+    count_clear();
+    expect_count_irq("CLEAR with counts at 0", 5'b00000);
+    reset_register(3, R_ID, ID_VALUE);
+    ns_wait(2.0 * ROUNDS_NS);
+    expect_count_irq("register reset with counts at 0", 5'b00000);
+
+    // one event after a CLEAR of a count of 1 and of 2
+    traffic_width_min = 64;
+    traffic_width_max = 64;
+    traffic_lines_min = 2;
+    traffic_lines_max = 2;
+    for (int start_count = 1; start_count <= 2; start_count++) begin
+      count_event_after_clear(COUNT_CODE_A, start_count);
+      count_event_after_clear(COUNT_FRAME, start_count);
+      count_event_after_clear(COUNT_REALIGN, start_count);
+    end
+
+    // code error counts saturated by errors on every blanking symbol of every lane
+    for (int x = 0; x < 2; x++)
+      for (int l = 0; l < 4; l++)
+        source[x].lane[l].code_errors = 16400;
+    while (source[0].injections_pending() + source[1].injections_pending() != 0)
+      ns_wait(1000.0);
+    ns_wait(2.0 * ROUNDS_NS);
+    expect_counts("code errors saturated", 65535, 5'b00011);
+    expect_count_irq("code errors that saturate the counts", 5'b00011, 5'b00011);
+    reg_write(R_IRQ_STATUS, COUNT_IRQS);
+    source[0].lane[0].code_errors = 2;
+    source[1].lane[0].code_errors = 2;
+    ns_wait(2.0 * ROUNDS_NS);
+    expect_counts("code errors saturated", 65535, 5'b00011);
+    expect_count_irq("code errors on saturated counts", 5'b00000, 5'b00011);
+    traffic_width_min = 512;
+    traffic_width_max = 512;
+    traffic_lines_min = 3;
+    traffic_lines_max = 3;
+  endtask
+
   // run control
   task automatic finish_run();
     chk.finish();
     if (chk.beats_seen == 0)
       fail("no beat came out");
     note($sformatf("%0d frames exact, %0d tolerated after disruptions, %0d beats", chk.frames_exact, chk.frames_tolerated, chk.beats_seen));
+    frame_period_report();
     $display("FIGURE cycles %0d", core_cycles - core_cycles_start);
     if (error_count == 0)
       $display("BENCH PASS");
