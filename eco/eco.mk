@@ -14,6 +14,7 @@ CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_st
 export ECO_DIR
 
 define eco_logged
+	@mkdir -p $(ECO_LOGS)
 	@echo "$(ECO_NAME) $(1): log in $(ECO_LOGS)/$(1).log"
 	@$(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -40 $(ECO_LOGS)/$(1).log; exit 1; }
 endef
