@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Find the registers and outputs whose logic differs between two flat netlists.
-
-usage: cones.py RELEASED.v PATCHED.v CELL_MODELS.v... --out DIR
-
-Each register's next-state cone and each output's cone is hashed structurally
-down to registers, ports, macros and constants.  A register or output of the
-patched netlist whose hash differs from the released one, or which the released
-netlist lacks, is changed.  DIR/changed.txt lists them, and DIR/patch.json holds
-their cones for the layout patch.
-"""
+"""Usage: cones.py RELEASED.v PATCHED.v CELL_MODELS.v... --liberty LIB --out DIR"""
 import argparse
 import hashlib
 import itertools

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the worst setup and hold slack of each clock domain between two sign-off runs.
-
-usage: domain_margins.py RELEASED_RUN ECO_RUN UNTOUCHED_DOMAIN... [--limit-ps 10]
-
-Each run's timing reports (timing/MODE/CORNER/setup.rpt and hold.rpt) give the worst slack of
-each path group.  Domains that the ECO does not touch must stay within the limit of the
-released run in every mode and corner; the others are listed for the record.
-"""
+"""Usage: domain_margins.py RELEASED_RUN ECO_RUN UNTOUCHED_DOMAIN... [--limit-ps 10]"""
 import argparse
 import os
 import re
