@@ -4,7 +4,8 @@ Boxer-EDPRX own checks
 The sign-off command judges timing, layout, crossings and the testbench on
 the netlists. The checks below cover what it does not measure: the scan
 chains in shift mode, the outputs from an unknown start, equivalence of each
-netlist with the RTL, the clock and reset insertion delays against the
+netlist with the RTL, the frame CRC unit register by register, the clock and
+reset insertion delays against the
 targets in the Budgets section of the specification in both modes,
 utilization of the final layout, the TopMetal2 spacing rule of the
 floorplan, the supply grid's current density, detours on the reset nets, a
@@ -19,7 +20,11 @@ Running the checks
 failure and ends with the count of checks passed and failed. ``make signoff``
 runs the sign-off command and then the own checks, the views and the link A
 loss simulation on the sign-off run's parasitics, and fails if any of them
-fails. Each check also has its own target.
+fails, first for the released design (``make signoff-released``) and then for
+ECO 1 (``make signoff-eco``, on the ECO's layout and its own sign-off run, with
+``domain-margins-eco`` as well). Each check also has its own target, and
+``make own-checks-eco``, ``views-eco`` and ``netlist-loss-eco`` point the checks at
+the ECO's layout, its patched RTL and its sign-off run.
 Results are written under ``build/checks``. The tools behind the simulation
 and equivalence steps are listed in the document Tools, under Steps and
 tools.
@@ -39,6 +44,9 @@ tools.
    * - ``make equiv``
      - RTL, synthesis netlist, layout DEF
      - 40 s
+   * - ``make equiv-crc``
+     - frame CRC unit's RTL, synthesis netlist, layout DEF
+     - 10 s
    * - ``make insertion``
      - layout DEF, both modes' constraints, SPEF where given
      - 30 s
@@ -180,35 +188,189 @@ synthesis. ``scan_mode`` is left free, so the test-mode paths of the reset
 synchronizers and clock gates are proved too. Each proof has 600 s. Only a
 proof passes, and a run with no answer fails.
 
+The proof's compare points are the outputs and the SRAM pins. With registers
+free, a register's next state is not a compare point of its own, and is
+proved only through what the ports and the SRAMs see of it.
+
 .. list-table:: Results
    :header-rows: 1
 
    * - Netlist
      - Result
      - Time
-   * - synthesis
+   * - synthesis, run release2
+     - proved
+     - 9 s
+   * - layout, run release2
+     - proved
+     - 9 s
+   * - synthesis of ECO 1, against the patched RTL
+     - proved
+     - 6 s
+   * - layout of ECO 1, against the patched RTL
      - proved
      - 7 s
-   * - placed and first routed layout
-     - fails at ``u_marker_b.u_macro/A_CLK``
-     - 30 s
-   * - first routed layout, ``scan_mode`` also held at 0
-     - proved
-     - 30 s
+   * - released layout, against the patched RTL
+     - differs at ``reg_rdata[8]``
+     - under a minute
 
-The layout fails because the scan enable tree of the placement script
-connects every ``SCE`` pin, and the two root clock gates
-(``u_link_a.u_root_gate.u_cell``, ``u_link_b.u_root_gate.u_cell``) have one.
-Their test enable then follows ``scan_en`` instead of ``scan_mode``, as the
-RTL has it, so in capture (``scan_mode`` 1, ``scan_en`` 0) a link's gated
-clock stops while the link is down. The fix belongs in ``flow/place.tcl``,
-which should take only flip-flops into the tree.
+The last row is the released layout proved against ECO 1's RTL, which must
+fail. An earlier layout failed at ``u_marker_b.u_macro/A_CLK`` because the
+scan enable tree reached the test enable of the two root clock gates; the
+placement script now takes only flip-flops into that tree.
 
 Planted fault: in a copy of the synthesis netlist the data inputs of the
 ``reg_rdata[0]`` and ``reg_rdata[3]`` registers were swapped. The proof found
 a difference at ``reg_rdata[0]`` within a minute. A swap of two ``pix_data``
 registers, which needs locked links and a frame to show, ran out of its
 600 s with no answer and failed in the same way.
+
+Frame CRC compare points
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's rtl check compares the final netlist with the RTL
+register by register. On the layout of run release2 it proves 81,234 of
+81,255 compare points (26,031 of 26,052 register next states). The other 21
+are next states of the frame CRC unit (``u_frame_crc``), which rest on the
+check's 64 random runs of 20,000 cycles, as its report notes. They are not
+proved there.
+
+.. list-table:: Points that rest on random simulation in sign-off's rtl check
+   :header-rows: 1
+
+   * - Register
+     - Bits
+   * - ``crc_r``
+     - 0, 1, 2, 15
+   * - ``crc_g``
+     - 0, 1, 15
+   * - ``crc_b``
+     - 0, 1, 2, 3, 15
+   * - ``running``, each color
+     - 0, 1, 15
+
+Each bit of the CRC update is the parity of the inputs that its row of the
+CRC-16 matrix selects from the running value and the beat. Bits 0, 1 and 15
+take 82 or 83 of the 96 inputs with 30-bit pixels and 66 or 67 of the 80 with
+24-bit pixels, while no other bit takes more than 23. Synthesis builds these
+parity trees in another shape than the RTL (cones of 158 to 248 cells, 15 to
+18 deep, reading 74 to 77 beat bits, 15 running bits and the control bits), so
+the two sides share no inner points that the check could prove first, and
+each call of its SAT solver is limited to 3,000 conflicts. Two parity trees of
+different shape over about 95 inputs are not proved within that limit: all 18
+points of bits 0, 1 and 15 are left open, and three of the 78 narrower points
+(42 inputs each) at the edge of it. Wider cones of other logic, up to 105
+inputs, are proved. These figures were read from the check's own files of run
+release2; the check was not run with another limit.
+
+Sign-off's equiv check compares the final netlist with the synthesis netlist,
+where the parity trees have the same shape, and proves all 25,988 registers.
+``make equiv`` covers these registers only through the CRC status words that
+``reg_rdata`` returns, because its registers are free. A register-by-register
+run of the same checker on the whole synthesis netlist ended without an answer,
+because 931 compare points outside the frame CRC unit differ under the pairs
+that register names give. No proof over the whole design covers the 21 points
+register by register against the RTL; the unit proof below does, for the unit
+alone.
+
+Frame CRC unit proof
+~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-crc`` proves the frame CRC unit alone, register by register,
+against the RTL of ``edprx_frame_crc`` with ``edprx_crc_update`` and
+``edprx_counter``. It covers the 21 points above and every other next state of
+the unit. The unit is cut out of the synthesis netlist and out of the netlist
+written from the layout, and each cut is proved on its own. The target passes
+only when both proofs pass.
+
+``scripts/frame_crc_cut.py`` starts at the data pins of the unit's 112
+flip-flops (48 ``running``, 48 ``crc_r``, ``crc_g`` and ``crc_b``, 16
+``u_frames.value``) and follows the gates back until it reaches a register.
+Every register it reaches must be one of the unit's own or one of those that
+drive the unit's ports in the RTL, and it is read at its ``Q`` pin. Each of
+these becomes the input port it drives.
+
+.. list-table:: Registers at the edge of the cut
+   :header-rows: 1
+
+   * - Register
+     - Port of the cut
+   * - ``u_gearbox.beat_data[k]``
+     - ``beat_data[k]``
+   * - ``u_gearbox.beat_valid``, ``beat_sof``, ``beat_eof``
+     - same name
+   * - ``u_core_channel.ctl[1]``
+     - ``format``
+   * - ``u_core_channel.clear``
+     - ``clear``
+
+The clock pins of the unit's flip-flops must trace back through buffers to
+``clk_core`` without an inversion, and all their reset pins to one net. The
+clock pins become ``clk`` and the reset pins ``rst_n``. Scan enable must
+come from ``scan_en``, and scan enable and scan data are tied to 0 in the
+cut. The register names and the 64 outputs (``crc_r``, ``crc_g``, ``crc_b``,
+``frames``) are kept, so the checker pairs every register with its RTL
+register by name. The cut fails on any other register count, leaf, clock or
+reset, and the proof fails on a register that does not pair. Each proof has
+600 s, and only a proof passes.
+
+.. list-table:: Results of ``make equiv-crc``
+   :header-rows: 1
+
+   * - Netlist
+     - Gates in the cut
+     - Compare points
+     - Result
+     - Checker time
+   * - synthesis, released design
+     - 1,592
+     - 400
+     - proved
+     - 0.6 s
+   * - layout, released design
+     - 1,780
+     - 624
+     - proved
+     - 0.5 s
+   * - synthesis of ECO 1, against the patched RTL
+     - 1,599
+     - 400
+     - proved
+     - 0.6 s
+   * - layout of ECO 1, against the patched RTL
+     - 1,780
+     - 624
+     - proved
+     - 0.5 s
+
+The compare points are the 64 outputs and the pins of the 112 flip-flops,
+which include scan enable and scan data in the layout. Each target took about
+7 s, most of it to write the layout netlist. The ECO does not change the unit,
+and its layout holds the released unit's cells. The ECO run used
+``FLOW_DIR=build/eco1 CHECK_DIR=build/eco1/checks
+CHECK_DEF=build/eco1/final.def`` and the patched RTL files.
+
+Planted fault: ``make equiv-crc-fault`` cuts the synthesis netlist, turns
+one XOR cell that only ``crc_b[15]`` and ``running[2][15]`` read into an
+XNOR (``tests/equiv/plant_fault.py``), and passes only if the proof then finds
+a difference at one of these registers. On the released netlist it printed::
+
+    plant_fault: u_frame_crc._2718_ sg13g2_xor2_1 turned into an XNOR, one of 3 XOR cells read only by crc_b[15] running[2][15]
+    equiv fault: FAIL, the netlist differs at crc_b[15] running[2][15]
+    equiv-crc-fault: PASS, the planted fault was found at crc_b[15]
+
+The same fault in a copy of the whole synthesis netlist made ``make
+equiv-crc`` fail, and a copy with ``crc_r[3]`` renamed failed at the cut.
+
+Limits. The cut rests on register names. That ``u_gearbox.beat_data[k]`` and
+the control channel's registers hold the RTL bits that drive the unit's ports
+is proved by sign-off's rtl check, not here. The unit's clock and reset trees
+are not part of the proof. The reset is taken at the output of the scan mode
+multiplexer that feeds the unit's reset tree, and the clock at the
+flip-flops' pins. Since scan enable and scan data are tied to 0, shift mode
+is not proved, which the scan shift simulation covers. A netlist that merges,
+copies or moves a register of the unit fails the cut instead of being
+proved.
 
 Clock and reset insertion
 -------------------------

@@ -377,3 +377,127 @@ These findings came with the closure at the specified outline.
      - Each scan output is gated low by ``scan_mode`` at stitching, as the
        RTL ties it low.
      - Link A loss netlist simulation (``make netlist-loss``).
+
+ECO 1 review
+------------
+
+The first change after release 1.0, the aligner restart interrupts (E1), was
+planned as an ECO on the released layout. Its plan was reviewed by a reader who
+saw only the requirements, the released interface and register bank, and the
+plan, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An aligner restart, which is how a BS received as data on one lane
+       shows, is counted in ALIGN_x bits 15:0 but sets no IRQ_STATUS bit, so
+       software learns of it only by polling while that link's lines are
+       wrong.
+     - serious
+     - IRQ_STATUS and IRQ_ENABLE bits 7 and 8 (ALIGN_A, ALIGN_B), set from a
+       restart flag that the link holds until a channel round takes it
+       (interface, Interrupts).
+     - ECO 1 testbench (errors run and the interrupt cases below); sign-off
+       of ECO 1.
+   * - E2
+     - New ``clk_reg`` flip-flops cannot hang on leaves already at the
+       Liberty fanout limit of 8, and new or resized leaf buffers break a
+       clock tree keep whose exceptions list only removed cells and added
+       sinks. Stitching scan and joining the trees before ECO placement has
+       no positions to work from.
+     - high
+     - ECO placement first; then scan stitching and the clock, reset and scan
+       enable leaves from those places, with new leaf buffers under the
+       prefixes ``eco1_clock_leaf``, ``eco1_reset_leaf`` and
+       ``eco1_scan_enable_leaf`` where a leaf is full, listed under the frozen
+       table's exceptions (flow document, ECO).
+     - ECO 1's frozen, electrical and clocks checks; the insertion check on
+       its layout in both modes at both corners.
+   * - E3
+     - A bit set when a snapshot's count differs from the one before fires on
+       a CLEAR (2 to 0), fires after a register reset, misses a restart after
+       a CLEAR before the next round (count back at 1), and misses every
+       restart once the count saturates. The released count bits have the
+       same holes.
+     - medium
+     - The restart flag (E1) holds in all four cases. The released bits'
+       outcomes are measured and stated in the interface (F4 below).
+     - ECO 1 testbench cases for CLEAR, register reset, a restart after
+       CLEAR, a saturated count and a link reset.
+   * - E4
+     - Bounds on rerouted nets taken from the patch alone fail as soon as the
+       router moves a neighbouring net, and antenna repair adds diodes.
+     - low
+     - Bounds from a trial ECO round with a margin, the patch's own nets
+       counted apart from its neighbours (264 and 64), and the other domains'
+       margins read per domain.
+     - The goals of ECO 1's sign-off configuration; ``domain-margins-eco``
+       on ``clk_core``.
+
+Findings on release 1.0
+-----------------------
+
+These were found on release 1.0 while ECO 1 was planned. None needed a change
+of the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Mutant survivor of the sign-off mutant check: link B lane 1's shift
+       line loads lane 0's entry 3 into its entry 4, so the lane reads
+       lane 0's symbols at any tap of 4 or more. No run gave that lane a tap
+       above 2 (the skew run's largest tap was on lane 0).
+     - minor
+     - None needed in the design; the skew run now sets link B lane 1 92
+       symbols ahead, for taps of 46, 23, 0 and 0.
+     - Testbench skew run; with the mutation applied by hand it fails for
+       seeds 1 to 8 and link B never becomes ready. The mutant check then
+       catches 28 of 30.
+   * - F2
+     - The testbench's random small frames were not measured against the
+       frame period bound of 2 x (CTRL.SKEW + 2) core cycles. Measured, six
+       of the twelve runs broke it (down to 52 core cycles against 132).
+     - minor
+     - The generator spaces frames by the bound and two link cycles, and a
+       monitor fails any run in which two frames of one link start within
+       the bound at the CTRL.SKEW in force. No run sends shorter frames, so
+       the outcome stated for them (pairing one frame apart without an
+       error) is not tested.
+     - Every testbench run; each prints its shortest frame period and bound.
+   * - F3
+     - Sign-off's rtl check on the released layout rests 21 of 81,255 compare
+       points (parity bits 0, 1, 15 and a few others of the frame CRC unit)
+       on random simulation, while the documents said only that it passes,
+       and ``make equiv`` proves registers only through the ports.
+     - minor
+     - The points and the reason (parity trees of about 95 inputs in another
+       shape than the RTL, past the check's SAT limit) are stated in the
+       checks document, and a new own check proves the unit register by
+       register.
+     - ``make equiv-crc`` on the released and ECO 1 layouts and synthesis
+       netlists; ``make equiv-crc-fault``.
+   * - F4
+     - The released count-based bits (REALIGN, OVERFLOW, FRAME, CODE_x) have
+       the holes of E3, and the interface did not say what they do at a
+       CLEAR, a register reset, an event after a CLEAR or a saturated count.
+     - medium
+     - Outcomes measured and stated in the interface's table of requests
+       that meet. Not fixed in ECO 1: the restart flag would serve, but it
+       changes the core's status word and channel, which ECO 1 leaves as
+       released.
+     - Testbench overflow run, on all five bits; saturation on CODE_x only,
+       because the other counts need 40 to 190 ms of simulated time.

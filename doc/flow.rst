@@ -626,3 +626,143 @@ included.
      - every SRAM in R0 or MX
    * - layers
      - signal pins and wires on Metal1 to Metal5, supply pins on TopMetal2
+
+ECO
+---
+
+A change after a release is made on the released routed database rather than
+by a new pass of the flow, so that only the change needs to be verified again.
+The released RTL, constraints and flow scripts stay as they are, and ``make``
+still rebuilds the released database in ``build/edprx``. An ECO keeps its RTL
+and testbench changes as patches in ``eco/`` (``rtl.patch``, ``tb.patch``),
+which ``make eco`` applies to copies in ``build/eco1``, and has its own sign-off
+configuration, ``signoff/edprx_eco1.toml``, with the released design's limits
+and a frozen table. ECO 1 adds the aligner restart interrupts (the interface,
+IRQ_STATUS). Its stages each save a database and rerun only when their inputs
+change, like the flow's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - synthesis
+     - the flow's synthesis script and settings, on the patched RTL
+     - ``synth.v``
+   * - cones
+     - ``eco/cones.py``
+     - the changed registers and their cones (``patch_data.tcl``)
+   * - patch
+     - ``eco/patch.tcl``
+     - ``patch.odb``
+   * - placement
+     - ``eco/place.tcl``
+     - ``place.odb``
+   * - trees
+     - ``eco/trees.tcl``
+     - ``trees.odb``
+   * - routing
+     - ``eco/route.tcl``
+     - ``route.odb``
+   * - fill, GDS
+     - ``flow/finish.tcl``, ``flow/gds.py``
+     - ``final.odb``, ``final.def``, ``final.gds``
+
+No tool computes a functional patch, so ``eco/cones.py`` compares the released
+and the patched synthesized netlists register by register. Each register's
+next-state cone and each output's cone is hashed down to registers, ports,
+macros and constants, through buffers. Synthesis restructures far more than
+the change (8,043 cones differ in structure for ECO 1), so a cone that differs
+is simulated on 4,096 random patterns at its leaves, and the ones that agree
+are proved equal by a miter in ABC. What remains changed is copied. For ECO 1
+these are 12 new registers and three registers whose logic changed
+(``reg_irq``, ``reg_rdata[7]`` and ``reg_rdata[8]``), with 128 gates.
+
+``eco/patch.tcl`` starts from the released ``final.odb``. It removes the fill,
+creates the new registers under their RTL names and the cones' gates under the
+prefix ``eco1_cell``, and connects them to the released registers, to the port
+buffers of the inputs and to each other. The changed registers' data pins move
+to their new cones, and the old cones' gates that are left without a load are
+removed, back to the first gate that still drives something (20 cells).
+
+``eco/place.tcl`` sets each new cell at the centre of the cells that it
+connects to and legalizes the new cells alone: every released cell is locked
+for the legalizer and gets its own placement status back afterwards. No
+released cell moves.
+
+``eco/trees.tcl`` then works from those places. Each new register becomes its
+scan twin and is stitched into its domain's chain behind the nearest released
+register of the same clock and reset, through any hold buffers that stood
+between that register and its successor. Its clock, reset and scan enable pins
+join the nearest leaf with room among the leaves of its siblings (released
+registers of the same clock and reset) within 50 um. Liberty's fanout limit
+of 8 binds every leaf, so where those leaves are full, a new leaf buffer, a
+copy of the full leaf's buffer, is set beside the register under the full
+leaf's own driver net, if that net has room, and later registers beside the
+same full leaf share it. New leaves are named ``eco1_clock_leaf``,
+``eco1_reset_leaf`` and ``eco1_scan_enable_leaf``. The scan flip-flops, which
+are wider than the plain ones, and the new leaves are legalized with every
+other cell locked.
+
+``eco/route.tcl`` removes the wires of every net that the patch made or
+changed and routes them again incrementally, global routing and then detailed
+routing, with the released design's layer reserves; all other nets keep their
+wires. The router still moves some neighbouring nets while it clears its
+violations. Fill, the supplies and the GDS come from the released design's own
+scripts. The stages take about one and a half minutes on eight threads, and two
+runs give the same DEF.
+
+What is kept, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO keeps the ports, pin shapes, pin order, outline, the place of every
+released cell and the released clock trees, because the block's floorplan,
+its hand-off views and the insertion delays that chip integration has taken
+depend on them. The frozen check of the ECO's sign-off proves this against the
+released DEF. Its exceptions are the 20 removed cells, the new clock leaf
+buffers and the 12 new registers, which are new sinks of the clock trees. The
+ECO's own goals bound its size on the frozen check's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 trial round
+     - Goal
+   * - cells added
+     - 149
+     - at most 164
+   * - cells removed
+     - 20
+     - at most 22
+   * - cells resized
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets routed again
+     - 328 (264 of the patch, 64 neighbours)
+     - at most 410
+
+The bounds are the trial round's figures with a margin of 10% on cells and
+25% on nets, because the router moves neighbouring nets by its own choice.
+Setup and hold of every clock domain that the patch does not touch must stay
+within 10 ps of the released run in both modes at both corners.
+``scripts/domain_margins.py`` reads the worst slack of each path group from the
+two sign-off runs' timing reports and fails otherwise. ECO 1 touches
+``clk_lnka``, ``clk_lnkb`` (the link's root part) and ``clk_reg``, so the check
+holds ``clk_core``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell and changes wires alone, so that a mask
+set needs only new metal masks. It needs spare gates in the layout to rewire,
+and this block has none, because every cell serves the function. A change that
+needs logic therefore becomes an ECO like ECO 1, which changes the base layers.
+A wiring-only change (a swapped connection, an inverted bit through an
+existing gate) can be made by the same routing stage, with the frozen table's
+``base_layers`` kept, and has to show that no cell was added, moved or
+resized.

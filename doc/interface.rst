@@ -236,7 +236,7 @@ Each address holds one 32-bit register. Bits not listed read zero.
      - RW1C
      - 0
      - 0 LOCK_LOST_A; 1 LOCK_LOST_B; 2 REALIGN; 3 OVERFLOW; 4 FRAME;
-       5 CODE_A; 6 CODE_B
+       5 CODE_A; 6 CODE_B; 7 ALIGN_A; 8 ALIGN_B (release 1.1)
    * - 0x06
      - IRQ_ENABLE
      - RW
@@ -348,6 +348,38 @@ Requests that meet
    * - a second CLEAR before the first has reached a domain
      - the domain clears once for both, or twice; counts between the two
        are cleared either way
+   * - CLEAR (REALIGN, OVERFLOW, FRAME, CODE_x)
+     - each of these bits whose count was not 0 is set, at the round that
+       takes the cleared count; a CLEAR of a count of 0 sets nothing
+   * - a register reset while the counts stand (REALIGN, OVERFLOW, FRAME,
+       CODE_x)
+     - each of these bits whose count is not 0 is set at the first round
+       after the reset; a count of 0 sets nothing
+   * - an event after a CLEAR has reached its domain and before the next
+       round (REALIGN, OVERFLOW, FRAME, CODE_x)
+     - the bit is set only when the count that the event leaves differs from
+       the count before the CLEAR; one event after a CLEAR of a count of 1
+       sets nothing
+   * - an event with the count saturated at 65535 (REALIGN, OVERFLOW, FRAME,
+       CODE_x)
+     - nothing is set; the event that brings the count to 65535 sets the bit
+   * - CLEAR with no aligner restart (ALIGN_x)
+     - ALIGN_x is not set, whatever the count was
+   * - a register reset while the link counts stand (ALIGN_x)
+     - ALIGN_x is not set by the rounds after the reset unless a restart
+       follows, or one had not yet been taken by a round when the reset
+       asserted
+   * - an aligner restart after a CLEAR and before the next round (ALIGN_x)
+     - ALIGN_x is set, although the count is back at its old value
+   * - an aligner restart with the count saturated at 0xFFFF (ALIGN_x)
+     - ALIGN_x is set
+   * - an aligner restart and a link reset (``rst_lnkX_n``) before the next
+       round (ALIGN_x)
+     - the restart is lost with the link's counts; no bit is set without a
+       later restart
+   * - a register reset between the round that takes a restart and the end
+       of that round (ALIGN_x)
+     - the restart is lost, as IRQ_STATUS is cleared by the reset
 
 Interrupts
 ~~~~~~~~~~
@@ -359,6 +391,21 @@ differs, FRAME when FRAMES differs, CODE_x when ERRORS_x bits 15:0 differ.
 A counter that restarts at a domain reset differs too, and sets its bit.
 ``reg_irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE are both set,
 one cycle after the change.
+
+Because these five bits compare counts, a CLEAR and a register reset can set
+them without an event, and an event can be missed after a CLEAR or on a
+saturated count (table above). Software that must see every event reads the
+counts. The same flag as ALIGN_x's would close these holes, but ECO 1 leaves
+the five bits as released, because it would change the core's status word and
+channel, which ECO 1 does not touch.
+
+ALIGN_A and ALIGN_B (bits 7 and 8) are set for every aligner restart of their
+link and for nothing else. They are held by release 1.1 (ECO 1); in release
+1.0 bits 7 and 8 of IRQ_STATUS and IRQ_ENABLE read zero and ignore writes. The
+link holds a restart flag from the restart until a register channel round
+takes the link's status word, and the bit is set when that round ends with the
+flag in it, so the count in ALIGN_x bits 15:0 plays no part. A restart is seen
+within two channel rounds of the link (about 0.6 us).
 
 Ports during reset
 ------------------

@@ -872,12 +872,14 @@ with ``pix_ready`` high (sign-off bench check, figure
 (model/) generates link streams from the cases in tests/cases/ and predicts
 their beats and CRCs; it checks itself against the generator's pixels. Unit
 benches for each unit stand in tests/unit/. The sign-off command's coverage
-check reaches its 90% bars (98.7% of lines, 96.9% of branches), and its mutant
-check catches 27 of 30 general and 20 of 20 control mutants (sign-off runs
-release1 and release2). The three general survivors are a lane's shift line that reads the
-next lane at one entry, which no test catches yet, a bank address reset that
-every path through FLUSH repeats, and a synchronizer stage reset that a reset
-of minimum length hides. The overflow counter above 255, which survived an
+check reaches its 90% bars (98.7% of lines, 96.9% of branches). Its mutant
+check caught 27 of 30 general and 20 of 20 control mutants in sign-off runs
+release1 and release2. The survivor at link B lane 1's shift line, which reads
+lane 0's entry at one position, is now caught by the skew run, which gives
+that lane a tap of 23 (design review, F1). The two general survivors left are a
+bank address reset that every path through FLUSH repeats, and a synchronizer
+stage reset that a reset of minimum length hides. Every run measures each
+frame period against the bound of Realignment and fails below it (F2). The overflow counter above 255, which survived an
 earlier draw, is caught by the overflow run, which reads the count at 262.
 
 RTL freeze
@@ -888,6 +890,13 @@ full pass called for no further change. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 One change followed: the lane aligner's group rule, for the review finding
 A1 (design review), which a broken BS on one lane showed.
+
+Release 1.0 is commit bfd1daf. Changes after the release are made as ECOs:
+the released RTL stays as it is, so that ``make`` rebuilds the released
+database, and each change is a patch in ``eco/`` with a script on the released
+routed database and a sign-off configuration of its own (flow document, ECO).
+ECO 1 adds the aligner restart interrupts ALIGN_A and ALIGN_B (interface,
+Interrupts) for the review finding E1 (design review), and makes release 1.1.
 
 Known limits
 ------------
