@@ -1,4 +1,4 @@
-.PHONY: eco eco-sources eco-synth eco-ci-bench eco-bench signoff-eco equiv-eco own-checks-eco views-eco netlist-loss-eco domain-margins-eco
+.PHONY: eco-picture eco eco-sources eco-synth eco-ci-bench eco-bench signoff-eco equiv-eco own-checks-eco views-eco netlist-loss-eco domain-margins-eco
 
 ECO_NAME := eco1
 ECO_DIR := build/$(ECO_NAME)
@@ -105,6 +105,12 @@ $(ECO_DIR)/gds.key: $(ECO_DIR)/final.def flow/gds.py $(SC_GDS) $(SRAM_GDS) FORCE
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.key
 	$(call eco_logged,gds,GDS_DEF=$(ECO_DIR)/final.def GDS_FILE=$@ GDS_CELLS="$(SC_GDS) $(SRAM_GDS)" klayout -zz -r flow/gds.py)
+
+
+# the ECO's routed layout, drawn as the released one is
+eco-picture: $(ECO_DIR)/final.def flow/picture.tcl
+	$(call eco_logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_FILE=runs/eco1.png \
+		PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl)
 
 endif
 
