@@ -261,7 +261,8 @@ different shape over about 95 inputs are not proved within that limit: all 18
 points of bits 0, 1 and 15 are left open, and three of the 78 narrower points
 (42 inputs each) at the edge of it. Wider cones of other logic, up to 105
 inputs, are proved. These figures were read from the check's own files of run
-release2; the check was not run with another limit.
+release2; the check was not run with another limit. On the layout of ECO 1 (run eco1)
+the check left 18 points, the 18 wide ones, and proved the three narrow ones.
 
 Sign-off's equiv check compares the final netlist with the synthesis netlist,
 where the parity trees have the same shape, and proves all 25,988 registers.

@@ -448,3 +448,32 @@ one for each mode and corner, and copied as they are. Their limits and
 columns are described with the check in the document Boxer-EDPRX own checks,
 section Clock and reset insertion. A delay over its limit is shown as
 ``FAIL`` in its table and does not stop ``make views``.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1 (flow document, ECO). Its views are
+built by ``make views-eco`` under ``build/eco1/views`` from the ECO's layout and
+its sign-off run in ``build/signoff/edprx_eco1``, with the same files as above.
+The ECO keeps the ports, pin shapes, pin order, outline and the place of every
+released cell, which its sign-off's frozen check proves against release 1.0's
+DEF, so the abstract, the pin table and the supply connections above hold
+unchanged.
+
+For the chip, the differences are these:
+
+- IRQ_STATUS and IRQ_ENABLE gain ALIGN_A and ALIGN_B (bits 7 and 8), set for
+  every aligner restart of their link (interface, Interrupts). Software
+  written for release 1.0 writes 0 to these bits of IRQ_ENABLE and sees no
+  change.
+- ``clk_reg`` reaches 463 sinks (455 in release 1.0). Its latest clock pin is
+  0.632 ns after the port at the slow corner, 0.010 ns later than in the
+  table above, and its skew 0.024 ns. The link clocks gain two sinks each
+  without a change of their rows. Of the reset trees, link B's root tree
+  (``u_link_b.u_rst_sync.rst_q2``) spreads over 0.470 ns (was 0.449) with its
+  latest pin at 3.523 ns (was 3.502), and the others move by 4 ps or less, all
+  at the slow corner in ``func``. The tables of release 1.1 are those of its
+  views.
+- The worst setup and hold slack of each mode and corner are those of release
+  1.0; ``clk_reg``'s setup slack is 6.66 ns at the slow corner (6.95 ns in
+  release 1.0).
