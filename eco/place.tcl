@@ -66,7 +66,6 @@ foreach entry $kept {
 }
 check_placement -verbose
 
-set moved 0
 foreach inst $new {
     lassign [centre $inst] x y
     puts [format "placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
