@@ -911,6 +911,11 @@ Known limits
   line). Before the change of the aligner's rule after RTL freeze, a group
   could close a line early after such a restart and, with a constant line
   period, pair lines of one link wrongly for good (design review, A1).
+- The count-based interrupt bits (REALIGN, OVERFLOW, FRAME, CODE_x) compare
+  counts between channel rounds, so a CLEAR or a register reset can set them
+  without an event, and one event after a CLEAR of a count of 1, or any event
+  on a saturated count, sets nothing (interface, Requests that meet). ALIGN_x
+  of release 1.1 has no such hole (design review, E3 and F4).
 - The unpacker's assertion of its one-word rule samples on the clock while
   its reset is released. From a random start state with a link clock edge
   before the first reset, it can fire before reset has acted. Sign-off's
