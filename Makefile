@@ -39,6 +39,9 @@ vectors:
 # the ECO's layout, built on the released one. Every step runs, and any failure fails the target.
 SIGNOFF_DIR := build/signoff/edprx
 SIGNOFF_ARGS ?=
+# The checks after sign-off name the routed layout. CHECK_DEF's default below is fixed when
+# make starts and exported, so a run from an empty build/ would pass the placement DEF on.
+RELEASED_CHECKS = CHECK_DEF=$(FINAL_DEF) CHECK_GDS=$(FINAL_GDS)
 .PHONY: signoff-released
 signoff:
 	@status=0; \
@@ -51,9 +54,9 @@ signoff-released: $(FINAL_GDS)
 	@status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	spef="CHECK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef"; \
-	$(MAKE) --no-print-directory own-checks IR_DIR=$(SIGNOFF_DIR)/ir $$spef || status=1; \
+	$(MAKE) --no-print-directory own-checks $(RELEASED_CHECKS) IR_DIR=$(SIGNOFF_DIR)/ir $$spef || status=1; \
 	$(MAKE) --no-print-directory views SIGNOFF_RUN=$(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory netlist-loss $$spef || status=1; \
+	$(MAKE) --no-print-directory netlist-loss $(RELEASED_CHECKS) $$spef || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff-released: PASS"; else echo "make signoff-released: FAIL"; fi; \
 	exit $$status
 
