@@ -67,11 +67,15 @@ tools.
      - 3 s
 
 The layout is ``CHECK_DEF``. It defaults to ``build/edprx/final.def``, then
-``route.def``, then ``place.def``, whichever exists first, and every check
-prints the file that it read. Any check can be pointed at another layout, for
-example ``make scan-sim CHECK_DEF=build/edprx/route.def``. The netlists of a
-layout are written from its DEF by ``scripts/write_netlist.tcl``. Every tool
-runs on four threads (``CHECK_THREADS``).
+``route.def``, then ``place.def``, whichever exists first when the variable is
+expanded, and every check prints the file that it read. ``make signoff`` names
+the final DEF and GDS for the checks after sign-off, because from an empty
+``build/`` the top make expands that default before the flow has written them:
+run release4 read ``place.def`` that way (Runs release4 and release5). Any
+check can be pointed at another layout, for example ``make scan-sim
+CHECK_DEF=build/edprx/route.def``. The netlists of a layout are written from
+its DEF by ``scripts/write_netlist.tcl``. Every tool runs on four threads
+(``CHECK_THREADS``).
 
 Scan shift simulation
 ---------------------

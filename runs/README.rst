@@ -172,6 +172,24 @@ of the core.
      - 0
      - 62.0
      - eco1.rst
+   * - release4
+     - released sign-off from a clean checkout; own checks read the placement, stopped
+     - +0.375
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 62.0
+     - release5.rst
+   * - release5
+     - release 1.1: both configurations from one clean checkout, own checks, views
+     - +0.375
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 62.0
+     - release5.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -186,7 +204,7 @@ The figures of cts1 to route1 come from the flow's own estimates on placement
 or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
 area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
-derisk, release1 to release3 and eco1 are sign-off's, on its own extraction, one corner at a
+derisk, release1 to release5 and eco1 are sign-off's, on its own extraction, one corner at a
 time. The layout
 picture of the routed design of release2 is ``edprx.png``. The sign-off
 figures of release2 are recorded in ``signoff.csv``, which the sign-off

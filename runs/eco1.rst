@@ -197,8 +197,9 @@ had 654), and the new frame period figures. Setup is +0.375 ns, hold
 check catches 28 of 30 general mutants, the shift line mutant among them, and
 coverage is 98.6% of lines and 96.7% of branches (98.7% and 96.9% in release2).
 
-What was not done: the two configurations were not signed off by one
+What was not done here: the two configurations were not signed off by one
 ``make signoff`` from one clean checkout at one commit, as release 1.1 asks.
+Run release5 did that later (Runs release4 and release5).
 The clone was built clean at eb067c1 and moved to f40055f before eco1 and
 release3; the commits between them change the testbench, the ECO's patches,
 scripts and documents, and no file that the released layout is built from.
