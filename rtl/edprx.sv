@@ -350,7 +350,11 @@ module edprx
     .ctl_valid (core_ctl_valid),
     .clear     (core_clear),
     .sts_live  (core_sts_live),
-    .sts_held  (core_sts)
+    .sts_held  (core_sts),
+    // the core's status word carries no event flag
+    /* verilator lint_off PINCONNECTEMPTY */
+    .taken     ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // registers

@@ -32,6 +32,8 @@ module edprx_link
   logic [LINK_CTL_W-1:0] ctl;
   logic                  ctl_valid;
   logic                  counter_clear;
+  logic                  sts_taken;
+  logic                  restart_flag;
   logic [LINK_STS_W-1:0] sts_live;
   logic                  word_valid;
   logic [127:0]          word_data;
@@ -86,7 +88,8 @@ module edprx_link
     .ctl_valid (ctl_valid),
     .clear     (counter_clear),
     .sts_live  (sts_live),
-    .sts_held  (sts_held)
+    .sts_held  (sts_held),
+    .taken     (sts_taken)
   );
 
   // gated part
@@ -162,7 +165,18 @@ module edprx_link
     .value (overflow_count)
   );
 
-  assign sts_live = {overflow_count, restart_count, vote_count, code_count, ready};
+  // restart flag
+  // held until a channel round takes it, so that a restart is reported once
+  // whatever a clear or a saturated count does to the restart count
+  always_ff @(posedge clk or negedge root_rst_n) begin
+    if (!root_rst_n) begin
+      restart_flag <= 1'b0;
+    end else begin
+      restart_flag <= restart || restart_flag && !sts_taken;
+    end
+  end
+
+  assign sts_live = {restart_flag, overflow_count, restart_count, vote_count, code_count, ready};
 
   assign mem_clk = gclk;
 

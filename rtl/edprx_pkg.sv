@@ -45,11 +45,12 @@ package edprx_pkg;
   localparam int CORE_STS_CRC_B = 81;
 
   // link status word
-  localparam int LINK_STS_W = 65;
+  localparam int LINK_STS_W = 66;
   localparam int LINK_STS_READY = 0;
   localparam int LINK_STS_CODE_ERRORS = 1;
   localparam int LINK_STS_VOTE_ERRORS = 17;
   localparam int LINK_STS_RESTARTS = 33;
   localparam int LINK_STS_OVERFLOWS = 49;
+  localparam int LINK_STS_RESTARTED = 65;
 
 endpackage

@@ -60,7 +60,9 @@ module edprx_reg_bank
   localparam int IRQ_FRAME = 4;
   localparam int IRQ_CODE_A = 5;
   localparam int IRQ_CODE_B = 6;
-  localparam int IRQ_W = 7;
+  localparam int IRQ_ALIGN_A = 7;
+  localparam int IRQ_ALIGN_B = 8;
+  localparam int IRQ_W = 9;
 
   // channels: core, link A, link B
   localparam int CORE = 0;
@@ -91,6 +93,7 @@ module edprx_reg_bank
   logic [LINK_STS_W-1:0] linka_snapshot;
   logic [LINK_STS_W-1:0] linkb_snapshot;
   logic [2:0]            snapshot_update;
+  logic [2:1]            round_end;
   logic [2:0]            copied;
 
   logic [1:0] lock;
@@ -233,10 +236,13 @@ module edprx_reg_bank
     .sts_in    (core_sts),
     .sts       (core_snapshot),
     .sts_update(snapshot_update[CORE]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .round_end (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .copied    (copied[CORE])
   );
 
-  edprx_reg_channel_src #(.CTL_W(LINK_CTL_W), .STS_W(LINK_STS_W)) u_linka_channel (
+  edprx_reg_channel_src #(.CTL_W(LINK_CTL_W), .STS_W(LINK_STS_W), .COMPARE_W(LINK_STS_RESTARTED)) u_linka_channel (
     .clk       (clk),
     .rst_n     (rst_n),
     .ctl       ({clear_bit[LINKA], linka_invert, linka_scramble}),
@@ -246,10 +252,11 @@ module edprx_reg_bank
     .sts_in    (linka_sts),
     .sts       (linka_snapshot),
     .sts_update(snapshot_update[LINKA]),
+    .round_end (round_end[LINKA]),
     .copied    (copied[LINKA])
   );
 
-  edprx_reg_channel_src #(.CTL_W(LINK_CTL_W), .STS_W(LINK_STS_W)) u_linkb_channel (
+  edprx_reg_channel_src #(.CTL_W(LINK_CTL_W), .STS_W(LINK_STS_W), .COMPARE_W(LINK_STS_RESTARTED)) u_linkb_channel (
     .clk       (clk),
     .rst_n     (rst_n),
     .ctl       ({clear_bit[LINKB], linkb_invert, linkb_scramble}),
@@ -259,6 +266,7 @@ module edprx_reg_bank
     .sts_in    (linkb_sts),
     .sts       (linkb_snapshot),
     .sts_update(snapshot_update[LINKB]),
+    .round_end (round_end[LINKB]),
     .copied    (copied[LINKB])
   );
 
@@ -289,6 +297,8 @@ module edprx_reg_bank
                            || snapshot_update[LINKB] && linkb_snapshot[LINK_STS_OVERFLOWS +: 16] != overflow_b_seen;
     irq_event[IRQ_CODE_A] = snapshot_update[LINKA] && linka_snapshot[LINK_STS_CODE_ERRORS +: 16] != code_a_seen;
     irq_event[IRQ_CODE_B] = snapshot_update[LINKB] && linkb_snapshot[LINK_STS_CODE_ERRORS +: 16] != code_b_seen;
+    irq_event[IRQ_ALIGN_A] = round_end[LINKA] && linka_snapshot[LINK_STS_RESTARTED];
+    irq_event[IRQ_ALIGN_B] = round_end[LINKB] && linkb_snapshot[LINK_STS_RESTARTED];
   end
 
   // previous snapshot values that raise events

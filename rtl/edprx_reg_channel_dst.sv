@@ -11,7 +11,8 @@ module edprx_reg_channel_dst #(
   output logic             ctl_valid,
   output logic             clear,
   input  logic [STS_W-1:0] sts_live,
-  output logic [STS_W-1:0] sts_held
+  output logic [STS_W-1:0] sts_held,
+  output logic             taken
 );
 
   // the clear bit is the top bit of every control word
@@ -28,6 +29,7 @@ module edprx_reg_channel_dst #(
   );
 
   assign load = req_seen && !ack;
+  assign taken = load;
 
   // four-phase round
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,7 @@
 module edprx_reg_channel_src #(
   parameter int CTL_W = 11,
-  parameter int STS_W = 97
+  parameter int STS_W = 97,
+  parameter int COMPARE_W = STS_W
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,7 @@ module edprx_reg_channel_src #(
   input  logic [STS_W-1:0] sts_in,
   output logic [STS_W-1:0] sts,
   output logic             sts_update,
+  output logic             round_end,
   output logic             copied
 );
 
@@ -45,9 +47,11 @@ module edprx_reg_channel_src #(
       req <= 1'b0;
       copied <= 1'b0;
       sts_update <= 1'b0;
+      round_end <= 1'b0;
       sts <= '0;
     end else begin
       sts_update <= 1'b0;
+      round_end <= finish;
       if (start) begin
         req <= 1'b1;
       end
@@ -55,7 +59,7 @@ module edprx_reg_channel_src #(
         req <= 1'b0;
         copied <= 1'b1;
         sts <= sts_in;
-        sts_update <= sts_in != sts;
+        sts_update <= sts_in[COMPARE_W-1:0] != sts[COMPARE_W-1:0];
       end
     end
   end
