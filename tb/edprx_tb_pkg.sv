@@ -40,6 +40,9 @@ package edprx_tb_pkg;
   localparam int IRQ_FRAME = 4;
   localparam int IRQ_CODE_A = 5;
   localparam int IRQ_CODE_B = 6;
+  localparam int IRQ_ALIGN_A = 7;
+  localparam int IRQ_ALIGN_B = 8;
+  localparam logic [31:0] ALIGN_IRQS = 32'h180;
 
   // error reporting
   int error_count = 0;
