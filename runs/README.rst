@@ -190,6 +190,15 @@ of the core.
      - 0
      - 62.0
      - release5.rst
+   * - power1
+     - release 1.1's power by unit, from release5's power check on the ECO layout
+     - +0.375
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 62.0
+     - power1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
