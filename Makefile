@@ -34,9 +34,9 @@ model:
 vectors:
 	$(MAKE) -f model/Makefile vectors
 
-# the whole sign-off on the released layout rebuilt from committed files, then the own checks,
-# the hand-off views and the link A loss simulation on sign-off's parasitics; then the same on
-# the ECO's layout, built on the released one. Every step runs, and any failure fails the target.
+# the whole sign-off on the layout rebuilt from committed files, then the own checks, the
+# hand-off views and the link A loss simulation on sign-off's parasitics. Every step runs, and
+# any failure fails the target.
 SIGNOFF_DIR := build/signoff/edprx
 SIGNOFF_ARGS ?=
 # The checks after sign-off name the routed layout. CHECK_DEF's default below is fixed when
@@ -44,11 +44,7 @@ SIGNOFF_ARGS ?=
 RELEASED_CHECKS = CHECK_DEF=$(FINAL_DEF) CHECK_GDS=$(FINAL_GDS)
 .PHONY: signoff-released
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-released || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	if [ $$status = 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
-	exit $$status
+	@$(MAKE) --no-print-directory signoff-released && echo "make signoff: PASS" || { echo "make signoff: FAIL"; exit 1; }
 
 signoff-released: $(FINAL_GDS)
 	@status=0; \

@@ -20,11 +20,12 @@ Running the checks
 failure and ends with the count of checks passed and failed. ``make signoff``
 runs the sign-off command and then the own checks, the views and the link A
 loss simulation on the sign-off run's parasitics, and fails if any of them
-fails, first for the released design (``make signoff-released``) and then for
-ECO 1 (``make signoff-eco``, on the ECO's layout and its own sign-off run, with
-``domain-margins-eco`` as well). Each check also has its own target, and
-``make own-checks-eco``, ``views-eco`` and ``netlist-loss-eco`` point the checks at
-the ECO's layout, its patched RTL and its sign-off run.
+fails (``make signoff-released``). Each check also has its own target. An ECO
+has the same checks under ``make signoff-eco``, with ``domain-margins-eco`` as
+well, and ``make own-checks-eco``, ``views-eco`` and ``netlist-loss-eco`` point
+them at the ECO's layout, its patched RTL and its sign-off run (flow
+document, ECO). ECO 1 ran them for release 1.1 and stands at commit fbab271;
+no ECO is built on main, and CI runs none.
 Results are written under ``build/checks``. The tools behind the simulation
 and equivalence steps are listed in the document Tools, under Steps and
 tools.

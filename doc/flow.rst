@@ -633,13 +633,17 @@ ECO
 A change after a release is made on the released routed database rather than
 by a new pass of the flow, so that only the change needs to be verified again.
 The released RTL, constraints and flow scripts stay as they are, and ``make``
-still rebuilds the released database in ``build/edprx``. An ECO keeps its RTL
-and testbench changes as patches in ``eco/`` (``rtl.patch``, ``tb.patch``),
-which ``make eco`` applies to copies in ``build/eco1``, and has its own sign-off
-configuration, ``signoff/edprx_eco1.toml``, with the released design's limits
-and a frozen table. ECO 1 adds the aligner restart interrupts (the interface,
-IRQ_STATUS). Its stages each save a database and rerun only when their inputs
-change, like the flow's:
+still rebuilds the released database in ``build/edprx``. An ECO is named on
+the command line (``make eco ECO_NAME=eco2``). It keeps its RTL and testbench
+changes as patches in ``eco/`` (``rtl.patch``, ``tb.patch``), which ``make
+eco`` applies to copies in ``build/ECO_NAME``, next to a copy of the design
+list that names them, and it has its own sign-off configuration,
+``signoff/edprx_ECO_NAME.toml``, with the released design's limits and a
+frozen table. ``make signoff-eco`` runs that configuration and the own checks,
+views and loss simulation on the ECO's layout, and ``ECO_KEPT_CLOCKS`` names
+the clock domains whose margins must not move. New cells and nets take the
+ECO's name as their prefix. The stages each save a database and rerun only
+when their inputs change, like the flow's:
 
 .. list-table::
    :header-rows: 1
@@ -669,6 +673,14 @@ change, like the flow's:
      - ``flow/finish.tcl``, ``flow/gds.py``
      - ``final.odb``, ``final.def``, ``final.gds``
 
+ECO 1, the only ECO so far, added the aligner restart interrupts (the
+interface, IRQ_STATUS) to release 1.0 and made release 1.1. Its patches, its
+sign-off configuration ``signoff/edprx_eco1.toml`` and its make targets stand
+at commit fbab271, from which release 1.1 is rebuilt and signed off (README,
+Releases). Release 2.0 folds its patches into ``rtl/`` and ``tb/`` and is built
+by the flow from synthesis, so ECO 1 is no longer built here and CI runs no
+ECO. The figures below are ECO 1's, from runs eco1 and release5.
+
 No tool computes a functional patch, so ``eco/cones.py`` compares the released
 and the patched synthesized netlists register by register. Each register's
 next-state cone and each output's cone is hashed down to registers, ports,
@@ -681,7 +693,7 @@ these are 12 new registers and three registers whose logic changed
 
 ``eco/patch.tcl`` starts from the released ``final.odb``. It removes the fill,
 creates the new registers under their RTL names and the cones' gates under the
-prefix ``eco1_cell``, and connects them to the released registers, to the port
+prefix ``ECO_NAME_cell`` (``eco1_cell`` in ECO 1), and connects them to the released registers, to the port
 buffers of the inputs and to each other. The changed registers' data pins move
 to their new cones, and the old cones' gates that are left without a load are
 removed, back to the first gate that still drives something (20 cells).
@@ -700,8 +712,8 @@ registers of the same clock and reset) within 50 um. Liberty's fanout limit
 of 8 binds every leaf, so where those leaves are full, a new leaf buffer, a
 copy of the full leaf's buffer, is set beside the register under the full
 leaf's own driver net, if that net has room, and later registers beside the
-same full leaf share it. New leaves are named ``eco1_clock_leaf``,
-``eco1_reset_leaf`` and ``eco1_scan_enable_leaf``. The scan flip-flops, which
+same full leaf share it. New leaves are named ``ECO_NAME_clock_leaf``,
+``ECO_NAME_reset_leaf`` and ``ECO_NAME_scan_enable_leaf``. The scan flip-flops, which
 are wider than the plain ones, and the new leaves are legalized with every
 other cell locked.
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: cones.py RELEASED.v PATCHED.v CELL_MODELS.v... --liberty LIB --out DIR"""
+"""Usage: cones.py RELEASED.v PATCHED.v CELL_MODELS.v... --liberty LIB --name ECO --out DIR"""
 import argparse
 import hashlib
 import itertools
@@ -282,7 +282,7 @@ def tcl_word(text):
     return '{' + text + '}'
 
 
-def write_tcl(path, patch, changed, ends, patched, released):
+def write_tcl(path, prefix, patch, changed, ends, patched, released):
     """The patch as Tcl lists for the layout script (a generated file)."""
     net_names = {}
 
@@ -293,7 +293,7 @@ def write_tcl(path, patch, changed, ends, patched, released):
         if leaf is not None:
             return leaf
         if name not in net_names:
-            net_names[name] = f'eco1_net_{len(net_names)}'
+            net_names[name] = f'{prefix}_net_{len(net_names)}'
         return 'net ' + net_names[name]
 
     def domain(netlist, inst):
@@ -320,7 +320,7 @@ def write_tcl(path, patch, changed, ends, patched, released):
     lines.append('set eco_gates {')
     for index, gate in enumerate(patch['gates']):
         pins = ' '.join(f'{pin} {tcl_word(net(other))}' for pin, other in gate['pins'].items())
-        lines.append(f'  {{eco1_cell_{index} {gate["cell"]} {{{pins}}}}}')
+        lines.append(f'  {{{prefix}_cell_{index} {gate["cell"]} {{{pins}}}}}')
     lines.append('}')
     lines.append('set eco_ends {')
     for end, kind in changed:
@@ -340,6 +340,7 @@ def main():
     parser.add_argument('patched')
     parser.add_argument('models', nargs='+')
     parser.add_argument('--liberty', required=True)
+    parser.add_argument('--name', required=True)
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -404,7 +405,7 @@ def main():
     }
     with open(f'{args.out}/patch.json', 'w') as stream:
         json.dump(patch, stream, indent=1)
-    write_tcl(f'{args.out}/patch_data.tcl', patch, changed, new_ends, patched, released)
+    write_tcl(f'{args.out}/patch_data.tcl', args.name, patch, changed, new_ends, patched, released)
     with open(f'{args.out}/changed.txt', 'w') as stream:
         for end, kind in changed:
             stream.write(f'{kind} {end}\n')

@@ -1,6 +1,13 @@
 .PHONY: eco-picture eco eco-sources eco-synth eco-ci-bench eco-bench signoff-eco equiv-eco own-checks-eco views-eco netlist-loss-eco domain-margins-eco
 
-ECO_NAME := eco1
+# An ECO on the released routed database is named on the command line (ECO_NAME=eco2), and
+# brings its patches in eco/ and its sign-off configuration signoff/edprx_ECO_NAME.toml.
+ECO_NAME ?=
+ifneq ($(filter eco eco-% %-eco,$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+$(error name the ECO with ECO_NAME)
+endif
+endif
 ECO_DIR := build/$(ECO_NAME)
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_RTL := $(ECO_DIR)/rtl
@@ -11,7 +18,7 @@ ECO_RTL_FILES = $(ECO_RTL)/edprx_pkg.sv $(filter-out $(ECO_RTL)/edprx_pkg.sv,$(s
 ECO_SIGNOFF_DIR := build/signoff/edprx_$(ECO_NAME)
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
-export ECO_DIR
+export ECO_DIR ECO_NAME
 
 define eco_logged
 	@mkdir -p $(ECO_LOGS)
@@ -20,7 +27,7 @@ define eco_logged
 endef
 
 eco: $(ECO_DIR)/final.gds
-eco-sources: $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp
+eco-sources: $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp $(ECO_DIR)/design.json
 eco-synth: $(ECO_DIR)/synth.v
 
 # The own checks, views and loss simulation of the ECO run with FLOW_DIR set to its folder,
@@ -46,6 +53,11 @@ $(ECO_DIR)/tb.stamp: $(ECO_DIR)/tb.key
 	test ! -s eco/tb.patch || patch -p1 --no-backup-if-mismatch -d $(ECO_TB) < eco/tb.patch
 	touch $@
 
+# the design list of the ECO's sign-off configuration names the patched copies
+$(ECO_DIR)/design.json: design.json
+	@mkdir -p $(ECO_DIR)
+	sed -e 's|"rtl/|"$(ECO_RTL)/|' -e 's|"tb/|"$(ECO_TB)/|' design.json > $@
+
 # synthesis of the patched RTL, with the released design's script and settings
 $(ECO_DIR)/synth.key: $(ECO_DIR)/rtl.stamp $(SYNTH_SCRIPT) $(CONSTRAINTS) flow/area.tcl $(KIT_FILES) FORCE
 	$(call write_key,$(SYNTH_VERSION) $(RTL_PARAMS) $(SYNTH_EFFORT) $(DONT_USE_CELLS),$(ECO_DIR)/rtl.key $(SYNTH_SCRIPT) $(CONSTRAINTS) flow/area.tcl $(KIT_FILES))
@@ -60,7 +72,7 @@ $(ECO_DIR)/cones.key: $(ECO_DIR)/synth.v $(SYNTH_NETLIST) eco/cones.py FORCE
 
 $(ECO_DIR)/patch_data.tcl: $(ECO_DIR)/cones.key
 	$(call eco_logged,cones,python3 eco/cones.py $(SYNTH_NETLIST) $(ECO_DIR)/synth.v $(CELL_VERILOG) \
-		--liberty $(SLOW_LIB) --out $(ECO_DIR))
+		--liberty $(SLOW_LIB) --name $(ECO_NAME) --out $(ECO_DIR))
 	@tail -1 $(ECO_LOGS)/cones.log
 
 # layout stages on the released routed database, each saved
@@ -109,7 +121,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.key
 
 # the ECO's routed layout, drawn as the released one is
 eco-picture: $(ECO_DIR)/final.def flow/picture.tcl
-	$(call eco_logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_FILE=runs/eco1.png \
+	$(call eco_logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_FILE=runs/$(ECO_NAME).png \
 		PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl)
 
 endif
@@ -141,8 +153,10 @@ netlist-loss-eco:
 	@$(MAKE) --no-print-directory netlist-loss $(ECO_CHECKS)
 
 # setup and hold of the domains that the patch does not touch, against the released run
+ECO_KEPT_CLOCKS ?=
 domain-margins-eco:
-	@python3 scripts/domain_margins.py $(SIGNOFF_DIR) $(ECO_SIGNOFF_DIR) clk_core
+	@test -n "$(ECO_KEPT_CLOCKS)" || { echo "domain margins: FAIL, ECO_KEPT_CLOCKS names no clock"; exit 1; }
+	@python3 scripts/domain_margins.py $(SIGNOFF_DIR) $(ECO_SIGNOFF_DIR) $(ECO_KEPT_CLOCKS)
 
 signoff-eco: $(ECO_DIR)/final.gds eco-sources
 	@status=0; \

@@ -52,7 +52,7 @@ proc source_net {source} {
         reg {
             set iterm [[find_inst $name] findITerm $pin]
             if {[$iterm getNet] eq "NULL"} {
-                $iterm connect [new_net "eco1_q_[llength $::added]"]
+                $iterm connect [new_net "$::env(ECO_NAME)_q_[llength $::added]"]
             }
             return [$iterm getNet]
         }
@@ -68,8 +68,8 @@ proc source_net {source} {
         const {
             set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             set pin [expr {$name ? "L_HI" : "L_LO"}]
-            set tie [new_inst $master "eco1_tie_[incr ::ties]"]
-            set net [new_net "eco1_tie_net_$::ties"]
+            set tie [new_inst $master "$::env(ECO_NAME)_tie_[incr ::ties]"]
+            set net [new_net "$::env(ECO_NAME)_tie_net_$::ties"]
             [$tie findITerm $pin] connect $net
             return $net
         }
@@ -83,7 +83,7 @@ set added {}
 foreach entry $eco_registers {
     lassign $entry name master pins
     set inst [new_inst $master [db_name $name]]
-    [$inst findITerm Q] connect [new_net "eco1_q_[llength $added]"]
+    [$inst findITerm Q] connect [new_net "$::env(ECO_NAME)_q_[llength $added]"]
 }
 foreach entry $eco_registers {
     lassign $entry name master pins

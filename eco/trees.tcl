@@ -183,9 +183,9 @@ foreach entry $eco_registers {
     }
 
     # clock, reset and scan enable leaves
-    set clock [attach [$inst findITerm CLK] CLK $siblings eco1_clock_leaf]
-    set reset [attach [$inst findITerm RESET_B] RESET_B $siblings eco1_reset_leaf]
-    set enable [attach [$inst findITerm SCE] SCE [by_distance $inst $scan_flops] eco1_scan_enable_leaf]
+    set clock [attach [$inst findITerm CLK] CLK $siblings $::env(ECO_NAME)_clock_leaf]
+    set reset [attach [$inst findITerm RESET_B] RESET_B $siblings $::env(ECO_NAME)_reset_leaf]
+    set enable [attach [$inst findITerm SCE] SCE [by_distance $inst $scan_flops] $::env(ECO_NAME)_scan_enable_leaf]
 
     # stitched behind the nearest sibling on its chain
     set follower [next_scan_input $nearest]

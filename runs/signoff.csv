@@ -84,88 +84,3 @@ edprx,setup_slack_ns,0.374839
 edprx,synth_cells,84747
 edprx,timed_endpoints,110574
 edprx,wire_length_um,6.75152e+06
-edprx_eco1,bench_bs_late_a0_first_cycles_wrong,569
-edprx_eco1,bench_bs_late_a0_first_first_exact_frame,2
-edprx_eco1,bench_bs_late_a0_first_lines_wrong,4
-edprx_eco1,bench_bs_late_a0_first_restarts,1
-edprx_eco1,bench_bs_late_a1_blank_cycles_wrong,0
-edprx_eco1,bench_bs_late_a1_blank_first_exact_frame,1
-edprx_eco1,bench_bs_late_a1_blank_lines_wrong,0
-edprx_eco1,bench_bs_late_a1_blank_restarts,1
-edprx_eco1,bench_bs_late_a2_middle_cycles_wrong,480
-edprx_eco1,bench_bs_late_a2_middle_first_exact_frame,1
-edprx_eco1,bench_bs_late_a2_middle_lines_wrong,3
-edprx_eco1,bench_bs_late_a2_middle_restarts,1
-edprx_eco1,bench_bs_late_a3_first_cycles_wrong,569
-edprx_eco1,bench_bs_late_a3_first_first_exact_frame,2
-edprx_eco1,bench_bs_late_a3_first_lines_wrong,4
-edprx_eco1,bench_bs_late_a3_first_restarts,1
-edprx_eco1,bench_bs_late_b0_middle_cycles_wrong,481
-edprx_eco1,bench_bs_late_b0_middle_first_exact_frame,1
-edprx_eco1,bench_bs_late_b0_middle_lines_wrong,3
-edprx_eco1,bench_bs_late_b0_middle_restarts,1
-edprx_eco1,bench_bs_late_b1_middle_cycles_wrong,479
-edprx_eco1,bench_bs_late_b1_middle_first_exact_frame,1
-edprx_eco1,bench_bs_late_b1_middle_lines_wrong,3
-edprx_eco1,bench_bs_late_b1_middle_restarts,1
-edprx_eco1,bench_bs_late_b2_first_cycles_wrong,653
-edprx_eco1,bench_bs_late_b2_first_first_exact_frame,2
-edprx_eco1,bench_bs_late_b2_first_lines_wrong,5
-edprx_eco1,bench_bs_late_b2_first_restarts,1
-edprx_eco1,bench_bs_late_b3_blank_cycles_wrong,0
-edprx_eco1,bench_bs_late_b3_blank_first_exact_frame,1
-edprx_eco1,bench_bs_late_b3_blank_lines_wrong,0
-edprx_eco1,bench_bs_late_b3_blank_restarts,1
-edprx_eco1,bench_bs_worst_cycles_wrong,653
-edprx_eco1,bench_bs_worst_first_exact_frame,2
-edprx_eco1,bench_bs_worst_restarts,1
-edprx_eco1,bench_bs_zero_a0_first_cycles_wrong,171
-edprx_eco1,bench_bs_zero_a0_first_first_exact_frame,2
-edprx_eco1,bench_bs_zero_a0_first_lines_wrong,5
-edprx_eco1,bench_bs_zero_a0_first_restarts,1
-edprx_eco1,bench_bs_zero_a1_blank_cycles_wrong,0
-edprx_eco1,bench_bs_zero_a1_blank_first_exact_frame,1
-edprx_eco1,bench_bs_zero_a1_blank_lines_wrong,0
-edprx_eco1,bench_bs_zero_a1_blank_restarts,1
-edprx_eco1,bench_bs_zero_a2_middle_cycles_wrong,162
-edprx_eco1,bench_bs_zero_a2_middle_first_exact_frame,1
-edprx_eco1,bench_bs_zero_a2_middle_lines_wrong,4
-edprx_eco1,bench_bs_zero_a2_middle_restarts,1
-edprx_eco1,bench_bs_zero_a3_first_cycles_wrong,171
-edprx_eco1,bench_bs_zero_a3_first_first_exact_frame,2
-edprx_eco1,bench_bs_zero_a3_first_lines_wrong,4
-edprx_eco1,bench_bs_zero_a3_first_restarts,1
-edprx_eco1,bench_bs_zero_b0_middle_cycles_wrong,154
-edprx_eco1,bench_bs_zero_b0_middle_first_exact_frame,1
-edprx_eco1,bench_bs_zero_b0_middle_lines_wrong,3
-edprx_eco1,bench_bs_zero_b0_middle_restarts,1
-edprx_eco1,bench_bs_zero_b1_middle_cycles_wrong,164
-edprx_eco1,bench_bs_zero_b1_middle_first_exact_frame,1
-edprx_eco1,bench_bs_zero_b1_middle_lines_wrong,4
-edprx_eco1,bench_bs_zero_b1_middle_restarts,1
-edprx_eco1,bench_bs_zero_b2_first_cycles_wrong,173
-edprx_eco1,bench_bs_zero_b2_first_first_exact_frame,2
-edprx_eco1,bench_bs_zero_b2_first_lines_wrong,5
-edprx_eco1,bench_bs_zero_b2_first_restarts,1
-edprx_eco1,bench_bs_zero_b3_blank_cycles_wrong,0
-edprx_eco1,bench_bs_zero_b3_blank_first_exact_frame,1
-edprx_eco1,bench_bs_zero_b3_blank_lines_wrong,0
-edprx_eco1,bench_bs_zero_b3_blank_restarts,1
-edprx_eco1,bench_cycles,7949
-edprx_eco1,bench_frame_period_bound_cycles,132
-edprx_eco1,bench_frame_period_min_cycles,3519.8
-edprx_eco1,bench_overflows_a,262
-edprx_eco1,bench_pixel_rate_mps,947.9
-edprx_eco1,cell_area_um2,2.46365e+06
-edprx_eco1,core_area_um2,5.51277e+06
-edprx_eco1,die_area_um2,5.61427e+06
-edprx_eco1,excepted_endpoints,6396
-edprx_eco1,exceptions,12
-edprx_eco1,hold_slack_ns,0.100001
-edprx_eco1,max_delays_ns,6
-edprx_eco1,period_ns,6.25
-edprx_eco1,power_mw,316.385
-edprx_eco1,setup_slack_ns,0.37484
-edprx_eco1,synth_cells,84971
-edprx_eco1,timed_endpoints,110642
-edprx_eco1,wire_length_um,6.77081e+06

@@ -31,10 +31,6 @@ step floorplan make check-floorplan
 step scan make scan-sim
 step xprop make xprop-sim
 step equiv make equiv
-step eco-bench make eco-ci-bench
-step eco-route make eco
-step eco-gate env FLOW_LOGS=build/eco1/logs scripts/flow_gate.sh
-step eco-equiv make equiv-eco
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do
