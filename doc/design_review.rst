@@ -501,3 +501,32 @@ of the released design.
        released.
      - Testbench overflow run, on all five bits; saturation on CODE_x only,
        because the other counts need 40 to 190 ms of simulated time.
+
+Findings on release 1.1
+-----------------------
+
+These were found on release 1.1's RTL by the unit testbenches written for
+release 2.0. Release 2.0 keeps release 1.1's function at the ports and
+registers, so none changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The interface had every aligner restart that no round had taken when
+       ``rst_reg_n`` asserted set by a later round. A request that the link's
+       request synchronizer already holds is still taken up to two link
+       cycles (14.7 ns) after the reset asserts, the flag clears, and the
+       register side never ends that round, so the restart is lost (30 and 29
+       of 60 timings on links A and B).
+     - minor
+     - The interface's table of requests that meet states that take, and the
+       outcome of a link reset after a take, which it did not name.
+     - ``edprx_align_irq_tb``, which sweeps both resets across the take on
+       both links and requires every timing class.

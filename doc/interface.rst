@@ -367,8 +367,10 @@ Requests that meet
      - ALIGN_x is not set, whatever the count was
    * - a register reset while the link counts stand (ALIGN_x)
      - ALIGN_x is not set by the rounds after the reset unless a restart
-       follows, or one had not yet been taken by a round when the reset
-       asserted
+       follows, or one that no round took before the reset ended. A request
+       that already stands in the link's request synchronizer when the reset
+       asserts is still taken, up to two link cycles later, by the round that
+       the reset ends, and that restart is lost
    * - an aligner restart after a CLEAR and before the next round (ALIGN_x)
      - ALIGN_x is set, although the count is back at its old value
    * - an aligner restart with the count saturated at 0xFFFF (ALIGN_x)
@@ -380,6 +382,11 @@ Requests that meet
    * - a register reset between the round that takes a restart and the end
        of that round (ALIGN_x)
      - the restart is lost, as IRQ_STATUS is cleared by the reset
+   * - a link reset (``rst_lnkX_n``) after the round that takes a restart
+       (ALIGN_x)
+     - ALIGN_x is set at the end of that round if a ``clk_reg`` edge falls
+       between the take and the reset; otherwise the round ends without the
+       word and the restart is lost
 
 Interrupts
 ~~~~~~~~~~
