@@ -886,3 +886,41 @@ Limits. The database is compared only through the DEF written from it.
 Timing arcs and SPEF values are not checked. A GDS rewritten from the same DEF
 differs in its bytes from the one that a sign-off run checked, which is only
 a note.
+
+Aligner storage against release 1.1
+-----------------------------------
+
+``tests/unit/edprx_lane_align_tb`` runs the lane aligner beside release 1.1's,
+kept in ``tests/unit/edprx_lane_align_release11.sv``, and compares their
+outputs in every cycle (tests/unit/README.rst, Link receive path). On the
+RTL of release 2.0 it passed at ``DEPTH`` 4, 5, 47 and 48 on seeds 1 to 3, with
+and without ``+strict``, every tap taken on every lane (12, 16, 184 and 188
+of them) and 171 to 405 restarts, 79 to 118 resets and 57 to 80 clock stops
+a run. It caught 17 of 19 hand-made mutants of the new storage at every
+depth and seed. The two others cannot change the outputs that it compares:
+an enable register reset to entry 1 leaves entry 0 stale only inside the
+cycles after a reset in which ``sym_out`` is not compared (``+strict``
+catches it), and an age bound of LENGTH instead of LENGTH - 1 has no effect at
+``DEPTH`` 5, where a 3-bit age saturates below twice the bound. The unpacker
+and link testbench passed unchanged at every ``DEPTH`` from 4 to 48, and in
+``+bsdata`` from 22 to 48, with seed 1.
+
+The sign-off mutant check on release 2.0's RTL (a ``--only`` run of lock,
+design, bench, coverage and mutants) caught 27 of 30 general and 20 of 20
+control mutants. Two of the survivors are release 1.1's (testbench README,
+mutants). The third is in the new storage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Test that catches it
+   * - bit 3 of the entry number inverted in one compare of the read
+       position's load, ``back[l] == e``, in link B (general draw, number
+       25); the position loaded at a group close then selects two entries or
+       none when the pointer less the tap equals e or e - 8
+     - ``edprx_lane_align_tb`` at ``DEPTH`` 48: the mutation made by hand for
+       each lane and each entry from 8 to 15 (the entries whose number has
+       bit 3 set in four bits), 32 copies, each failed on seeds 1 to 3,
+       first on ``sym_valid``. The top-level testbench closes too few groups
+       on link B to meet the two pointer values

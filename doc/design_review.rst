@@ -502,6 +502,82 @@ of the released design.
      - Testbench overflow run, on all five bits; saturation on CODE_x only,
        because the other counts need 40 to 190 ms of simulated time.
 
+Release 2.0 review
+------------------
+
+Release 2.0 replaces the aligner's shift lines by a circular buffer with one
+clock gate per entry (specification, Aligner storage). Its plan was reviewed
+by a reader who saw only the requirements, the plan's section on the change,
+and the released RTL, constraints and limits, and who worked cases through the
+buffer, its gates and the budgets without running the flow. Power and area
+figures in the review were estimates from the typical Liberty and release
+1.1's figures. The plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Link A's 10,191 clock sinks arrive at 1.31 to 1.63 ns at the slow
+       corner in release 1.1. A gate and its subtree (0.4 to 0.6 ns) added
+       to the 7,520 entry sinks alone give 2.03 to 2.23 ns against 1.31 to
+       1.63 ns on the others, a skew of 0.72 to 0.92 ns against 0.6 ns.
+       Delaying the other sinks instead moves the 320 link input registers,
+       whose hold binds at +0.100 ns.
+     - serious
+     - The gates sit at the depth of the link tree at which gated and
+       ungated sinks arrive together, since the tree to 47 gates is shallower
+       than the one to 7,520 flip-flops. Skew is judged over every sink of a
+       link domain.
+     - ``make insertion`` over every link sink, gated or not, in both modes
+       at both corners; hold on the write broadcast and at the link input
+       registers at both corners in sign-off.
+   * - P2
+     - A binary read index changes in every cycle, so select bit 0 of each
+       lane's 47:1 multiplexer (3,680 select pins a link) toggles in 46 of
+       47 cycles, about 13 mW, which with the other additions ends at 245 to
+       251 mW, over the goal of 240 mW.
+     - serious
+     - Each lane's read position is a one-hot value that rotates with the
+       write pointer and is loaded at a group close, and drives an AND-OR
+       multiplexer, so two select lines change in a cycle.
+     - Sign-off's power check with its table by unit before (run power1) and
+       after.
+   * - P3
+     - The additions are about 2,700 cells and 28,600 um2, not 2,000 cells.
+       Release 1.1 is routed at 62.04% of the core less the keep-out, so the
+       change alone reaches about 62.6%, over the routed bound of 62.5%, at
+       the same outline.
+     - minor
+     - The additions are counted, and the outline and pins stay release
+       1.1's. The plan expected the AND-OR multiplexer to offset them against
+       the released tap multiplexer.
+     - Aligner cell area at the first synthesis against release 1.1's; the
+       utilization check on the placed and routed layouts.
+   * - P4
+     - The unit testbench of the unpacker and link reads ``count_q`` as the
+       aligner's taps over thousands of cases at depths 4 to 48, and a read
+       index in its place breaks the only aligner check over that range.
+     - minor
+     - ``count_q`` stays the tap register beside the read positions.
+     - ``edprx_unpack_link_tb`` unchanged at every depth from 4 to 48.
+   * - P5
+     - Scan chains are stitched by location. With each bit's 47 entries
+       placed together, chain neighbours sit behind different gates, and most
+       of the 15,040 entry hops become paths between gated subtrees with
+       about 0.15 ns of skew at the fast corner against about 0.30 ns of
+       hold needed, so up to half would need a hold cell.
+     - serious
+     - The entries are stitched gate by gate, 160 flip-flops behind one gate
+       in a row, so about 47 hops a link cross between subtrees.
+     - Shift-mode hold on the crossing hops at both corners; the scan shift
+       simulation through every chain.
+
 Findings on release 1.1
 -----------------------
 

@@ -255,9 +255,10 @@ Lane aligner
 ~~~~~~~~~~~~
 
 Each link has four lane FIFOs of ``LANE_FIFO_DEPTH`` entries of four symbols,
-in flip-flops. Each FIFO is a shift line of ``LANE_FIFO_DEPTH - 1`` entries
-that shifts every cycle and is read at a tap fixed per lane when reading
-starts.
+in flip-flops: ``LANE_FIFO_DEPTH - 1`` entries of storage and the output
+register. Each lane is read at a tap fixed when reading starts, and tap t
+delays the lane by t + 1 cycles to the output register. The storage is
+described under Aligner storage below.
 
 For each locked lane the aligner counts the cycles since the last entry that
 held BS or SR in slot 0 (its age). It also keeps the number of cycles between
@@ -288,6 +289,75 @@ are locked, the aligner reads, and each descrambler is ready.
 The FIFO holds a lane skew of up to ``LANE_FIFO_DEPTH - 2`` entries. The depth
 is the sizing parameter of the design (4 to 48); throughput does not depend
 on it. Its value is chosen from the first full synthesis, see Size.
+
+Aligner storage
+^^^^^^^^^^^^^^^
+
+The storage of a link is one circular buffer of L = ``LANE_FIFO_DEPTH - 1``
+entries of 160 bits, the four symbols of all four lanes. A write pointer w
+counts from 0 to L - 1 and wraps, once in every cycle, and the entry that it
+selects loads that cycle's symbols. The entries have no reset. While the
+domain reset is asserted, w stays at 0.
+
+Lane l reads the entry written t_l + 1 cycles before the read, where t_l is its
+tap. In a cycle in which the pointer is w, that entry is
+
+    r_l = (w - 1 - t_l) mod L.
+
+It holds the symbols that a shift line of L entries, shifted in every cycle,
+would hold at position t_l. At t_l = L - 1 the lane reads the entry that is
+being written in the same cycle, which still holds the symbols of L cycles
+before, as the last position of a shift line does. The read position is kept
+as an L-bit one-hot value per lane, which rotates by one entry in every cycle
+with the pointer. When a group closes in a cycle with pointer w and the lane's
+age a_l becomes its tap, the position of the next cycle (pointer w + 1) is
+loaded as (w - a_l) mod L. After a reset the taps are 0 and the positions are
+L - 1. The tap registers (``count_q``) stay as they are, beside the positions.
+Each lane's 40 bits are selected by an AND-OR multiplexer from the L entries,
+so only the two select lines that the rotation moves change in a cycle, and
+the data inputs of the multiplexer change only at the one entry written.
+
+Each entry is clocked through its own clock gate behind the clock gate
+wrapper. Its enable comes from a flip-flop that holds the one-hot decode of
+the pointer, registered from the pointer's next value, so the gate's latch
+sees a register output one link cycle ahead of the edge that it passes. An
+entry's 160 flip-flops therefore see one clock edge in L cycles. In ``shift``
+``scan_mode`` opens every gate.
+
+The entries differ from a shift line only in the first L cycles after a reset
+ends, while some entries still hold symbols from before the reset. In those
+cycles the output register may differ, but ``sym_valid`` is low, because a
+group can only close on markers that arrived after the reset, whose entries
+have been written since. The outputs ``sym_valid``, ``ready`` and ``restart``
+are those of a shift line in every cycle.
+
+Aligner power
+^^^^^^^^^^^^^
+
+In release 1.1 the two aligners drew 137.3 mW and the two link clock networks
+39.9 mW of 316.4 mW in the sustained workload (run power1). The figures below
+estimate release 2.0 from that run and the typical Liberty, per link, at
+135 MHz, for L = 47.
+
+A flip-flop that is clocked in every cycle with still data costs 5.85 uW at
+160 MHz in run power1 (the word FIFO), 4.9 uW at 135 MHz, and the aligner's
+flip-flops cost 8.8 uW with data that change. An entry clocked once in 47
+cycles keeps about a forty-seventh of both, 1.4 mW for the 7,520 flip-flops.
+The write broadcast still reaches every entry's D pin. The scan flip-flop
+charges about 0.02 pJ of internal energy for each D transition, which at half
+a transition per bit and cycle is 1.35 uW a flip-flop, 10.2 mW in all, and the
+broadcast nets of about 47 loads of 2.8 fF and their wire switch about 5.7 mW.
+The pointer, enables and read positions (241 flip-flops, most of whose data
+stand still) take about 1.5 mW, the flip-flops kept from release 1.1 (output
+register, taps, ages and intervals, 249) about 2.2 mW, the 47 gates and the
+multiplexer about 1 mW. An aligner is then near 22 mW against 68.6 mW.
+
+The link clock tree drives 47 gates and 2,673 other sinks instead of 10,193
+sinks, so its power falls roughly with the sinks, from about 20 mW to about
+6 mW. Together the estimate saves about 120 mW, to near 195 mW for the block
+against the specification's goal of at most 240 mW. The estimate leaves out
+glitches in the multiplexer and the extra hold and repair buffers of the
+broadcast. The measured figure is in the README.
 
 Unpacker
 ~~~~~~~~

@@ -5,6 +5,8 @@ module edprx_lane_align
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  // open in functional use, where the entry gates follow their enables
+  input  logic         scan_mode = 1'b0,
   input  logic [159:0] sym_in,
   input  logic [3:0]   locked,
   input  logic [3:0]   scr_ready,
@@ -20,7 +22,13 @@ module edprx_lane_align
   // ages reach twice the deepest tap before they saturate
   localparam int AGE_W = COUNT_W + 1;
 
-  logic [39:0]        delay_q [4][LENGTH];
+  logic [159:0]       entry_q [LENGTH];
+  logic [COUNT_W-1:0] write_q;
+  logic [COUNT_W-1:0] write_next;
+  logic [LENGTH-1:0]  enable_q;
+  logic [LENGTH-1:0]  read_q [4];
+  logic [AGE_W:0]     back [4];
+  logic [LENGTH-1:0]  read_start [4];
   logic [COUNT_W-1:0] count_q [4];
   logic [AGE_W-1:0]   age_q [4];
   logic [AGE_W-1:0]   interval_q [4];
@@ -47,12 +55,70 @@ module edprx_lane_align
     return symbol[SYM_CTRL] && (symbol[SYM_BYTE +: 8] == SYM_BS || symbol[SYM_BYTE +: 8] == SYM_SR);
   endfunction
 
-  // lane delay lines shift every cycle, each lane is read at its own tap
-  always_ff @(posedge clk) begin
+  // write pointer and entry enables
+  // enable_q is the one-hot of write_q, registered from the next value so that each entry's
+  // clock gate takes its enable straight from a flip-flop
+  assign write_next = (write_q == COUNT_W'(LENGTH - 1)) ? '0 : write_q + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= '0;
+      enable_q <= LENGTH'(1);
+    end else begin
+      write_q <= write_next;
+      for (int e = 0; e < LENGTH; e++) begin
+        enable_q[e] <= write_next == COUNT_W'(e);
+      end
+    end
+  end
+
+  // circular entries, one clock gate each
+  for (genvar e = 0; e < LENGTH; e++) begin : g_entry
+    logic         entry_clk;
+    logic [159:0] data_q;
+
+    edprx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable_q[e]),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= sym_in;
+    end
+
+    assign entry_q[e] = data_q;
+  end
+
+  // Each lane reads the entry written count_q + 1 cycles ago, which holds what a shifting line
+  // would hold at tap count_q. The one-hot read position rotates with the write pointer, so only
+  // two select lines change a cycle, and a group close loads it from the write pointer less the
+  // new tap.
+  always_comb begin
     for (int l = 0; l < 4; l++) begin
-      delay_q[l][0] <= sym_in[40 * l +: 40];
-      for (int e = 1; e < LENGTH; e++) begin
-        delay_q[l][e] <= delay_q[l][e - 1];
+      back[l] = (AGE_W + 1)'(write_q) - (AGE_W + 1)'(age[l]);
+      if (back[l][AGE_W]) begin
+        back[l] = back[l] + (AGE_W + 1)'(LENGTH);
+      end
+      for (int e = 0; e < LENGTH; e++) begin
+        read_start[l][e] = back[l] == (AGE_W + 1)'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 4; l++) begin
+        read_q[l] <= LENGTH'(1) << (LENGTH - 1);
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (!restart_now && start) begin
+          read_q[l] <= read_start[l];
+        end else begin
+          read_q[l] <= {read_q[l][LENGTH-2:0], read_q[l][LENGTH-1]};
+        end
       end
     end
   end
@@ -60,11 +126,9 @@ module edprx_lane_align
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       marker_in[l] = is_marker(sym_in[40 * l +: 10]);
-      read_data[l] = delay_q[l][0];
-      for (int e = 1; e < LENGTH; e++) begin
-        if (count_q[l] == COUNT_W'(e)) begin
-          read_data[l] = delay_q[l][e];
-        end
+      read_data[l] = '0;
+      for (int e = 0; e < LENGTH; e++) begin
+        read_data[l] = read_data[l] | ({40{read_q[l][e]}} & entry_q[e][40 * l +: 40]);
       end
       marker_out[l] = is_marker(read_data[l][9:0]);
       error_out[l] = read_data[l][SYM_ERR];

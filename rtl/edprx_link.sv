@@ -98,6 +98,7 @@ module edprx_link
   ) u_rx (
     .clk         (gclk),
     .rst_n       (domain_rst_n),
+    .scan_mode   (scan_mode),
     .data_in     (data_in),
     .invert      (ctl[LINK_CTL_INVERT +: 4]),
     .scramble    (ctl[LINK_CTL_SCRAMBLE]),

@@ -3,6 +3,8 @@ module edprx_link_rx #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  // open in functional use, as in the aligner
+  input  logic         scan_mode = 1'b0,
   input  logic [159:0] data_in,
   input  logic [3:0]   invert,
   input  logic         scramble,
@@ -41,6 +43,7 @@ module edprx_link_rx #(
   ) u_align (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .sym_in    (lane_sym),
     .locked    (lane_locked),
     .scr_ready (lane_scr_ready),
