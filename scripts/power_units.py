@@ -60,7 +60,8 @@ def main():
     domain = {}
     source = {}
     for line in open(args.cells):
-        kind, name, other = line.rstrip("\n").split("\t")
+        # the database escapes the brackets of flattened names, the power table does not
+        kind, name, other = line.replace("\\", "").rstrip("\n").split("\t")
         if kind == "added":
             source[name] = other
         else:
@@ -71,7 +72,7 @@ def main():
     count = 0
     for row in csv.DictReader(open(args.instances), delimiter="\t"):
         name = row["instance"]
-        if row["cell"].startswith(("sg13g2_fill", "sg13g2_decap")):
+        if row["cell"].startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
             continue
         # the table's names lose the flattened netlist's escapes, the power groups keep them
         flat = re.sub(r"[\[\].]", "_", name)
