@@ -245,12 +245,22 @@ Pins
 The data buses are placed in bit order, lane 0 and pixel 0 at the west end.
 Pins are on Metal2 (north and south) and Metal3 (west), at least 5 um apart.
 
+Release 2.0 keeps the die, the ports, their order and every pin's place and
+shape from release 1.1, so that chip integration keeps the block's footprint
+and abstract. The pin placer would move pins whenever the netlist changes, so
+the floorplan stage places each signal pin from ``constraints/pins.tcl``
+instead, a table of ``place_pin`` commands taken from release 1.1's routed
+DEF. ``flow/pin_table.tcl`` writes it: run in the place-and-route tool with
+``PIN_DEF`` set to that DEF and ``PIN_TABLE`` to the table, beside the kit
+variables of ``flow/flow.mk``. The table lies within the edges and spans above,
+which the floorplan check holds.
+
 Regions
 ~~~~~~~
 
 The units take their regions from the data flow and the fixed registers. The
 table gives the area that each needs at 62%, scan flip-flops included, and
-where 90% of its cells stand after placement.
+where 90% of its cells stand after placement in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -261,34 +271,108 @@ where 90% of its cells stand after placement.
      - Placed y (um)
    * - link A
      - 1.16
-     - 223 to 1,541
-     - 85 to 1,529
+     - 398 to 1,464
+     - 79 to 1,667
    * - link B
      - 1.16
-     - 1,485 to 2,533
-     - 81 to 1,820
+     - 1,406 to 2,496
+     - 68 to 1,667
    * - word FIFO
      - 0.30
-     - 740 to 1,704
-     - 1,276 to 1,714
+     - 425 to 2,580
+     - 1,620 to 1,847
    * - gearbox
      - 0.14
-     - 748 to 1,549
-     - 1,608 to 1,820
+     - 512 to 2,429
+     - 1,858 to 1,956
    * - output stage
      - 0.14
-     - 484 to 1,413
-     - 1,858 to 1,979
+     - 658 to 2,127
+     - 1,952 to 2,028
    * - register bank
      - 0.07
-     - 119 to 580
-     - 1,639 to 1,809
+     - 97 to 346
+     - 1,574 to 1,911
 
-Each link's region runs from the south band above its pins up through its half
-of the centre column. The read side sits in the channels and at their mouths,
-the word FIFO and gearbox fill the centre above the stacks, and the output
-stage lines the north edge. The register bank takes the northwest corner
-beside its pins.
+Each link's lane receivers line the south band above its pins, and its entry
+block (below) fills its half of the centre column above them, up to about
+y = 1,785 um. The unpacker and write side stand beside the stack and at the
+channel mouths, and the read side sits in the channels and at their mouths.
+The word FIFO, gearbox and output stage lie in bands along the north edge, above
+the entry blocks and the stacks, and the register bank takes the northwest
+corner beside its pins.
+
+Entry blocks
+~~~~~~~~~~~~
+
+Each link's lane aligner holds 47 entries of 160 bits, each entry behind a
+clock gate of its own (``g_entry[e].u_gate``). The entries of a link, their
+gates, the read mux behind them and the registers that select in it stand as
+one block above that link's lane receivers, so that the write broadcast and
+the read mux stay short. The placement stage finds the cells by query: the
+clock gates in the link's aligner, the flip-flops on their outputs, the logic
+from those flip-flops' outputs up to the next registers (the read mux), and
+the registers that drive that logic (``read_q``).
+
+The block's size comes from the area of those cells at the placement
+density of 0.62, the same bound as for the other regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells, each link
+     - Count
+     - Area (um2)
+   * - entry flip-flops (``sg13g2_sdfrbpq_1``, 63.50 um2)
+     - 7,520
+     - 477,550
+   * - entry clock gates (``sg13g2_slgcp_1``, 30.84 um2)
+     - 47
+     - 1,450
+   * - read mux
+     - 5,186
+     - 56,457
+   * - select registers
+     - 185
+     - 11,748
+   * - total
+     - 12,938
+     - 547,205
+   * - at 0.62
+     -
+     - 882,589
+
+The block spans the width between the link's stack and the middle of the die,
+less a lane of 40 um along the stack for the nets into its channels and 5 um
+at the middle, about 610 um. It stands on the lane receivers' band, which is
+as tall as their cells need at 0.62 over the span of the link's data pins
+(about 166,000 um2 over 840 um, so the band ends at y = 329 um), and it rises
+until its rows hold the cells at 0.62, less the registers already set at the
+channel mouths inside it. That gives 0.888 mm2 for link A (x 752.9 to
+1,363.0 um, y 328.9 to 1,784.2 um) and 0.890 mm2 for link B (x 1,373.0 to
+1,982.7 um).
+
+Inside the block the entries form a grid. Each gate's 160 flip-flops are one
+column and each bit is one row, so that a gate's clock subtree and its scan
+chain run straight up its column, while each bit's write broadcast and its
+read mux run along its row. The 47 columns stand 13 um apart, closer than a
+flip-flop is wide (16.8 um), so each bit takes two rows and neighbouring
+columns alternate between them. Each gate stands in its column's free place in
+the middle bit. Bits are ordered by the lane register that they come from, so
+each lane's 40 bits are neighbours and a select register's 40 loads lie in a
+short run of its column. Rows that hold registers set at a channel mouth are
+left out of the grid.
+
+The entries have no reset, and their reset pins are tied high. Left on one tie
+net, that net became a buffer tree of about 500 mm of wire a link once placed,
+so each eight neighbouring reset pins of a column get a tie cell of their own,
+held from the repairs (1,880 tie cells in all, 6,800 um2 a link).
+
+The block is an OpenROAD region of the placement stage. The router's placer
+keeps every cell that is not a member out of a region, whatever its type, which
+would keep the clock tree and the repairs out of the block too, so the region
+is removed once global placement has placed the members, and the grid cells
+are released from their fixed places for the legalizer.
 
 Power grid
 ----------
@@ -331,18 +415,44 @@ The placement stage runs these steps in order.
    constraints are read after this, and the test inputs are left free of case
    analysis.
 2. The SRAM pin and transport registers are set, and the channels blocked.
-3. Global placement, timing and routability driven, at a target density of
-   0.62.
-4. Scan stitching. Each clock domain's flip-flops are cut by x into as many
-   slices as it has chains, and each chain runs up the west half of its slice
-   and down the east half in bands of four rows. No chain ends on a first
-   synchronizer stage or on a flip-flop without reset, whose state would show
-   at ``scan_out`` as unknown after reset, and a flip-flop left off a chain
-   stops the run.
-5. The scan enable tree: flip-flops in neighbouring groups of at most 8 get a
+3. The entry blocks: each link's region is sized and made, the entry
+   flip-flops and gates are set in its grid, and their reset pins get their
+   tie cells (Floorplan, Entry blocks).
+4. Global placement, timing and routability driven, at a target density of
+   0.62. The regions are then removed.
+5. Scan stitching, described below.
+6. The scan enable tree: flip-flops in neighbouring groups of at most 8 get a
    buffer, and the buffers are grouped again, up to the port.
-6. Port buffers, one tie cell per tied pin, electrical repair, detailed
-   placement, setup repair against ideal clocks and detailed placement.
+7. Tied pins. Global placement buffers the tie nets of the flip-flops without
+   reset (about 1,950 a link besides the entries) into trees across the die,
+   one of which reached 3.5 ns of slew at sign-off. Each such tree is taken
+   out, and its pins are tied again in groups of at most eight neighbours,
+   each from a tie cell at the group's centre that the repairs leave alone
+   (2,097 tie cells, 2,330 tree cells removed).
+8. Port buffers, one tie cell per remaining tied pin, electrical repair,
+   detailed placement, setup repair against ideal clocks and detailed
+   placement.
+
+Scan chains
+~~~~~~~~~~~
+
+Each clock domain's flip-flops are stitched into its own chains. A clock gate
+that drives scan flip-flops alone keeps them together: its flip-flops form one
+group, stitched consecutively on one chain, so that only the hop into the next
+group crosses from one gated subtree to another. In the link domains these are
+the 47 entry gates with 160 flip-flops each. The groups are taken in order of
+their gates from west to east and shared out evenly, eight or seven to a
+chain, and the domain's other flip-flops fill each chain up to its share of
+the domain, so that the chains stay within one flip-flop of each other.
+
+Each chain first takes its slice of the other flip-flops, cut by x from west
+to east in the order of the chains' ``scan_in`` pins, up the west half of the
+slice and back down the east half in bands of four rows. It then runs through
+its groups one after the other, each group along its grid column, every other
+group the other way round, so that one group ends beside the next one's start.
+No chain ends on a first synchronizer stage, and a flip-flop left off a chain
+stops the run. A chain can end on an entry, which has no reset, so each scan
+output is gated low by ``scan_mode`` in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -350,18 +460,33 @@ The placement stage runs these steps in order.
    * - Chains
      - Clock
      - Flip-flops each
+     - Entry groups each
    * - 0 to 5
      - ``clk_lnka``
-     - 1,475
+     - 1,734 or 1,735
+     - 7 or 8
    * - 6 to 11
      - ``clk_lnkb``
-     - 1,475
+     - 1,734 or 1,735
+     - 7 or 8
    * - 12 to 14
      - ``clk_core``
-     - 1,725
+     - 1,719 or 1,720
+     - none
    * - 15
      - ``clk_reg``
-     - 455
+     - 463
+     - none
+
+With the groups and the grid, the scan hops total 445 mm of distance between
+flip-flops, 160 mm of it into the entries (release 1.1: 462 mm). Stitched by
+location instead, most of the 15,040 entry hops ran between two gated
+subtrees, and the repairs put about 5,800 hold buffers on them.
+
+The routing stage's log ends with the shift-mode hold slack, at both corners,
+of every hop whose two flip-flops stand behind different clock gates (or one
+behind none), by domain. Besides the hops between entry groups these are the
+hops between the link's root part and its gated part.
 
 ``flow/report.tcl`` then times the placed design at the slow corner in each
 mode and writes the setup slack by clock, the worst path of each clock and the
@@ -382,7 +507,15 @@ stage takes the chains out and builds one tree for each reset that drives more
 than eight pins.
 
 Each tree is driven by the scan bypass multiplexer behind its synchronizer's
-last stage. Placement can leave that stage far from the multiplexer: link B's
+last stage. Placement can leave the multiplexer in a corner of its loads: with
+the entry blocks in the centre, the core's stood beside the output stage at the
+northeast, and its tree took 3.2 ns to the read registers in link A's lowest
+channel, over the 3.0 ns budget. The stage therefore moves each multiplexer
+toward the middle of its reset pins' box. In scan shift the reset port drives
+the tree through the multiplexer, so it moves along the line from its port to
+that middle only as far as the way from the port through the multiplexer to the
+farthest pin stays its shortest (in level and upright runs). Placement can
+also leave the synchronizer's last stage far from the multiplexer: link B's
 domain reset register stood 1,134 um away, behind eleven repair buffers that
 took 2.1 ns. The stage therefore moves the register beside the multiplexer and
 takes out the buffers between them; the repairs after the tree buffer the
@@ -472,16 +605,46 @@ Clock trees
 The tree builder runs on all four clocks at once, with clusters of at most 8
 sinks and a skew bound of 0.3 ns (``CTS_MAX_SKEW``), half the specification's
 0.6 ns, so that port registers stay within 300 ps of their clock's mean
-arrival. Each link tree has a root part up to the root clock gate and a gated
-part behind it, which the builder balances against each other. No tree is
-delayed to match another, since the four clocks are asynchronous. The root nets
-get no double-spacing rule, because they pass the corners of link B's stack,
-where a gcell holds only six upright tracks.
+arrival. Each link tree has a root part up to the root clock gate, a gated
+part behind it, and behind 47 of the gated part's sinks the entry clock gates,
+each with 160 flip-flops of its own. No tree is delayed to match another, since
+the four clocks are asynchronous. The root nets get no double-spacing rule,
+because they pass the corners of link B's stack, where a gcell holds only six
+upright tracks.
+
+The builder balances the branches behind every clock gate against the rest of
+its tree. Each entry gate's subtree runs up the gate's grid column, and the
+gate is driven from the level of the link tree at which its clock pin is
+reached earlier than the other sinks by that subtree's latency, so that the
+7,520 gated flip-flops of a link and its 2,890 other sinks arrive together. The
+ungated sinks are not delayed for this, because the 320 link input registers'
+hold is met by the delay cells ahead of them at their present arrival. The
+stage's log gives the gate depth on placement parasitics at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Gate clock pins (ns)
+     - Gate subtrees (ns)
+     - Gated flip-flops (ns)
+     - Other clock pins (ns)
+   * - ``clk_lnka``
+     - 1.286 to 1.328
+     - 0.684 to 0.760
+     - 2.008 to 2.064
+     - 1.492 to 2.084
+   * - ``clk_lnkb``
+     - 1.125 to 1.195
+     - 0.658 to 0.761
+     - 1.835 to 1.922
+     - 1.508 to 1.959
 
 The stage stops when a clock's latest register arrival at the slow corner
 exceeds its insertion budget. The table gives the stage's own figures on
-placement parasitics with both corners loaded (flow at the commit that added
-the reset padding); the routed figures are in the insertion check.
+placement parasitics with both corners loaded; the routed figures are in the
+insertion check, which reads every sink of each domain, gated or not, and
+gives the registers by the number of clock gates ahead of them.
 
 .. list-table::
    :header-rows: 1
@@ -491,21 +654,31 @@ the reset padding); the routed figures are in the insertion check.
      - Latest (ns)
      - Budget (ns)
    * - ``clk_core``
-     - 1.71
+     - 1.75
      - 1.91
      - 3.0
    * - ``clk_lnka``
-     - 2.01
      - 2.03
-     - 2.7
-   * - ``clk_lnkb``
-     - 2.05
      - 2.08
      - 2.7
-   * - ``clk_reg``
-     - 0.71
-     - 0.71
+   * - ``clk_lnkb``
+     - 1.86
+     - 1.96
      - 2.7
+   * - ``clk_reg``
+     - 0.55
+     - 0.56
+     - 2.7
+
+With the entry gates taken off while the tree was built and hung on a tree of
+their own from the root gate's output, which was tried, the link tree's other
+sinks arrived at 1.56 to 2.08 ns (``clk_lnka``), as they do with the gates in
+the tree, so the builder does not delay them for the gates. That own tree put
+the gates' flip-flops 0.19 to 0.38 ns after the other sinks and the skew over
+0.6 ns, so the builder's own balancing is kept. The link data inputs need 1,187
+delay cells (release 1.1: 1,114). The place of the tree's cells follows the
+placement, and earlier layouts of the same flow had link trees up to 0.4 ns
+later.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -517,17 +690,20 @@ registers of one port on one leaf net form a group; a group whose mean lead is
 below 0.30 ns gets one ``sg13g2_buf_2`` between the leaf net and its registers,
 so the leaf nets keep their fanout, and a second and third stage follow while
 the lead stays short. A stage that takes a group's latest register more than
-0.5 ns (``SRAM_LEAD_CAP``) behind the earliest clock pin of its domain is taken
+0.4 ns (``SRAM_LEAD_CAP``) behind the earliest clock pin of its domain is taken
 back, so that the leads stay inside the 0.6 ns skew target with room for
-routing. The registers are found by their nets to the macro's pins, through
+routing. The cap was 0.5 ns in release 1.1; with the entry blocks in the centre
+the core domain lies in a band along the north edge and in both stacks'
+channels, its routed skew reached 0.640 ns with that cap, and 0.54 to 0.59 ns
+with 0.4 ns. The registers are found by their nets to the macro's pins, through
 any buffers that repair has put between them.
 
 Without the cap, one stage on every group of a port gave leads of 0.31 to
 0.40 ns on average, but single registers of link B's write ports reached
 0.67 ns behind the domain's earliest SRAM clock pin once routed, over the skew
-target. With the cap, the read ports (core clock) keep leads of 0.34 to
-0.36 ns, and the write ports (link clocks), whose registers are spread wider
-than the domain's floor allows, keep 0.15 to 0.21 ns. The write ports' input
+target. With the cap, the read ports (core clock) keep leads of 0.25 to
+0.38 ns, and the write ports (link clocks), whose registers are spread wider
+than the domain's floor allows, keep 0.17 to 0.25 ns. The write ports' input
 hold is then met by the hold repair with delay cells rather than by the lead.
 
 Hanging the SRAM clock pins on an earlier net of the tree, which was tried
@@ -541,7 +717,7 @@ After the tree, the constraints are read again with ``clock_tree_built`` set,
 so that port budgets follow the tree. The scan inputs are left free, as in
 placement, so that shift paths are repaired too. Setup and hold are repaired at
 both corners with a hold margin of 0.1 ns (``HOLD_MARGIN``), which the SRAMs'
-input hold needs. The link data inputs get three or four delay cells each, 1,215
+input hold needs. The link data inputs get one to four delay cells each, 1,187
 in all, because their window is held at the pin and their registers see about
 2.0 ns of tree.
 
@@ -560,10 +736,10 @@ router's detours.
      - Reserve (``ROUTE_ADJUSTMENTS``)
    * - Metal2
      - upright
-     - 0.30
+     - 0.05
    * - Metal3
      - horizontal
-     - 0.25
+     - 0.05
    * - Metal4
      - upright
      - 0
@@ -572,22 +748,45 @@ router's detours.
      - 0
 
 The overflow sits where every signal of a channel leaves it: at the mouths of
-link A's channels and along the open side and the far end of link B's stack.
-Metal4 is closed over the banks and Metal5 is free of pins, so neither needs a
-reserve. The stage stops before detailed routing if any gcell edge overflows.
-With the padded reset trees, a Metal2 reserve of 0.35 left four tracks of
-upright overflow in three gcells at the die's west edge beside link A's stack
-(x 0 to 7 um, y 936 to 958 um), where the core clock, scan enable and link A's
-root reset tree pass the stack; 0.30 routes without overflow.
+the channels and at the stacks' corners, where the nets of the unpacker and the
+write side turn round a stack into its channels. Metal4 is closed over the banks
+and Metal5 is free of pins, so neither needs a reserve. The stage stops before
+detailed routing if any gcell edge overflows, and the global router takes up to
+200 rounds (``-congestion_iterations``) to remove overflow, against its default
+of 50 with an early end.
+
+Release 1.1 routed with reserves of 0.30 and 0.25. With the entry blocks those
+left 231 tracks of overflow, chiefly beside the stacks, since the blocks take
+the centre column that the channels' nets used to spread into. Lower reserves
+left one or two tracks in one gcell at a stack corner, whose place moved with
+every small change of the placement (link A's lower east corner and its marker
+bank's upper east corner, where a gcell holds five tracks, link B's lower
+corners or the mouth of its second channel). Reserves of 0.05 with the longer
+search route the present placement without overflow, but this margin is thin:
+a change of the placement can bring one track back. The whole route is 12.7 m
+on the global routes (release 1.1: 9.3 m), and the detailed router ends
+without violations.
 
 On the global routes the stage repairs electrical limits, setup and hold, puts
 antenna diodes (``sg13g2_antennanp``) where needed and routes the changed nets
-again. Detailed routing follows. The design is then extracted, setup and hold
-are repaired once more on the extracted wires, and the changed nets are routed
-again. This last round is needed because hold at the SRAM inputs reads worse on
-extracted wires than on global routes, and it adds about 700 hold cells. Note
-that timing sees an extraction only once it has been written as SPEF and read
-back, which both stages do.
+again. Nets longer than 600 um get repeaters in these repairs: the core's read
+address nets run about 1.5 mm from the read controller north of the entry
+blocks into the channels, and from one small driver they read up to 0.5 ns
+later at sign-off than in the stage's own timing. Detailed routing follows. The design is then extracted, and electrical
+limits, setup and hold are repaired once more on the extracted wires before
+the changed nets are routed again. This last round is needed because hold at
+the SRAM inputs reads worse on extracted wires than on global routes, and it
+adds about 700 hold cells. It aims at 0.4 ns of setup slack
+(``SETUP_MARGIN``), holds slews to 40% of their limit (1 ns) and keeps a tenth of
+each load limit in hand, before and again after the hold cells, because
+sign-off's slow corner reads long wires from small drivers later than this
+extraction: the core's read address path into link B's channel
+(``u_read.state_q`` to ``u_half_b.rd_addr_q``) read +0.18 ns here and -0.19 ns at
+sign-off. Note that timing sees an extraction only once it
+has been written as SPEF and read back, which both stages do.
+
+The stage's log ends with the shift-mode hold slack of the scan hops between
+clock subtrees (Placement, Scan chains), at both corners.
 
 Final database and GDS
 ----------------------
@@ -607,7 +806,8 @@ Floorplan check
 
 ``scripts/check_floorplan.py`` holds a placed or routed DEF to the targets of
 the specification (Floorplan) and fails on any miss, a file it cannot read
-included.
+included. It finds each flip-flop's clock and clock gate by walking the clock
+network from the port through repeaters and gates.
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +826,12 @@ included.
      - every SRAM in R0 or MX
    * - layers
      - signal pins and wires on Metal1 to Metal5, supply pins on TopMetal2
+   * - chains
+     - each of the 16 chains whole from ``scan_in`` to ``scan_out``, every
+       scan flip-flop on exactly one chain of its own clock, the chains of a
+       clock within 2 flip-flops (or 1% of their mean) of each other, and the
+       flip-flops behind each clock gate that has no gate behind it in one run
+       on one chain
 
 ECO
 ---

@@ -340,6 +340,57 @@ dict for {name root} $roots {
     if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
         continue
     }
+
+    # The multiplexer moves toward the middle of its reset pins' box. In shift mode the port
+    # drives the tree through it, so it moves only as far from the port as leaves the way from
+    # the port to the farthest pin no longer. Placement set the core's one in a corner beside the
+    # output stage, 3.2 ns of tree from the read registers in link A's lowest channel.
+    set points {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set next [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$next getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[is_repeater [$iterm getInst]]} {
+                lappend pending [[driver_pin [$iterm getInst]] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                lappend points [location [$iterm getInst]]
+            }
+        }
+    }
+    set port ""
+    set net [[$mux findITerm A1] getNet]
+    while {[set driver [driver_of $net]] ne "" && [is_repeater [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points]} {
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+        set start [expr {$port eq "" ? $centre : $port}]
+        set best ""
+        for {set step 0} {$step <= 10} {incr step} {
+            set x [expr {round([lindex $start 0] + ([lindex $centre 0] - [lindex $start 0]) * $step / 10.0)}]
+            set y [expr {round([lindex $start 1] + ([lindex $centre 1] - [lindex $start 1]) * $step / 10.0)}]
+            set reach [tcl::mathfunc::max {*}[lmap point $points {expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}}]]
+            set way [expr {$port eq "" ? $reach : $reach + abs([lindex $port 0] - $x) + abs([lindex $port 1] - $y)}]
+            if {$best eq "" || $way <= [lindex $best 0]} {
+                set best [list $way $x $y]
+            }
+        }
+        lassign [free_point [lindex $best 1] [lindex $best 2]] x y
+        $mux setLocation $x $y
+        $mux setPlacementStatus PLACED
+    }
+
     set net [[$mux findITerm A0] getNet]
     while {[set driver [driver_of $net]] ne "" && [is_repeater [$driver getInst]]} {
         set net [[[$driver getInst] findITerm A] getNet]
@@ -745,6 +796,68 @@ dict for {prefix tree} $reset_trees {
         lappend over $prefix
     }
 }
+# depth of the clock gates that have no gate behind them (the aligner entries): the arrival at
+# each gate's clock pin, its own subtree's latency, and its flip-flops' arrivals against the
+# domain's other clock pins
+proc gate_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set next [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$next getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                return {}
+            } elseif {[is_repeater $inst]} {
+                lappend pending [[driver_pin $inst] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+proc span {values} {
+    format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+puts [format "%-10s %6s %17s %17s %17s %17s" clock gates "gate pins (ns)" "subtrees (ns)" "gated pins (ns)" "other pins (ns)"]
+foreach clock {clk_lnka clk_lnkb} {
+    set gate_arrivals {}
+    set subtrees {}
+    set gated {}
+    set gated_arrivals {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+            continue
+        }
+        set sinks [gate_sinks [[$inst findITerm GCLK] getNet]]
+        if {![llength $sinks] || [get_full_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]] ne $clock} {
+            continue
+        }
+        set at_gate [arrival [$inst findITerm CLK]]
+        set arrivals [lmap iterm $sinks {arrival $iterm}]
+        lappend gate_arrivals $at_gate
+        lappend subtrees [expr {[tcl::mathfunc::min {*}$arrivals] - $at_gate}] [expr {[tcl::mathfunc::max {*}$arrivals] - $at_gate}]
+        foreach iterm $sinks {
+            dict set gated [[$iterm getInst] getName] 1
+        }
+        lappend gated_arrivals {*}$arrivals
+    }
+    if {![llength $gate_arrivals]} {
+        continue
+    }
+    set others [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[dict exists $gated [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} continue
+        get_property $pin arrival_max_rise
+    }]
+    puts [format "%-10s %6d %17s %17s %17s %17s" $clock [llength $gate_arrivals] [span $gate_arrivals] [span $subtrees] \
+        [span $gated_arrivals] [span $others]]
+}
+
 # delay ahead of the link data input registers, which holds the window at the pin
 set counts {}
 foreach port [$block getBTerms] {

@@ -123,36 +123,11 @@ foreach link {a b} {
         set y [snap [expr {$y + $height + $gap}] $core_lly $row_height]
     }
 }
-set stack_top $y
 cut_rows -halo_width_x 5.0 -halo_width_y 5.0
 
-# pins by edge and prefix
-proc port_names {pattern} {
-    lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
-}
-proc scan_ports {first last} {
-    set names {}
-    for {set chain $first} {$chain <= $last} {incr chain} {
-        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
-    return $names
-}
-
-set middle [expr {$die_width / 2.0}]
-set corner 20.0
-
-set_io_pin_constraint -pin_names [port_names lnka_data*] -region bottom:[expr {$keepout + $corner}]-[expr {$middle - $corner}] -group -order
-set_io_pin_constraint -pin_names [concat [port_names {clk_lnka rst_lnka_n lnka_lock}] [scan_ports 0 5]] \
-    -region bottom:[expr {$keepout + $corner}]-[expr {$middle - $corner}]
-set_io_pin_constraint -pin_names [port_names lnkb_data*] -region bottom:[expr {$middle + $corner}]-[expr {$die_width - $corner}] -group -order
-set_io_pin_constraint -pin_names [concat [port_names {clk_lnkb rst_lnkb_n lnkb_lock}] [scan_ports 6 11]] \
-    -region bottom:[expr {$middle + $corner}]-[expr {$die_width - $corner}]
-set_io_pin_constraint -pin_names [port_names pix_data*] -region top:* -group -order
-set_io_pin_constraint -pin_names [concat [port_names {clk_core rst_core_n pix_valid pix_ready pix_sof pix_sol pix_eol pix_eof}] [scan_ports 12 14]] \
-    -region top:*
-set_io_pin_constraint -pin_names [concat [port_names {clk_reg rst_reg_n reg_* scan_en scan_mode}] [scan_ports 15 15]] \
-    -region left:[expr {$stack_top + $corner}]-[expr {$die_height - $corner}]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $corner -min_distance 5.0
+# pins: every signal pin stands where release 1.1 placed it, from the pin table taken from its
+# layout; the table keeps the edges and spans of the pin plan
+source constraints/pins.tcl
 
 write_db $::env(FLOW_DIR)/floorplan.odb
 write_def $::env(FLOW_DIR)/floorplan.def

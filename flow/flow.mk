@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn place picture check-floorplan cts route final gds route-picture FORCE
+.PHONY: synth floorplan pdn place picture check-floorplan cts route final gds route-picture pin-table FORCE
 
 FLOW_DIR := build/edprx
 FLOW_LOGS := $(FLOW_DIR)/logs
@@ -52,15 +52,17 @@ export PLACE_DENSITY ?= 0.62
 # clock trees and repair
 export CTS_MAX_SKEW ?= 0.3
 export SRAM_CLOCK_LEAD ?= 0.35
-export SRAM_LEAD_CAP ?= 0.5
+export SRAM_LEAD_CAP ?= 0.4
 export RESET_SKEW_WINDOW ?= 0.45
 export RESET_ECO_WINDOW ?= 0.25
 export RESET_PIN_WINDOW ?= 0.45
 export RESET_SKEW_LIMIT := 0.6
 export HOLD_MARGIN ?= 0.1
 
-# routing: global route reserve by layer, and fill without decap cells
-export ROUTE_ADJUSTMENTS ?= Metal2 0.3 Metal3 0.25 Metal4 0.0 Metal5 0.0
+# routing: global route reserve by layer, setup slack kept in hand on the extracted wires,
+# and fill without decap cells
+export ROUTE_ADJUSTMENTS ?= Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0
+export SETUP_MARGIN ?= 0.4
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
@@ -143,7 +145,7 @@ $(CTS_DEF): $(FLOW_DIR)/cts.key
 	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
 
 $(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl FORCE
-	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl)
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl)
 
 $(ROUTE_DEF): $(FLOW_DIR)/route.key
 	$(call run_logged,route,$(call pnr_run,flow/route.tcl))
@@ -171,3 +173,8 @@ check-floorplan: $(PLACE_DEF)
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(PLACE_DEF) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 
 FORCE:
+
+# the pin table from a released routed DEF, named by PIN_DEF (release 1.1's build/edprx/final.def)
+pin-table:
+	@test -f "$(PIN_DEF)" || { echo "pin-table: name the released DEF with PIN_DEF"; exit 1; }
+	PIN_DEF=$(PIN_DEF) PIN_TABLE=constraints/pins.tcl $(call pnr_run,flow/pin_table.tcl)

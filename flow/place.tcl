@@ -206,8 +206,291 @@ foreach macro [$block getInsts] {
     puts "[$macro getName]: [llength $found] registers at its pins in $rows rows, [llength $transport] transport registers"
 }
 
+# entry blocks: the clock gates of a link's aligner entries, the flip-flops on their outputs and
+# the read mux behind them stand in one region beside that link's lane receivers. The region is
+# as large as its cells need at the placement density, found from their area here.
+proc entry_gates {link} {
+    global block
+    set gates {}
+    foreach gate [$block getInsts] {
+        if {![string match u_link_${link}.u_rx.u_align.* [$gate getName]] || [[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+            continue
+        }
+        set flops [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm getInst
+        }]
+        dict set gates [$gate getName] $flops
+    }
+    return $gates
+}
+
+# the logic behind the entries' outputs up to the next registers
+proc read_mux {flops} {
+    set seen {}
+    set cells {}
+    set pending [lmap inst $flops {[$inst findITerm Q] getNet}]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# the register that a data pin takes its bit from, through synthesis's buffers
+proc bit_source {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "NULL"} {
+        return [$net getName]
+    }
+    [$driver getInst] getName
+}
+
+proc area_of {insts} {
+    global dbu
+    set area 0.0
+    foreach inst $insts {
+        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    }
+    expr {$area / $dbu / $dbu}
+}
+
+set gap [expr {round(5.0 * $dbu)}]
+set lane [expr {round(40.0 * $dbu)}]
+set entry_cells {}
+set tie_count 0
+foreach link {a b} {
+    set gates [entry_gates $link]
+    if {![dict size $gates]} {
+        error "link $link: no clock gate in the aligner"
+    }
+    set flops [concat {*}[dict values $gates]]
+    set mux [read_mux $flops]
+
+    # and the registers that select in the read mux, through synthesis's buffers
+    set selects {}
+    foreach cell $mux {
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            }
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] && [[$driver getInst] findITerm SCD] ne "NULL"} {
+                dict set selects [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+    }
+    foreach inst $flops {
+        dict unset selects [$inst getName]
+    }
+    set members [concat [lmap name [dict keys $gates] {$block findInst $name}] $flops $mux [dict values $selects]]
+    set area [area_of $members]
+
+    # between the stack and the middle of the die, clear of a lane along the stack's edge that
+    # the nets into its channels run in; without it Metal2 overflowed beside link B's stack
+    set stack_left [$core xMax]
+    set stack_right [$core xMin]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        if {[get_full_name [get_property [get_pins [$macro getName]/A_CLK] clocks]] ne "clk_lnk$link"} {
+            continue
+        }
+        set stack_left [expr {min($stack_left, [[$macro getBBox] xMin])}]
+        set stack_right [expr {max($stack_right, [[$macro getBBox] xMax])}]
+    }
+    if {$link eq "a"} {
+        set left [expr {$stack_right + $lane}]
+        set right [expr {$middle - $gap}]
+    } else {
+        set left [expr {$middle + $gap}]
+        set right [expr {$stack_left - $lane}]
+    }
+
+    # the lane receivers take a band along the south edge over the span of the link's data pins,
+    # as tall as their cells need at the density, and the region stands on it
+    set lanes [lmap inst [$block getInsts] {
+        if {![string match u_link_${link}.u_rx.g_lane* [$inst getName]]} continue
+        set inst
+    }]
+    set pins [lmap bterm [$block getBTerms] {
+        if {![string match lnk${link}_data* [$bterm getName]]} continue
+        [lindex [$bterm getBPins] 0] getBBox
+    }]
+    set span [expr {([tcl::mathfunc::max {*}[lmap box $pins {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $pins {$box xMin}]]) / double($dbu)}]
+    set bottom [expr {[$core yMin] + round([area_of $lanes] / $::env(PLACE_DENSITY) / $span * $dbu)}]
+
+    # rows upward until they hold the cells at the density, less the registers already set at
+    # the channel mouths
+    set needed [expr {$area / $::env(PLACE_DENSITY) * $dbu * $dbu}]
+    set firm {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            lappend firm [$inst getBBox]
+        }
+    }
+    set held 0.0
+    set rows {}
+    set grid_rows {}
+    foreach row [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]] {
+        lassign $row y row
+        set box [$row getBBox]
+        if {$y < $bottom || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        if {$held >= $needed} {
+            break
+        }
+        set width [expr {min($right, [$box xMax]) - max($left, [$box xMin])}]
+        set free 1
+        foreach cell $firm {
+            if {[$cell yMin] == $y && [$cell xMax] > $left && [$cell xMin] < $right} {
+                set width [expr {$width - (min($right, [$cell xMax]) - max($left, [$cell xMin]))}]
+                set free 0
+            }
+        }
+        set held [expr {$held + $width * double([$box dy])}]
+        lappend rows $row
+        if {$free} {
+            lappend grid_rows $row
+        }
+    }
+    set bottom [[[lindex $rows 0] getBBox] yMin]
+    set top [[[lindex $rows end] getBBox] yMax]
+    set region [odb::dbRegion_create $block entries_$link]
+    odb::dbBox_create $region $left $bottom $right $top
+    foreach inst $members {
+        $region addInst $inst
+    }
+
+    # Inside the region the entries form a grid: each gate's flip-flops are one column, one bit
+    # a row, so that the gate's subtree and its scan chain run straight up its column and each
+    # bit's write broadcast and read mux along its row. Where the columns stand closer than a
+    # flip-flop is wide, a bit takes two rows and neighbouring columns alternate between them;
+    # the gate stands in its column's free place in the middle bit. Columns that do not fit
+    # across the region go into further tiers above. Rows that hold registers set at a channel
+    # mouth are left to them.
+    set bits [lsort -unique -dictionary [lmap inst $flops {bit_source $inst}]]
+    set count [dict size $gates]
+    set flop_width [tcl::mathfunc::max {*}[lmap inst $flops {[$inst getMaster] getWidth}]]
+    set gate_width [tcl::mathfunc::max {*}[lmap name [dict keys $gates] {[[$block findInst $name] getMaster] getWidth}]]
+    set fitted 0
+    for {set tiers 1} {$tiers <= $count && !$fitted} {incr tiers} {
+        set columns [expr {($count + $tiers - 1) / $tiers}]
+        set pitch [expr {($right - $left) / $columns}]
+        foreach stagger {1 2} {
+            if {$stagger * $pitch >= $flop_width + $gate_width && $tiers * $stagger * [llength $bits] <= [llength $grid_rows]} {
+                set fitted 1
+                break
+            }
+        }
+    }
+    if {!$fitted} {
+        error "link $link: the region has no room for a grid of $count columns and [llength $bits] rows"
+    }
+    incr tiers -1
+    set tier_rows [expr {[llength $grid_rows] / $tiers}]
+    set origin [[$block getCoreArea] xMin]
+    set index 0
+    foreach gate [lsort -dictionary [dict keys $gates]] {
+        set tier [expr {$index / $columns}]
+        set column [expr {$index % $columns}]
+        if {$tier % 2} {
+            set column [expr {$columns - 1 - $column}]
+        }
+        incr index
+        set x [expr {$left + $column * $pitch}]
+        set x [expr {$origin + (($x - $origin) / $site) * $site}]
+        set parity [expr {$stagger == 2 ? $column % 2 : 0}]
+        set tied {}
+        foreach inst [dict get $gates $gate] {
+            set bit [lsearch -exact -sorted -dictionary $bits [bit_source $inst]]
+            set row [lindex $grid_rows [expr {$tier * $tier_rows + $bit * $tier_rows / [llength $bits] + $parity}]]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            lappend entry_cells $inst
+            set driver [[[$inst findITerm RESET_B] getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_tiehi* [[[$driver getInst] getMaster] getName]]} {
+                lappend tied [list $bit $inst $row]
+            }
+        }
+
+        # The entries have no reset, and their reset pins are tied high. One tie net for all of
+        # them became a buffer tree of about 500 mm of wire a link once placed, so each eight
+        # neighbouring pins of a column get a tie cell of their own, kept from the repairs.
+        set tied [lsort -integer -index 0 $tied]
+        for {set first 0} {$first < [llength $tied]} {incr first 8} {
+            set name "entry_tie_${link}_[incr tie_count]"
+            set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm L_HI] connect $net
+            foreach entry [lrange $tied $first [expr {$first + 7}]] {
+                set pin [[lindex $entry 1] findITerm RESET_B]
+                $pin disconnect
+                $pin connect $net
+            }
+            set row [lindex $tied [expr {min($first + 3, [llength $tied] - 1)}] 2]
+            $tie setOrient [$row getOrient]
+            $tie setLocation [expr {$x + $flop_width}] [[$row getBBox] yMin]
+            $tie setPlacementStatus FIRM
+            $tie setDoNotTouch 1
+            $net setDoNotTouch 1
+            $region addInst $tie
+            lappend entry_cells $tie
+        }
+        set middle_bit [expr {[llength $bits] / 2}]
+        if {$stagger == 2} {
+            set row [lindex $grid_rows [expr {$tier * $tier_rows + $middle_bit * $tier_rows / [llength $bits] + 1 - $parity}]]
+            set gate_x [expr {max($left, $x - $pitch + $flop_width)}]
+        } else {
+            set row [lindex $grid_rows [expr {$tier * $tier_rows + $middle_bit * $tier_rows / [llength $bits]}]]
+            set gate_x [expr {$x + $flop_width}]
+        }
+        set gate_x [expr {$origin + (($gate_x - $origin + $site - 1) / $site) * $site}]
+        set inst [$block findInst $gate]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $gate_x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lappend entry_cells $inst
+    }
+    puts [format "entries of link %s: %d gates, %d flip-flops, %d read mux cells, %d select registers, %.0f um2; region %.1f %.1f %.1f %.1f um (%.3f mm2); %d tiers of %d columns, %.2f um apart, %d rows a bit" \
+        $link $count [llength $flops] [llength $mux] [dict size $selects] $area [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+        [expr {$right / double($dbu)}] [expr {$top / double($dbu)}] \
+        [expr {($right - $left) * double($top - $bottom) / $dbu / $dbu / 1e6}] $tiers $columns [expr {$pitch / double($dbu)}] $stagger]
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# the router's placer keeps every other cell out of a region, clock and repair buffers too, so
+# the regions go once the entries are placed
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+foreach inst $entry_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # scan chains, stitched by location inside each clock domain
 set domains {
@@ -229,19 +512,64 @@ proc port_net {block name} {
 }
 
 set band [expr {round(4 * 3.78 * [$block getDbUnitsPerMicron])}]
+
+# a clock gate that drives scan flip-flops alone keeps them together on one chain, so that
+# only the hop into the next gate's flip-flops crosses from one gated subtree to another
+set gated {}
+foreach gate [$block getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm getInst
+    }]
+    if {[llength $loads] && [llength [lmap inst $loads {if {[$inst findITerm SCD] ne "NULL"} continue; set inst}]] == 0} {
+        foreach inst $loads {
+            dict set gated [$inst getName] [$gate getName]
+        }
+    }
+}
+
+# a snake through bands of four rows, west to east in even bands
+proc snake {members direction} {
+    global band
+    set keyed {}
+    foreach member $members {
+        lassign $member x y inst
+        set row [expr {$direction * ($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
 set stitched 0
 set chained 0
 foreach {clock chains} $domains {
     set flops {}
+    set groups {}
     foreach cell [all_registers -clock $clock -cells -edge_triggered] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[$inst findITerm SCD] ne "NULL"} {
-            lappend flops [concat [location $inst] [list $inst]]
+        if {[$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        set member [concat [location $inst] [list $inst]]
+        if {[dict exists $gated [$inst getName]]} {
+            dict lappend groups [dict get $gated [$inst getName]] $member
+        } else {
+            lappend flops $member
         }
     }
     set count [llength $chains]
-    set slice [expr {int(ceil([llength $flops] / double($count)))}]
+    set total [expr {[llength $flops] + [tcl::mathop::+ 0 {*}[lmap {gate members} $groups {llength $members}]]}]
     set by_x [lsort -integer -index 0 $flops]
+
+    # gated groups in the order of their gates from west to east, shared out evenly over the
+    # chains; the other flip-flops fill each chain up to its share of the domain
+    set gates [lmap gate [dict keys $groups] {list [lindex [location [$block findInst $gate]] 0] $gate}]
+    set gates [lmap entry [lsort -integer -index 0 $gates] {lindex $entry 1}]
 
     # chains take the slices from west to east in the order of their scan_in pins
     set ranked {}
@@ -250,25 +578,27 @@ foreach {clock chains} $domains {
         lappend ranked [list [[$pin getBBox] xMin] $chain]
     }
     set index 0
+    set taken 0
     foreach entry [lsort -integer -index 0 $ranked] {
         set chain [lindex $entry 1]
-        set members [lrange $by_x [expr {$index * $slice}] [expr {($index + 1) * $slice - 1}]]
+        set own_gates [lrange $gates [expr {$index * [llength $gates] / $count}] [expr {($index + 1) * [llength $gates] / $count - 1}]]
+        set share [expr {($index + 1) * $total / $count - $index * $total / $count}]
+        foreach gate $own_gates {
+            incr share [expr {-[llength [dict get $groups $gate]]}]
+        }
+        set members [lrange $by_x $taken [expr {$taken + max(0, $share) - 1}]]
+        incr taken [llength $members]
         incr index
 
-        # up the west half and back down the east half, in bands of four rows
+        # up the west half and back down the east half, then gate by gate, each group the other
+        # way round from the one before, so that one group ends near where the next begins
         set half [expr {[llength $members] / 2}]
-        set order {}
-        foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] direction {1 -1} {
-            set keyed {}
-            foreach member $part {
-                lassign $member x y inst
-                set row [expr {$direction * ($y / $band)}]
-                set key [expr {$row % 2 ? -$x : $x}]
-                lappend keyed [list $row $key $inst]
-            }
-            foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-                lappend order [lindex $entry 2]
-            }
+        set order [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] [snake [lrange $members $half end] -1]]
+        set reverse 0
+        foreach gate $own_gates {
+            set path [snake [dict get $groups $gate] 1]
+            lappend order {*}[expr {$reverse ? [lreverse $path] : $path}]
+            set reverse [expr {!$reverse}]
         }
 
         # a chain must not end on a synchronizer's first stage
@@ -372,6 +702,85 @@ global_connect
 # the root stays free, so that the port gets its buffer and the wire to the root its repair
 set_dont_touch [get_cells [lrange $tree 0 end-1]]
 set_dont_touch [get_nets [lmap name $tree {string cat $name _net}]]
+
+# tied pins: global placement buffered the tie nets of the flip-flops without reset into trees
+# that crossed the die, with 3.5 ns of slew at their far ends; each such tree goes, and its pins
+# are tied again in groups of at most eight neighbours, each from a tie cell at its centre
+set tied {1 {} 0 {}}
+set constant_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} {
+        continue
+    }
+    set value [expr {$master eq "sg13g2_tiehi"}]
+    set net [[$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set sinks {}
+    set repeaters {}
+    set pending [list [list $net $value]]
+    while {[llength $pending]} {
+        lassign [lindex $pending end] next level
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$next getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set load_master [[$load getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $load_master]} {
+                set inverting [string match sg13g2_inv_* $load_master]
+                set output [$load findITerm [expr {$inverting ? "Y" : "X"}]]
+                lappend repeaters $load
+                lappend pending [list [$output getNet] [expr {$level ^ $inverting}]]
+            } else {
+                lappend sinks [list $iterm $level]
+            }
+        }
+    }
+    if {![llength $repeaters] && [llength $sinks] <= 8} {
+        continue
+    }
+    lappend constant_cells $inst {*}$repeaters
+    foreach sink $sinks {
+        lassign $sink iterm level
+        $iterm disconnect
+        dict lappend tied $level [concat [location [$iterm getInst]] [list $iterm]]
+    }
+}
+foreach inst $constant_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            odb::dbNet_destroy [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+set tie_cells 0
+foreach level {1 0} master {sg13g2_tiehi sg13g2_tielo} pin {L_HI L_LO} {
+    if {![llength [dict get $tied $level]]} {
+        continue
+    }
+    foreach group [split_groups [dict get $tied $level] 8] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+        set name "tie_[incr tie_count]"
+        set tie [odb::dbInst_create $block [$db findMaster $master] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$tie findITerm $pin] connect $net
+        foreach item $group {
+            [lindex $item 2] connect $net
+        }
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr tie_cells
+    }
+}
+puts "tied pins: [llength [dict get $tied 1]] high and [llength [dict get $tied 0]] low on $tie_cells tie cells, [llength $constant_cells] cells of tie trees removed"
 
 # ports, ties and electrical repair
 estimate_parasitics -placement

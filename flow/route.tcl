@@ -33,7 +33,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 # congestion report only when some gcell edge overflows
 set congestion $::env(FLOW_DIR)/route_congestion.rpt
 file delete $congestion
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -congestion_iterations 200 -verbose
 if {[file exists $congestion]} {
     error "global route overflows, see $congestion"
 }
@@ -42,8 +42,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on global routes, then route the changed nets again
-repair_design
+# repair on global routes, then route the changed nets again; a net over 600 um long gets
+# repeaters, since the core's read address nets into the channels ran 1.5 mm from one small
+# driver and read 0.5 ns later at sign-off than here
+repair_design -max_wire_length 600
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -87,8 +89,14 @@ set pin_pad_count 0
 set early_pins [pad_reset_pins [reset_clusters] $::env(RESET_PIN_WINDOW)]
 puts "reset trees: $early_pins early pins padded with $pin_pad_count cells"
 
-repair_timing -setup -repair_tns 100
+# sign-off's slow corner reads long wires from small drivers up to 0.5 ns later than this
+# extraction, so the last repair keeps setup slack in hand and holds slews to 40% of their
+# limit (1 ns) and loads to 90%, also after the hold cells, which had left two nets 3% over
+# their load limit
+repair_design -max_wire_length 600 -slew_margin 60 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design -max_wire_length 600 -slew_margin 60 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1
@@ -109,3 +117,68 @@ dict for {tree spread} $::reset_spread {
 
 write_db $::env(FLOW_DIR)/route.odb
 write_def $::env(FLOW_DIR)/route.def
+
+# Shift-mode hold on the scan hops from one clock subtree into another: the scan flip-flops
+# whose scan input comes from a flip-flop behind another clock gate, or behind none. With the
+# test inputs held as in shift, the hold checks are those of the shift constraints, since hold
+# does not depend on the period.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+proc subtree {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return port
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] findMTerm GCLK] ne "NULL"} {
+            return [$cell getName]
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} {
+            return [$cell getName]
+        }
+        set net [$input getNet]
+    }
+    return port
+}
+set hops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+        continue
+    }
+    set net [$scan_input getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [[[$driver getInst] getMaster] findMTerm SCD] eq "NULL" \
+        && [[$driver getInst] findITerm A] ne "NULL"} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm SCD] eq "NULL"} {
+        continue
+    }
+    set from [subtree [$driver getInst]]
+    set to [subtree $inst]
+    if {$from eq $to} {
+        continue
+    }
+    set clock [get_full_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+    dict lappend hops $clock [$inst getName]
+}
+puts "scan hops between clock subtrees, shift mode, hold slack (ns)"
+puts [format "%-10s %6s %10s %10s" domain hops slow fast]
+dict for {clock names} $hops {
+    set worst {}
+    foreach corner {slow fast} {
+        set slacks [lmap name $names {
+            set path [find_timing_paths -to [get_pins $name/SCD] -path_delay min -corner $corner]
+            if {![llength $path]} continue
+            get_property [lindex $path 0] slack
+        }]
+        if {[llength $slacks] < [llength $names]} {
+            lappend worst untimed
+        } else {
+            lappend worst [format "%+.3f" [tcl::mathfunc::min {*}$slacks]]
+        }
+    }
+    puts [format "%-10s %6d %10s %10s" $clock [llength $names] {*}$worst]
+}

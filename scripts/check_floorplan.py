@@ -13,6 +13,13 @@ KEEPOUT_UM = 350.0
 MACRO_ORIENTS = {"R0", "MX"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_PIN_LAYER = "TopMetal2"
+CHAIN_CLOCKS = {chain: "clk_lnka" for chain in range(0, 6)}
+CHAIN_CLOCKS.update({chain: "clk_lnkb" for chain in range(6, 12)})
+CHAIN_CLOCKS.update({chain: "clk_core" for chain in range(12, 15)})
+CHAIN_CLOCKS[15] = "clk_reg"
+# chains of one clock are as long as each other within this many flip-flops, or 1% of their mean
+CHAIN_BALANCE = 2
+REPEATER_PREFIXES = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
 
 
 def scan_chain(name):
@@ -47,6 +54,122 @@ def layers_below(tech, top_name):
             break
         below.add(layer.getName())
     return below
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_sinks(block, port):
+    """Instance name -> (clock, nearest clock gate or None) for every sink that the port's clock
+    network reaches through repeaters and clock gates; also the gates that have a gate behind them."""
+    sinks = {}
+    parents = set()
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        return sinks, parents
+    pending = [(bterm.getNet(), None)]
+    while pending:
+        net, gate = pending.pop()
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.findMTerm("GCLK") is not None:
+                if iterm.getMTerm().getName() == "CLK" and inst.findITerm("GCLK").getNet() is not None:
+                    if gate is not None:
+                        parents.add(gate)
+                    pending.append((inst.findITerm("GCLK").getNet(), inst.getName()))
+            elif master.getName().startswith(REPEATER_PREFIXES):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append((output.getNet(), gate))
+            elif inst.findITerm("SCD") is not None:
+                sinks[inst.getName()] = (port, gate)
+    return sinks, parents
+
+
+def trace_chain(block, chain):
+    """Scan flip-flops of a chain from its input to its output, or raises on a break."""
+    bterm = block.findBTerm(f"scan_out[{chain}]")
+    if bterm is None or bterm.getNet() is None:
+        raise RuntimeError(f"chain {chain} has no scan output")
+    net = bterm.getNet()
+    order = []
+    seen = set()
+    while True:
+        if any(other.getName() == f"scan_in[{chain}]" for other in net.getBTerms()):
+            break
+        source = driver(net)
+        if source is None or net.getName() in seen:
+            raise RuntimeError(f"chain {chain} breaks at net {net.getName()}")
+        seen.add(net.getName())
+        inst = source.getInst()
+        if inst.findITerm("SCD") is not None:
+            order.append(inst)
+            net = inst.findITerm("SCD").getNet()
+        elif inst.findITerm("A") is not None:
+            net = inst.findITerm("A").getNet()
+        else:
+            raise RuntimeError(f"chain {chain} passes through {inst.getName()}")
+        if net is None:
+            raise RuntimeError(f"chain {chain} breaks at {inst.getName()}")
+    order.reverse()
+    return order
+
+
+def check_chains(block, fail):
+    sinks = {}
+    parents = set()
+    for clock in set(CHAIN_CLOCKS.values()):
+        found, gates = clock_sinks(block, clock)
+        sinks.update(found)
+        parents |= gates
+    scan_flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None}
+    on_chain = {}
+    lengths = {}
+    runs = {}
+    for chain, clock in sorted(CHAIN_CLOCKS.items()):
+        try:
+            order = trace_chain(block, chain)
+        except RuntimeError as error:
+            fail("chains", str(error))
+            continue
+        lengths.setdefault(clock, {})[chain] = len(order)
+        previous = None
+        for inst in order:
+            name = inst.getName()
+            if name in on_chain:
+                fail("chains", f"{name} is on chains {on_chain[name]} and {chain}")
+            on_chain[name] = chain
+            owner = sinks.get(name)
+            if owner is None or owner[0] != clock:
+                fail("chains", f"{name} on chain {chain} is not clocked by {clock}")
+                continue
+            gate = owner[1]
+            # a gate with no other gate behind it keeps its flip-flops in one run on one chain
+            if gate is not None and gate not in parents and gate != previous:
+                runs.setdefault(gate, []).append(chain)
+            previous = gate
+    for name in sorted(scan_flops - set(on_chain)):
+        fail("chains", f"{name} is on no chain")
+    for gate, chains in sorted(runs.items()):
+        if len(chains) > 1:
+            fail("chains", f"the flip-flops behind {gate} form {len(chains)} runs on chains {sorted(set(chains))}")
+    for clock, by_chain in sorted(lengths.items()):
+        longest = max(by_chain.values())
+        shortest = min(by_chain.values())
+        mean = sum(by_chain.values()) / len(by_chain)
+        print(f"chains of {clock}: {len(by_chain)}, {shortest} to {longest} flip-flops")
+        if longest - shortest > max(CHAIN_BALANCE, 0.01 * mean):
+            fail("chains", f"chains of {clock} run from {shortest} to {longest} flip-flops")
+    gated = sum(1 for gate in runs)
+    print(f"scan flip-flops: {len(on_chain)} of {len(scan_flops)} on chains, "
+          f"{gated} clock gates each with its flip-flops in one run")
 
 
 def main(def_file, lef_files):
@@ -177,7 +300,10 @@ def main(def_file, lef_files):
                     fail("layers", f"net {net.getName()} on {shape.layer.getName()}")
                     break
 
-    checks = ["utilization", "keepout", "pins", "macros", "layers"]
+    # scan chains: whole, in their own domain, balanced, and a gate's flip-flops in one run
+    check_chains(block, fail)
+
+    checks = ["utilization", "keepout", "pins", "macros", "layers", "chains"]
     for check in checks:
         found = failures.get(check, [])
         print(f"{'FAIL' if found else 'pass'} {check}" + (f": {len(found)} faults" if found else ""))

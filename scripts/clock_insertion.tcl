@@ -69,12 +69,54 @@ proc judge {domain figure value limit} {
     return FAIL
 }
 
-# clocks: register and SRAM clock pins of each domain
+# The clock pins of registers and SRAMs that each clock port reaches through buffers, inverters
+# and clock gates, with the number of gates on the way. Every one must be timed below, and
+# every timed one reached, so that gated sinks cannot drop out of a domain's figures; a cell of
+# another kind on the way stops the walk, and the timed pins behind it then fail as unreached.
+proc clock_sinks {port} {
+    set sinks {}
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return $sinks
+    }
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending end] net gates
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+                    lappend pending [list [[$inst findITerm GCLK] getNet] [expr {$gates + 1}]]
+                }
+            } elseif {[$master isBlock] || [$master isSequential]} {
+                dict set sinks [$inst getName] $gates
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [list [$output getNet] $gates]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# clocks: register and SRAM clock pins of each domain, the registers also by the number of
+# clock gates ahead of them
 foreach {clock target} $insertion_targets {
+    set reached [clock_sinks $clock]
+    set timed {}
     set register_early {}
     set register_late {}
     set sram_early {}
     set sram_late {}
+    set gated {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         if {$clock ni [lmap pin_clock [get_property $pin clocks] {get_full_name $pin_clock}]} {
             continue
@@ -82,13 +124,26 @@ foreach {clock target} $insertion_targets {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
+        dict set timed [$inst getName] 1
         if {[[$inst getMaster] isBlock]} {
             lappend sram_early $early
             lappend sram_late $late
         } else {
             lappend register_early $early
             lappend register_late $late
+            set gates [expr {[dict exists $reached [$inst getName]] ? [dict get $reached [$inst getName]] : "?"}]
+            dict lappend gated $gates [list $early $late]
         }
+    }
+    set missing [lmap name [dict keys $reached] {
+        if {[dict exists $timed $name]} continue
+        set name
+    }]
+    if {[llength $missing]} {
+        lappend failures "$mode $corner $clock [llength $missing] clock pins on its network are not timed, such as [lindex $missing 0]"
+    }
+    if {[dict exists $gated ?]} {
+        lappend failures "$mode $corner $clock [llength [dict get $gated ?]] timed clock pins lie off its network from the port"
     }
     set all_early [concat $register_early $sram_early]
     set all_late [concat $register_late $sram_late]
@@ -107,7 +162,15 @@ foreach {clock target} $insertion_targets {
     if {[judge $clock skew $skew $skew_target] eq "FAIL"} {
         set verdict FAIL
     }
-    row $clock "register clock pins" $register_early $register_late - - -
+    foreach gates [lsort [dict keys $gated]] {
+        set pins [dict get $gated $gates]
+        switch -- $gates {
+            0 {set label "register clock pins, no clock gate"}
+            1 {set label "register clock pins behind 1 clock gate"}
+            default {set label "register clock pins behind $gates clock gates"}
+        }
+        row $clock $label [lmap pin $pins {lindex $pin 0}] [lmap pin $pins {lindex $pin 1}] - - -
+    }
     row $clock "SRAM clock pins" $sram_early $sram_late - - -
     row $clock "all clock pins" $all_early $all_late $skew - $verdict
 }
@@ -227,7 +290,9 @@ puts $table "mode        [dict get $mode_names $mode] ($::env(INSERTION_SDC))"
 puts $table "parasitics  $parasitics"
 puts $table ""
 puts $table "Arrivals are in ns, without OCV derates. Clock rows give the rising edge at the clock"
-puts $table "pins, from the clock port. Reset rows give the release (rising edge) at the reset pins."
+puts $table "pins, from the clock port, the registers also by the number of clock gates on their way."
+puts $table "Every clock pin that the port's network reaches is timed. Reset rows give the release"
+puts $table "(rising edge) at the reset pins."
 if {$mode eq "func"} {
     puts $table "Here a reset is timed from the clock port through the register that drives its tree,"
     puts $table "and the tree is its latest release less the clock arrival at that register."
