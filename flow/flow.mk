@@ -144,8 +144,8 @@ $(CTS_DEF): $(FLOW_DIR)/cts.key
 	$(call run_logged,cts,$(call pnr_run,flow/cts.tcl))
 	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
 
-$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl FORCE
-	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl)
+$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl flow/scale_spef.py FORCE
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl flow/scale_spef.py)
 
 $(ROUTE_DEF): $(FLOW_DIR)/route.key
 	$(call run_logged,route,$(call pnr_run,flow/route.tcl))

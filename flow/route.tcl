@@ -72,9 +72,20 @@ detailed_route -verbose 1
 # has been read back as SPEF
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(FLOW_DIR)/route.spef
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+
+# Sign-off reads the kit's nominal rules with their capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one. Read at nominal, the core's read address nets into link A's channel
+# met setup here and missed it by 0.17 ns at sign-off, so each corner reads its own scaled copy.
+proc read_extraction {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    set root [file rootname $spef]
+    puts [exec python3 flow/scale_spef.py $spef ${root}_slow.spef 1.12]
+    puts [exec python3 flow/scale_spef.py $spef ${root}_fast.spef 0.88]
+    read_spef -corner slow ${root}_slow.spef
+    read_spef -corner fast ${root}_fast.spef
+}
+read_extraction $rules $spef
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
@@ -102,9 +113,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1
 check_antennas -report_file $::env(FLOW_DIR)/route_antenna.rpt
 
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+read_extraction $rules $spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
