@@ -395,8 +395,16 @@ built. The hold cut on the asynchronous inputs is also removed, because it
 leaves the reset pins with no early arrival from their ports.
 
 For each clock the rising arrival is read at every register clock pin and
-every SRAM clock pin of its domain, from the clock port. The clock trees are
-the same in both modes, because the shift mode only opens the clock gates.
+every SRAM clock pin of its domain, from the clock port, behind the root and
+entry clock gates as well. The check also walks each clock network from its
+port through buffers, inverters and clock gates, and fails if a register or
+SRAM clock pin is reached but not timed, or timed but not reached. Each
+domain's register row is split by the number of clock gates ahead of the
+registers (in a link: the root part with none, the rest of the link behind
+the root gate, and the aligner entries behind two), so the entries' arrival
+and skew stand in a row of their own, and the domain's limits apply over all
+of its rows together. The clock trees are the same in both modes, because the
+shift mode only opens the clock gates.
 
 Each reset pin with a recovery check belongs to the tree that releases it.
 Its row gives the rising arrival at the reset pins, and the tree delay is the
@@ -567,6 +575,12 @@ cell area over the core less the 350 um keep-out, with fill, decap and
 antenna cells left out. Here it runs on the layout, and only its utilization
 line decides the step.
 
+The floorplan check also holds the scan chains. Every scan flip-flop must be
+on exactly one chain of its own clock, the chains of a clock must be within a
+few flip-flops of each other in length, and the flip-flops behind one entry
+clock gate must form one run on one chain. A copy of the placement DEF with
+the scan inputs of two entry flip-flops swapped failed it.
+
 The bound is the specification's 62% on a placed layout, as in CI, and 62.5%
 on a routed one. The die is sized at 62% of the routed area at RTL freeze
 (specification, Floorplan), and the aligner change after freeze, the reset
@@ -576,6 +590,9 @@ layout may end a few tenths over 62%. There the die area goal of the limits
 keeps growth from going unseen. The layout of run release2 (commit bfd1daf)
 is at 62.01% routed (3.347 of 5.398 mm2), as was release1's, which measured
 59.63% placed; with the 62% bound the routed figure failed the check.
+Release 2.0's layout (commit 5c2ce91) measures 60.64% placed and 64.06%
+routed, over the bound, at release 1.1's outline, and the miss stands in
+``signoff/pending`` with its cause.
 
 TopMetal2 spacing
 -----------------

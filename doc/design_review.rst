@@ -578,6 +578,29 @@ figures in the review were estimates from the typical Liberty and release
      - Shift-mode hold on the crossing hops at both corners; the scan shift
        simulation through every chain.
 
+On the layout of commit 5c2ce91 (runs gates4 and final4) the findings' tests
+gave:
+
+- P1: the entry gates sit where the clock tree builder balanced them, at
+  1.29 to 1.33 ns with subtrees of 0.68 to 0.76 ns (link A, placement
+  parasitics). ``make insertion`` over all 10,410 sinks of each link passes in
+  both modes at both corners: link A 2.147 ns and 0.386 ns of skew, link B
+  2.016 ns and 0.293 ns (``func``, slow corner, flow extraction), with the
+  7,520 entries of link A at 1.934 to 2.039 ns. Sign-off's hold, which covers
+  the write broadcast and the link input registers, passes at both corners.
+- P2: sign-off's power check reads 219.8 mW against 316.4 mW in release 1.1;
+  each aligner draws about 23.5 mW against 68.6 mW.
+- P3: each aligner synthesizes to 478,670 um2 against 456,563 um2 (4.8%
+  more), because release 1.1's tap multiplexer was already built of AND-OR
+  cells. The routed utilization is 64.06% against the bound of 62.5%, listed
+  in ``signoff/pending``.
+- P4: the unpacker and link testbench passes unchanged at every depth from 4
+  to 48.
+- P5: the route stage reports shift-mode hold on the hops between clock
+  subtrees at +0.414 ns slow and +0.139 ns fast (link A, 61 hops) and
+  +0.412 ns and +0.140 ns (link B, 67 hops), on the stage's scaled
+  extraction, and the scan shift simulation passes through all 16 chains.
+
 Findings on release 1.1
 -----------------------
 

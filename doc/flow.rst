@@ -785,6 +785,19 @@ extraction: the core's read address path into link B's channel
 sign-off. Note that timing sees an extraction only once it
 has been written as SPEF and read back, which both stages do.
 
+Those margins alone left the same path at -0.169 ns at sign-off while the
+stage read +0.15 ns. Sign-off extracts with the kit's nominal rules and reads
+their capacitance times 1.12 at the slow corner and 0.88 at the fast one, and
+on this path, 1.5 mm of wire from small drivers, the 12% is the whole
+difference. Both extractions of the routing stage are therefore written at
+nominal (``route.spef``) and copied with every ground and coupling
+capacitance scaled (``route_slow.spef`` by 1.12, ``route_fast.spef`` by 0.88,
+``flow/scale_spef.py``), and each corner reads its own copy. The stage then
+read -0.28 ns on the path before its last repair and +0.13 ns after it, and
+sign-off's slack and electrical checks pass. ``final.spef`` of the finishing
+stage stays nominal, so its timing report reads a little better than
+sign-off's.
+
 The stage's log ends with the shift-mode hold slack of the scan hops between
 clock subtrees (Placement, Scan chains), at both corners.
 

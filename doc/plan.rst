@@ -809,6 +809,17 @@ reset trees, the aligner change and the scan output gates, the released
 layout holds 108,556 placed cells (sign-off run release2). The two links hold
 54,998 of the synthesized cells at depth 48 (27,499 each, buffers aside).
 
+Release 2.0's aligner storage synthesizes to 88,083 cells and 1,883,534 um2
+at depth 48, against release 1.1's 84,971 cells and 1,836,418 um2. Each
+aligner grows from 15,206 cells and 456,563 um2 to 16,706 cells and
+478,670 um2 (4.8%), with 266 more flip-flops, 47 clock gates and about 1,060
+more write broadcast buffers, and its AND-OR multiplexer offsets nothing,
+because release 1.1's tap multiplexer was already built of AND-OR cells. The
+routed layout of run gates3 holds 116,353 cells (fill, decap and antenna
+cells and the SRAMs left out), 4% over the estimate. The depth stays 48,
+because the testbench's skew run gives link B lane 1 a tap of 46, which only
+a depth of 48 holds.
+
 Floorplan
 ---------
 

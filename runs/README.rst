@@ -199,6 +199,42 @@ of the core.
      - 0
      - 62.0
      - power1.rst
+   * - gates1
+     - release 2.0's RTL through release 1.1's flow, to the final database
+     - +0.33
+     - 0
+     - +0.17
+     - 0
+     - 0
+     - 64.9
+     - gates1.rst
+   * - gates2
+     - entry blocks and scan by gate, placement and clock trees
+     - not routed
+     - not routed
+     - not routed
+     - 1 to 6
+     - not routed
+     - 63.9
+     - gates1.rst
+   * - gates3
+     - fixed pins, tie cells, routing reserves, last repair; final database
+     - +0.15
+     - 0
+     - +0.25
+     - 0
+     - 0
+     - 63.9
+     - gates1.rst
+   * - gates4
+     - routing stage repairs on extraction scaled per corner as in sign-off
+     - +0.15
+     - 0
+     - +0.23
+     - 0
+     - 0
+     - 64.1
+     - gates1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -214,7 +250,8 @@ or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
 area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
 derisk, release1 to release5 and eco1 are sign-off's, on its own extraction, one corner at a
-time. The layout
+time. Those of gates1 to gates4 are the flow's final report at the slow corner, with routed
+area (gates2's at the clock tree stage) over the core less the keep-out. The layout
 picture of the routed design of release2 is ``edprx.png``. The sign-off
 figures of release2 are recorded in ``signoff.csv``, which the sign-off
 command's record check compares with each later run.
