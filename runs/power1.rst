@@ -151,77 +151,77 @@ split a unit's total into the check's groups.
      - 5.65
      - 0.77
      - 
-   * - link A lane 2 receiver
-     - 2,317
-     - 2.89
-     - 1.04
-     - 0.5 uW
-     - 3.93
-     - 2.94
-     - 0.99
-     - 
    * - link B lane 3 receiver
-     - 2,324
-     - 2.90
-     - 1.02
+     - 2,621
+     - 2.96
+     - 1.63
      - 0.5 uW
-     - 3.92
+     - 4.59
      - 2.99
-     - 0.93
+     - 1.60
+     - 
+   * - link A lane 2 receiver
+     - 2,601
+     - 2.95
+     - 1.28
+     - 0.5 uW
+     - 4.23
+     - 2.94
+     - 1.29
      - 
    * - link B lane 2 receiver
-     - 2,351
-     - 2.91
-     - 0.98
+     - 2,597
+     - 2.94
+     - 1.21
      - 0.5 uW
-     - 3.88
+     - 4.16
      - 2.90
-     - 0.98
+     - 1.26
      - 
    * - link A lane 1 receiver
-     - 2,270
-     - 2.88
-     - 0.96
+     - 2,542
+     - 2.94
+     - 1.16
      - 0.5 uW
-     - 3.84
+     - 4.10
      - 2.96
-     - 0.89
-     - 
-   * - link B lane 1 receiver
-     - 2,321
-     - 2.91
-     - 0.87
-     - 0.5 uW
-     - 3.78
-     - 2.86
-     - 0.92
-     - 
-   * - link B lane 0 receiver
-     - 2,355
-     - 2.91
-     - 0.84
-     - 0.5 uW
-     - 3.75
-     - 2.84
-     - 0.91
-     - 
-   * - link A lane 3 receiver
-     - 2,299
-     - 2.91
-     - 0.82
-     - 0.5 uW
-     - 3.73
-     - 2.84
-     - 0.88
+     - 1.14
      - 
    * - link A lane 0 receiver
-     - 2,294
-     - 2.89
-     - 0.83
+     - 2,660
+     - 2.97
+     - 1.01
      - 0.5 uW
-     - 3.72
+     - 3.98
      - 2.85
-     - 0.87
+     - 1.13
+     - 
+   * - link A lane 3 receiver
+     - 2,618
+     - 2.97
+     - 1.00
+     - 0.5 uW
+     - 3.97
+     - 2.84
+     - 1.13
+     - 
+   * - link B lane 1 receiver
+     - 2,535
+     - 2.95
+     - 0.99
+     - 0.5 uW
+     - 3.93
+     - 2.86
+     - 1.07
+     - 
+   * - link B lane 0 receiver
+     - 2,592
+     - 2.95
+     - 0.97
+     - 0.5 uW
+     - 3.92
+     - 2.84
+     - 1.08
      - 
    * - link A buffer writer
      - 1,461
@@ -240,24 +240,6 @@ split a unit's total into the check's groups.
      - 2.39
      - 1.65
      - 0.74
-     - 
-   * - link B control and status
-     - 1,654
-     - 1.12
-     - 1.10
-     - 0.3 uW
-     - 2.22
-     - 0.94
-     - 1.28
-     - 
-   * - link A control and status
-     - 1,909
-     - 1.22
-     - 0.80
-     - 0.3 uW
-     - 2.02
-     - 0.96
-     - 1.07
      - 
    * - port buffers
      - 1,445
@@ -294,6 +276,24 @@ split a unit's total into the check's groups.
      - 0.98
      - 0.96
      - 0.02
+     - 
+   * - link A control and status
+     - 668
+     - 0.96
+     - 0.01
+     - 0.2 uW
+     - 0.97
+     - 0.96
+     - 0.01
+     - 
+   * - link B control and status
+     - 660
+     - 0.94
+     - 0.01
+     - 0.2 uW
+     - 0.96
+     - 0.94
+     - 0.01
      - 
    * - clock network, clk_reg
      - 76
@@ -387,8 +387,9 @@ cycle, not the work done.
 7. The output stage, 7.7 mW. 981 of its 984 flip-flops are load-enable
    flip-flops, most of them the output FIFO of four beats, clocked in every
    core cycle.
-8. The eight lane receivers, 3.7 to 3.9 mW each, and the two unpackers,
-   6.4 and 6.5 mW. Their data change in nearly every link cycle.
+8. The eight lane receivers, 3.9 to 4.6 mW each with the repair buffers that
+   their outputs drive, and the two unpackers, 6.4 and 6.5 mW. Their data
+   change in nearly every link cycle.
 
 Items 1 and 2 are the aligner storage change of release 2.0 (specification,
 Lane aligner). Items 4, 5 and 7 share one cause: the word FIFO and the output

@@ -36,30 +36,27 @@ def unit_of(name):
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("run", help="folder of a sign-off run that holds the power check")
-    parser.add_argument("cells", help="table of scripts/power_cells.tcl on the same layout")
-    args = parser.parse_args()
-    args.instances = f"{args.run}/power/instances.tsv"
-    args.clocks = f"{args.run}/power/clocks.log"
-    report = json.load(open(f"{args.run}/report.json"))
-    args.total = report["checks"]["power"]["figures"]["power_mw"]["value"]
+def summarize(run, cells_table):
+    """Sums a run's power check by unit and group; returns the units, the totals and the sinks."""
+    instances = f"{run}/power/instances.tsv"
+    clocks = f"{run}/power/clocks.log"
+    report = json.load(open(f"{run}/report.json"))
+    check_total = report["checks"]["power"]["figures"]["power_mw"]["value"]
 
     groups = {}
     sinks = {}
-    for line in open(args.clocks):
+    for line in open(clocks):
         fields = line.split()
         if len(fields) == 3 and fields[0] == "GROUP":
             groups[fields[2]] = fields[1]
         elif len(fields) == 4 and fields[0] == "CLOCK":
             sinks[fields[1]] = int(fields[3])
     if not groups:
-        sys.exit("no GROUP lines in " + args.clocks)
+        sys.exit("no GROUP lines in " + clocks)
 
     domain = {}
     source = {}
-    for line in open(args.cells):
+    for line in open(cells_table):
         # the database escapes the brackets of flattened names, the power table does not
         kind, name, other = line.replace("\\", "").rstrip("\n").split("\t")
         if kind == "added":
@@ -70,7 +67,7 @@ def main():
     table = collections.defaultdict(lambda: collections.Counter())
     totals = collections.Counter()
     count = 0
-    for row in csv.DictReader(open(args.instances), delimiter="\t"):
+    for row in csv.DictReader(open(instances), delimiter="\t"):
         name = row["instance"]
         if row["cell"].startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
             continue
@@ -84,7 +81,7 @@ def main():
         if group == "clock":
             key = domain.get(name)
             if key is None:
-                sys.exit(f"clock cell {name} has no domain in {args.cells}")
+                sys.exit(f"clock cell {name} has no domain in {cells_table}")
             unit = f"clock network, {key}"
         else:
             unit = unit_of(name)
@@ -96,7 +93,7 @@ def main():
             if unit is None:
                 start = source.get(name)
                 if start is None:
-                    sys.exit(f"{name} belongs to no unit and has no source in {args.cells}")
+                    sys.exit(f"{name} belongs to no unit and has no source in {cells_table}")
                 if start == "tie":
                     unit = "tie-off buffers"
                 elif start.startswith("port:scan_"):
@@ -117,33 +114,59 @@ def main():
             totals[key] += value * 1e3
         count += 1
 
-    if abs(totals["total"] - args.total) > 0.05:
-        sys.exit(f"instances sum to {totals['total']:.2f} mW against the check's {args.total:.2f} mW")
+    if abs(totals["total"] - check_total) > 0.05:
+        sys.exit(f"{run}: instances sum to {totals['total']:.2f} mW against the check's {check_total:.2f} mW")
+    return table, totals, sinks, count, check_total
 
+
+def rows(header, lines):
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
+    for line in [header] + lines:
+        print("   * - " + "\n     - ".join(line))
+    print()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", help="folder of a sign-off run that holds the power check")
+    parser.add_argument("cells", help="table of scripts/power_cells.tcl on the same layout")
+    parser.add_argument("--before", nargs=2, metavar=("RUN", "CELLS"),
+                        help="an earlier run and its cell table, to print the change by unit and group")
+    args = parser.parse_args()
+    table, totals, sinks, count, check_total = summarize(args.run, args.cells)
+
+    if args.before:
+        old_table, old_totals, _, _, old_total = summarize(*args.before)
+        units = sorted(set(table) | set(old_table), key=lambda unit: -max(table[unit]["total"], old_table[unit]["total"]))
+        lines = []
+        for unit in units:
+            old, new = old_table[unit]["total"], table[unit]["total"]
+            lines.append([unit, f"{old:.2f}", f"{new:.2f}", f"{new - old:+.2f}"])
+        rows(["Unit", "Before (mW)", "After (mW)", "Change"], lines)
+        lines = [[key, f"{old_totals[key]:.2f}", f"{totals[key]:.2f}", f"{totals[key] - old_totals[key]:+.2f}"]
+                 for key in ("clock", "sequential", "combinational", "macro", "internal", "switching", "total")]
+        rows(["Group", "Before (mW)", "After (mW)", "Change"], lines)
+        print(f"{old_total:.2f} mW before, {check_total:.2f} mW after, in the power checks")
+        return
+
     header = ["Unit", "Cells", "Internal", "Switching", "Leakage", "Total", "Sequential", "Combinational", "Macro"]
-    print("   * - " + "\n     - ".join(header))
+    lines = []
     for unit, entry in sorted(table.items(), key=lambda item: -item[1]["total"]):
         cells = [unit, f"{entry['cells']:,}"]
         cells += [f"{entry[key]:.2f}" for key in ("internal", "switching")]
         cells += [f"{entry['leakage'] * 1e3:.1f} uW", f"{entry['total']:.2f}"]
         cells += [f"{entry[key]:.2f}" if entry[key] else "" for key in ("sequential", "combinational", "macro")]
-        print("   * - " + "\n     - ".join(cells))
-    print()
-    print(".. list-table::")
-    print("   :header-rows: 1")
-    print()
-    print("   * - Group\n     - mW")
-    for key in ("clock", "sequential", "combinational", "macro", "internal", "switching"):
-        print(f"   * - {key}\n     - {totals[key]:.2f}")
-    print(f"   * - leakage\n     - {totals['leakage'] * 1e3:.1f} uW")
-    print(f"   * - total\n     - {totals['total']:.2f}")
-    print()
+        lines.append(cells)
+    rows(header, lines)
+    lines = [[key, f"{totals[key]:.2f}"] for key in ("clock", "sequential", "combinational", "macro", "internal", "switching")]
+    lines.append(["leakage", f"{totals['leakage'] * 1e3:.1f} uW"])
+    lines.append(["total", f"{totals['total']:.2f}"])
+    rows(["Group", "mW"], lines)
     for clock, number in sorted(sinks.items()):
         print(f"{clock}: {number} sinks")
-    print(f"{count} instances, {args.total:.2f} mW in the power check")
+    print(f"{count} instances, {check_total:.2f} mW in the power check")
 
 
 if __name__ == "__main__":
