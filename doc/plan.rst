@@ -815,8 +815,8 @@ aligner grows from 15,206 cells and 456,563 um2 to 16,706 cells and
 478,670 um2 (4.8%), with 266 more flip-flops, 47 clock gates and about 1,060
 more write broadcast buffers, and its AND-OR multiplexer offsets nothing,
 because release 1.1's tap multiplexer was already built of AND-OR cells. The
-routed layout of run gates3 holds 116,353 cells (fill, decap and antenna
-cells and the SRAMs left out), 4% over the estimate. The depth stays 48,
+routed layout of run gates4 holds 117,288 cells (fill, decap and antenna
+cells and the SRAMs left out), 5% over the estimate. The depth stays 48,
 because the testbench's skew run gives link B lane 1 a tap of 46, which only
 a depth of 48 holds.
 

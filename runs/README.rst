@@ -235,6 +235,15 @@ of the core.
      - 0
      - 64.1
      - gates1.rst
+   * - final4
+     - release 2.0's layout, whole sign-off (record check fails), own checks
+     - +0.112
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 64.1
+     - final4.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -249,7 +258,7 @@ The figures of cts1 to route1 come from the flow's own estimates on placement
 or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
 area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
-derisk, release1 to release5 and eco1 are sign-off's, on its own extraction, one corner at a
+derisk, release1 to release5, eco1 and final4 are sign-off's, on its own extraction, one corner at a
 time. Those of gates1 to gates4 are the flow's final report at the slow corner, with routed
 area (gates2's at the clock tree stage) over the core less the keep-out. The layout
 picture of the routed design of release2 is ``edprx.png``. The sign-off

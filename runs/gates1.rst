@@ -176,6 +176,13 @@ on the scaled extraction. The repairs took the routed utilization from 63.86% to
 64.06%. The whole sign-off run on this layout is recorded in
 runs/final4.rst.
 
+The placed layout of run gates3, drawn by ``make picture`` from the placement
+DEF (``flow/picture.tcl``) and copied here, shows the two entry grids in the
+centre column above the lane receivers, with the SRAM stacks on either side:
+
+.. image:: entries.png
+   :width: 480
+
 Margins left thin: the core's shift-mode reset tree at 2.897 ns against
 3.0 ns, the core's skew at 0.570 ns against 0.6 ns, and sign-off hold at a
 link B input register at +0.084 ns.
