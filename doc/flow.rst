@@ -540,6 +540,15 @@ at up to four times their length, and the router's repair step warned that
 switching neighbours could pull them by up to 0.75 of the supply. With the
 macro-free paths the warning is gone (runs/outline.rst).
 
+Two neighbouring cells on such a path must be joinable by one bend that crosses
+no macro upright; otherwise the router takes their wire round the stack. In run
+final4 a core tree leg from a repeater in link B's first channel to one below
+bank 0, with the path's corner beside the stack between them, was routed over
+682 um for a span of 200 um. A corner of the path that lies between two such
+neighbours therefore gets a repeater of its own: the first corner that leaves
+both sides joinable, or else each corner between them. Run trees2 placed two
+such repeaters, and that net was routed straight (runs/trees1.rst).
+
 Each reset port's wire to its synchronizer and bypass multiplexers is built
 the same way, with a buffer at the pin: in scan shift the port drives the
 domain through the multiplexers, so that wire is part of the tree's insertion.
@@ -563,6 +572,17 @@ one cluster: after the cluster pads, the routing stage gives each reset pin
 that releases more than 0.45 ns (``RESET_PIN_WINDOW``) before its tree's
 latest pin its own delay cells. Run release1 missed link B's root tree skew
 by 4 ps for want of this (runs/release1.rst).
+
+The core's tree shares the core clock's insertion budget of 3.0 ns, and in
+scan shift it runs from the reset port through the bypass multiplexer. On the
+extracted wires with the kit's cut resistances (Routing) it took 3.076 ns there
+in run trees2, its ``sg13g2_buf_8`` repeaters 0.14 to 0.28 ns a stage at the
+slow corner. The routing stage therefore makes every ``sg13g2_buf_8`` of the
+trees named in ``RESET_STRONG_TREES`` (``clk_core``), repeaters and cluster
+buffers of the tree and of its port's wire, a ``sg13g2_buf_16`` before it pads
+the clusters, and routes them again; run trees3 took 228 buffers so, and the
+tree then read 2.967 ns. The link and register trees stay within 1.6 ns of
+their 2.7 ns budgets and keep theirs.
 
 Both stages hold the trees to the targets. The clock tree stage stops when a
 tree's latest release, from the bypass multiplexer's output, exceeds its
@@ -706,6 +726,19 @@ target. With the cap, the read ports (core clock) keep leads of 0.25 to
 than the domain's floor allows, keep 0.17 to 0.25 ns. The write ports' input
 hold is then met by the hold repair with delay cells rather than by the lead.
 
+The cap is measured on placement parasitics, and routing moved the domain's
+spread by about 0.2 ns: in run final4 the core clock's read ports of the two
+marker banks took the clock at 1.394 and 1.419 ns at sign-off and the latest
+read channel register at 2.013 ns, 0.618 ns apart. The routing stage therefore
+reads every domain once more on the extracted wires of its first detailed
+route, at the slow corner without derates as the insertion check does, and an
+SRAM clock pin that leads its domain's latest register by more than the skew
+limit less 0.05 ns (``CLOCK_SKEW_LIMIT``, ``CLOCK_TRIM_MARGIN``) gets a
+``sg13g2_buf_1`` ahead of it, up to four rounds. The marker banks' read paths
+had 0.83 ns of setup slack, and the hold of the ports' inputs is repaired after
+with the rest. In run trees3 six read ports took eight buffers, and the core
+clock's skew read 0.548 ns on the flow's scaled extraction.
+
 Hanging the SRAM clock pins on an earlier net of the tree, which was tried
 first, breaks the fanout limit of 8, because every net of the tree already
 drives eight pins.
@@ -797,6 +830,18 @@ read -0.28 ns on the path before its last repair and +0.13 ns after it, and
 sign-off's slack and electrical checks pass. ``final.spef`` of the finishing
 stage stays nominal, so its timing report reads a little better than
 sign-off's.
+
+Both extractions take the resistance of each via from the database, and the
+platform's RC settings, which the stage sources for its estimates, set Via1 to
+Via4 at 2 ohm and the top vias at a tenth of the kit's technology LEF
+(``flow/kit_cuts.tcl``). Sign-off extracts with the LEF's cuts. On the layout
+of run final4 a core clock leaf net read 15.5 ohm in the stage's extraction and
+69.8 ohm in sign-off's, and the core clock's skew 0.559 ns against sign-off's
+0.618 ns. The stage and the finishing stage therefore set each cut layer's
+resistance from the LEF before they extract: on the same layout the flow then
+read 69.5 ohm and 0.609 ns, and the core's shift-mode reset tree 3.013 ns
+against sign-off's 3.018 ns. With the cuts counted, setup read -0.28 ns before
+the last repair in run trees3 and +0.13 ns after it.
 
 The stage's log ends with the shift-mode hold slack of the scan hops between
 clock subtrees (Placement, Scan chains), at both corners.

@@ -183,17 +183,22 @@ proc connect_through {prefix net from item} {
     set path [macro_free_path $x0 $y0 $x1 $y1]
     set legs {}
     set length 0
+    set corners {}
     foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
         if {$xb eq ""} {
             break
+        }
+        if {$length > 0} {
+            lappend corners [list $length $xa $ya]
         }
         lappend legs [list $xa $ya $xb $yb]
         incr length [expr {abs($xb - $xa) + abs($yb - $ya)}]
     }
     set count [expr {int(ceil($length / double($segment))) - 1}]
-    set cells {}
+    set stops [list [list 0 $x0 $y0]]
     for {set step 1} {$step <= $count} {incr step} {
         set along [expr {$step * $length / double($count + 1)}]
+        set distance $along
         foreach leg $legs {
             lassign $leg xa ya xb yb
             set span [expr {abs($xb - $xa) + abs($yb - $ya)}]
@@ -204,7 +209,44 @@ proc connect_through {prefix net from item} {
             }
             set along [expr {$along - $span}]
         }
-        lassign [free_point $x $y] x y
+        lappend stops [list $distance {*}[free_point $x $y]]
+    }
+    lappend stops [list $length $x1 $y1]
+
+    # Two neighbours on the path must be joined by one bend that crosses no macro upright, or
+    # the router takes the wire round the stack: in run final4 a leg of the core reset tree
+    # from a link B channel to below bank 0 took 682 um for 200 um. A corner of the path
+    # between such neighbours gets a repeater of its own, the first that leaves both sides
+    # joinable, or else each of them.
+    set placed [list [lindex $stops 0]]
+    foreach stop [lrange $stops 1 end] {
+        set last [lindex $placed end]
+        if {![joinable $last $stop]} {
+            set between [lmap corner $corners {
+                if {[lindex $corner 0] <= [lindex $last 0] || [lindex $corner 0] >= [lindex $stop 0]} continue
+                set corner
+            }]
+            set chosen ""
+            foreach corner $between {
+                if {[joinable $last $corner] && [joinable $corner $stop]} {
+                    set chosen [list $corner]
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                set chosen $between
+            }
+            foreach corner $chosen {
+                lappend placed [concat $corner corner]
+                incr ::corner_repeaters
+            }
+        }
+        lappend placed $stop
+    }
+
+    set cells {}
+    foreach stop [lrange $placed 1 end-1] {
+        lassign $stop distance x y
         set name ${prefix}_repeater_[incr ::repeater_count]
         set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
         [$repeater findITerm A] connect $net
@@ -216,6 +258,14 @@ proc connect_through {prefix net from item} {
     }
     $iterm connect $net
     return $cells
+}
+
+# two points are joinable when one of the two single-bend wires between them has no upright
+# leg over a macro
+proc joinable {a b} {
+    lassign [lrange $a 1 2] xa ya
+    lassign [lrange $b 1 2] xb yb
+    expr {[over_macro $xb $ya $xb $yb] == 0 || [over_macro $xa $ya $xa $yb] == 0}
 }
 
 proc split_parts {items parts} {
@@ -448,6 +498,7 @@ set reset_trees {}
 set repeater_count 0
 set buffer_count 0
 set crossing_paths 0
+set corner_repeaters 0
 set segment [expr {round(350.0 * [$block getDbUnitsPerMicron])}]
 dict for {name root} $roots {
     set leaves {0 {} 1 {}}
@@ -547,7 +598,7 @@ foreach port {rst_core_n rst_lnka_n rst_lnkb_n rst_reg_n} {
     build_tree reset_port_$port $root $loads
     puts "reset_port_$port: [llength $loads] loads, [llength $repeaters] buffers removed"
 }
-puts "reset trees: $crossing_paths wires cross a macro for want of a free path"
+puts "reset trees: $crossing_paths wires cross a macro for want of a free path, $corner_repeaters repeaters at path corners"
 global_connect
 detailed_placement
 

@@ -26,6 +26,8 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 # timing sees the extraction only once it has been read back as SPEF, and reads unloaded
 # wires otherwise
+source flow/kit_cuts.tcl
+kit_cut_resistances $::env(TECH_LEF)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef

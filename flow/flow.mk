@@ -57,12 +57,18 @@ export RESET_SKEW_WINDOW ?= 0.45
 export RESET_ECO_WINDOW ?= 0.25
 export RESET_PIN_WINDOW ?= 0.45
 export RESET_SKEW_LIMIT := 0.6
+# reset trees whose buffers the routing stage makes the strongest, by clock
+export RESET_STRONG_TREES ?= clk_core
 export HOLD_MARGIN ?= 0.1
 
 # routing: global route reserve by layer, setup slack kept in hand on the extracted wires,
 # and fill without decap cells
 export ROUTE_ADJUSTMENTS ?= Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0
 export SETUP_MARGIN ?= 0.4
+# skew limit of the specification over every clock pin of a domain, and the margin that the
+# routing stage keeps below it at SRAM clock pins
+export CLOCK_SKEW_LIMIT := 0.6
+export CLOCK_TRIM_MARGIN ?= 0.05
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
@@ -144,16 +150,16 @@ $(CTS_DEF): $(FLOW_DIR)/cts.key
 	$(call run_logged,cts,$(call pnr_run,flow/cts.tcl))
 	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
 
-$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl flow/scale_spef.py FORCE
-	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl flow/scale_spef.py)
+$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py FORCE
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(CLOCK_SKEW_LIMIT) $(CLOCK_TRIM_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT) $(RESET_STRONG_TREES),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py)
 
 $(ROUTE_DEF): $(FLOW_DIR)/route.key
 	$(call run_logged,route,$(call pnr_run,flow/route.tcl))
 	@grep -A9 GRT-0096 $(FLOW_LOGS)/route.log | head -10
 	@grep -E "^worst slack|^tns" $(FLOW_LOGS)/route.log | tail -3
 
-$(FLOW_DIR)/final.key: $(ROUTE_DEF) flow/finish.tcl FORCE
-	$(call write_key,$(PNR_VERSION) $(FILL_CELLS),$(FLOW_DIR)/route.key flow/finish.tcl)
+$(FLOW_DIR)/final.key: $(ROUTE_DEF) flow/finish.tcl flow/kit_cuts.tcl FORCE
+	$(call write_key,$(PNR_VERSION) $(FILL_CELLS),$(FLOW_DIR)/route.key flow/finish.tcl flow/kit_cuts.tcl)
 
 $(FINAL_DEF): $(FLOW_DIR)/final.key
 	$(call run_logged,final,$(call pnr_run,flow/finish.tcl))

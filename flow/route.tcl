@@ -21,6 +21,8 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/kit_cuts.tcl
+kit_cut_resistances $::env(TECH_LEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # global routing on Metal2 to Metal5, with Metal1 for pin access only; the lower layers keep
@@ -89,6 +91,97 @@ read_extraction $rules $spef
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+
+# An SRAM clock pin that leads its domain's latest register by more than the skew limit less
+# a margin gets buffers ahead of it, one at a time, timed on the extracted wires at the slow
+# corner without the derates, as the specification's insertion check reads them. The clock tree
+# stage balances on placement's estimate: on the layout of run final4 the read ports of the two
+# marker banks took the core clock at 1.394 and 1.419 ns and the latest read channel register at
+# 2.013 ns, 0.618 ns apart against the limit of 0.6 ns, while the marker banks' read paths had
+# 0.83 ns of setup slack. Their input hold is repaired below with the rest.
+proc clock_arrivals {clock} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {$clock ni [lmap pin_clock [get_property $pin clocks] {get_full_name $pin_clock}]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend macros [list [get_full_name $pin] $arrival]
+        } else {
+            lappend registers $arrival
+        }
+    }
+    list [tcl::mathfunc::max {*}$registers] $macros
+}
+proc delay_clock_pin {name} {
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set buffer_name clock_trim_[incr ::clock_trim_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $buffer_name]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+set clock_trim_count 0
+unset_timing_derate
+foreach clock {clk_core clk_lnka clk_lnkb clk_reg} {
+    for {set round 1} {$round <= 4} {incr round} {
+        lassign [clock_arrivals $clock] latest macros
+        set floor [expr {$latest - $::env(CLOCK_SKEW_LIMIT) + $::env(CLOCK_TRIM_MARGIN)}]
+        set early [lmap macro $macros {
+            if {[lindex $macro 1] >= $floor} continue
+            set macro
+        }]
+        foreach macro $early {
+            puts [format "%s round %d: %s at %.3f ns, latest register %.3f ns" $clock $round {*}$macro $latest]
+            delay_clock_pin [lindex $macro 0]
+        }
+        if {![llength $early]} {
+            break
+        }
+    }
+}
+source constraints/boundary.tcl
+puts "clock trim: $clock_trim_count buffers ahead of SRAM clock pins"
+
+# The core's reset tree shares the core clock's insertion budget of 3.0 ns, and in shift mode
+# it runs from the reset port through the bypass multiplexer; on the extracted wires with the
+# kit's cut resistances it took 3.076 ns there, its repeaters 0.14 to 0.28 ns a stage at the
+# slow corner. The trees named in RESET_STRONG_TREES take the kit's strongest buffer for their
+# repeaters and cluster buffers, before the clusters are padded below; the link and register
+# trees stay within 1.6 ns of their 2.7 ns budgets and keep theirs.
+set strong_patterns {}
+foreach clock $::env(RESET_STRONG_TREES) {
+    set port [dict get {clk_core rst_core_n clk_lnka rst_lnka_n clk_lnkb rst_lnkb_n clk_reg rst_reg_n} $clock]
+    lappend strong_patterns reset_tree_${clock}_* reset_port_${port}_*
+}
+set strong_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        continue
+    }
+    foreach pattern $strong_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+            $inst setDoNotTouch $kept
+            incr strong_count
+            break
+        }
+    }
+}
+puts "reset trees: $strong_count buffers of $::env(RESET_STRONG_TREES) now the strongest buffer"
 
 # the reset trees' clusters are padded again on the extracted wires, which are faster than
 # placement's estimate on the long branches
