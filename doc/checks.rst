@@ -683,7 +683,10 @@ through buffers, delay cells and the scan bypass multiplexers, leaving out
 nets that a tie cell holds high. A net fails when its routed wire is longer
 than twice its pins' half perimeter plus 100 um, which is a detour. The
 report lists the 15 largest reset nets with their driver, wire, span,
-capacitance, coupled capacitance and largest neighbour, and the totals.
+capacitance, coupled capacitance and largest neighbour, then every other net
+that detours, and the totals. Before the detoured nets were listed, run trees3
+counted two and showed one, since the other's load was not among the 15
+largest.
 
 The check answers the router's warning that switching neighbours could pull
 reset nets far from the supply: every net that the warning counted was a

@@ -99,7 +99,10 @@ set report [open $::env(RESET_WIRES_REPORT) w]
 puts $report "[file tail $::env(RESET_WIRES_DEF)], couplings from [file tail $::env(RESET_WIRES_SPEF)]; wire and span in um"
 set layout "%-44s %-20s %7s %7s %7s %7s  %s"
 puts $report [format $layout net driver "wire" "span" "C (fF)" "Cc (fF)" "largest neighbour (fF)"]
-foreach row [lrange [lsort -real -decreasing -index 4 $rows] 0 14] {
+# the 15 largest loads, then every other net that detours
+set sorted [lsort -real -decreasing -index 4 $rows]
+set listed [concat [lrange $sorted 0 14] [lsearch -all -inline -index 8 [lrange $sorted 15 end] 1]]
+foreach row $listed {
     lassign $row name cell length span capacitance coupling neighbour most detour
     puts $report [format $layout $name $cell [format %.0f $length] [format %.0f $span] [format %.1f $capacitance] \
         [format %.1f $coupling] "$neighbour [format %.1f $most][expr {$detour ? "  DETOUR" : ""}]"]
