@@ -244,6 +244,42 @@ of the core.
      - 0
      - 64.1
      - final4.rst
+   * - trees1
+     - kit cut resistances, buf_16 repeaters, SRAM clock pin buffers; stopped at global route
+     - not routed
+     - not routed
+     - not routed
+     - 1 track
+     - not routed
+     - not routed
+     - trees1.rst
+   * - trees2
+     - corner repeaters, kit cut resistances, SRAM clock pin buffers
+     - +0.13
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 64.1
+     - trees1.rst
+   * - trees3
+     - trees2 with the core reset tree strong at routing (kept)
+     - +0.13
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 64.2
+     - trees1.rst
+   * - trees4
+     - trees3 with global routing without timing weights (not kept)
+     - +0.13
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - not read
+     - trees1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -259,7 +295,7 @@ or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
 area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
 derisk, release1 to release5, eco1 and final4 are sign-off's, on its own extraction, one corner at a
-time. Those of gates1 to gates4 are the flow's final report at the slow corner, with routed
+time. Those of gates1 to gates4 and trees1 to trees4 are the flow's final report at the slow corner, with routed
 area (gates2's at the clock tree stage) over the core less the keep-out. The layout
 picture of the routed design of release2 is ``edprx.png``. The sign-off
 figures of release2 are recorded in ``signoff.csv``, which the sign-off
