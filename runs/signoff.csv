@@ -50,9 +50,9 @@ edprx,bench_bs_zero_a3_first_cycles_wrong,171
 edprx,bench_bs_zero_a3_first_first_exact_frame,2
 edprx,bench_bs_zero_a3_first_lines_wrong,4
 edprx,bench_bs_zero_a3_first_restarts,1
-edprx,bench_bs_zero_b0_middle_cycles_wrong,162
+edprx,bench_bs_zero_b0_middle_cycles_wrong,154
 edprx,bench_bs_zero_b0_middle_first_exact_frame,1
-edprx,bench_bs_zero_b0_middle_lines_wrong,4
+edprx,bench_bs_zero_b0_middle_lines_wrong,3
 edprx,bench_bs_zero_b0_middle_restarts,1
 edprx,bench_bs_zero_b1_middle_cycles_wrong,164
 edprx,bench_bs_zero_b1_middle_first_exact_frame,1
@@ -66,21 +66,21 @@ edprx,bench_bs_zero_b3_blank_cycles_wrong,0
 edprx,bench_bs_zero_b3_blank_first_exact_frame,1
 edprx,bench_bs_zero_b3_blank_lines_wrong,0
 edprx,bench_bs_zero_b3_blank_restarts,1
-edprx,bench_cycles,7802
+edprx,bench_cycles,7949
 edprx,bench_frame_period_bound_cycles,132
 edprx,bench_frame_period_min_cycles,3519.8
 edprx,bench_overflows_a,262
 edprx,bench_pixel_rate_mps,947.9
-edprx,cell_area_um2,2.46179e+06
+edprx,cell_area_um2,2.57838e+06
 edprx,core_area_um2,5.51277e+06
 edprx,die_area_um2,5.61427e+06
-edprx,excepted_endpoints,6368
+edprx,excepted_endpoints,7268
 edprx,exceptions,12
-edprx,hold_slack_ns,0.100001
+edprx,hold_slack_ns,0.124272
 edprx,max_delays_ns,6
 edprx,period_ns,6.25
-edprx,power_mw,317.471
-edprx,setup_slack_ns,0.374839
-edprx,synth_cells,84747
-edprx,timed_endpoints,110574
-edprx,wire_length_um,6.75152e+06
+edprx,power_mw,219.039
+edprx,setup_slack_ns,0.126773
+edprx,synth_cells,88083
+edprx,timed_endpoints,113436
+edprx,wire_length_um,9.80254e+06
