@@ -816,7 +816,8 @@ aligner grows from 15,206 cells and 456,563 um2 to 16,706 cells and
 more write broadcast buffers, and its AND-OR multiplexer offsets nothing,
 because release 1.1's tap multiplexer was already built of AND-OR cells. The
 routed layout of run gates4 holds 117,288 cells (fill, decap and antenna
-cells and the SRAMs left out), 5% over the estimate. The depth stays 48,
+cells and the SRAMs left out), 5% over the estimate, and release 2.0's, of
+run release6, 116,939 by sign-off's count (4.4% over). The depth stays 48,
 because the testbench's skew run gives link B lane 1 a tap of 46, which only
 a depth of 48 holds.
 

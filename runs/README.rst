@@ -280,6 +280,15 @@ of the core.
      - 0
      - not read
      - trees1.rst
+   * - release6
+     - release 2.0 from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
+     - +0.127
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 64.2
+     - release6.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -294,9 +303,9 @@ The figures of cts1 to route1 come from the flow's own estimates on placement
 or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
 area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
-derisk, release1 to release5, eco1 and final4 are sign-off's, on its own extraction, one corner at a
+derisk, release1 to release6, eco1 and final4 are sign-off's, on its own extraction, one corner at a
 time. Those of gates1 to gates4 and trees1 to trees4 are the flow's final report at the slow corner, with routed
 area (gates2's at the clock tree stage) over the core less the keep-out. The layout
-picture of the routed design of release2 is ``edprx.png``. The sign-off
-figures of release2 are recorded in ``signoff.csv``, which the sign-off
+picture of the routed design of release6 is ``edprx.png``. The sign-off
+figures of release6 are recorded in ``signoff.csv``, which the sign-off
 command's record check compares with each later run.
