@@ -578,28 +578,33 @@ figures in the review were estimates from the typical Liberty and release
      - Shift-mode hold on the crossing hops at both corners; the scan shift
        simulation through every chain.
 
-On the layout of commit 5c2ce91 (runs gates4 and final4) the findings' tests
-gave:
+On release 2.0's layout, commit 532c160 (run release6, from a clean
+checkout, with runs gates1 to gates4 and trees1 to trees4 before it), the
+findings' tests gave:
 
 - P1: the entry gates sit where the clock tree builder balanced them, at
   1.29 to 1.33 ns with subtrees of 0.68 to 0.76 ns (link A, placement
   parasitics). ``make insertion`` over all 10,410 sinks of each link passes in
-  both modes at both corners: link A 2.147 ns and 0.386 ns of skew, link B
-  2.016 ns and 0.293 ns (``func``, slow corner, flow extraction), with the
-  7,520 entries of link A at 1.934 to 2.039 ns. Sign-off's hold, which covers
-  the write broadcast and the link input registers, passes at both corners.
-- P2: sign-off's power check reads 219.8 mW against 316.4 mW in release 1.1;
-  each aligner draws about 23.5 mW against 68.6 mW.
+  both modes at both corners on sign-off's parasitics: link A 2.240 ns and
+  0.350 ns of skew, link B 2.204 ns and 0.302 ns (slow corner), 0.993 and
+  0.175 ns, 1.000 and 0.162 ns (fast corner). Sign-off's hold, which covers
+  the write broadcast and the link input registers, passes at both corners
+  (link A +0.234 and +0.126 ns, link B +0.188 and +0.127 ns, ``func``).
+- P2: sign-off's power check reads 219.04 mW against 316.38 mW in release
+  1.1; each aligner draws about 23.6 mW against 68.6 mW, and combinational
+  power rises by 19.5 mW on the broadcast and the read multiplexers.
 - P3: each aligner synthesizes to 478,670 um2 against 456,563 um2 (4.8%
   more), because release 1.1's tap multiplexer was already built of AND-OR
-  cells. The routed utilization is 64.06% against the bound of 62.5%, listed
+  cells. The routed utilization is 64.17% against the bound of 62.5%, listed
   in ``signoff/pending``.
 - P4: the unpacker and link testbench passes unchanged at every depth from 4
   to 48.
 - P5: the route stage reports shift-mode hold on the hops between clock
-  subtrees at +0.414 ns slow and +0.139 ns fast (link A, 61 hops) and
-  +0.412 ns and +0.140 ns (link B, 67 hops), on the stage's scaled
-  extraction, and the scan shift simulation passes through all 16 chains.
+  subtrees at +0.436 ns slow and +0.142 ns fast (link A, 61 hops) and
+  +0.419 ns and +0.142 ns (link B, 67 hops), on its scaled extraction in run
+  release6; sign-off's shift-mode hold passes at every corner (+0.124 ns
+  worst, fast corner), and the scan shift simulation passes through all 16
+  chains.
 
 Findings on release 1.1
 -----------------------
