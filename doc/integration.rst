@@ -477,3 +477,54 @@ For the chip, the differences are these:
 - The worst setup and hold slack of each mode and corner are those of release
   1.0; ``clk_reg``'s setup slack is 6.66 ns at the slow corner (6.95 ns in
   release 1.0).
+
+Release 2.0
+-----------
+
+Release 2.0 (commit 532c160, run release6) keeps release 1.1's function at
+the ports and registers, cycle for cycle, and its outline, ports, pin order
+and pin shapes: the ``DIEAREA`` and ``PINS`` sections of its final DEF equal
+those of release 1.1's build line for line, so the abstract's footprint and
+the pin table above hold. Its views are built by ``make views`` (and by
+``make signoff``) under ``build/views`` from its layout and sign-off run, with
+the same files as above.
+
+For the chip, the differences are these:
+
+- Power in the sustained workload is 219.04 mW at the typical corner, against
+  316.4 mW (runs/release6.rst, by unit and clock domain).
+- The clock trees are built again and arrive later; the tables under
+  ``insertion/`` of release 2.0's views replace those above. Earliest, latest
+  and skew at every clock pin of each domain, in ns from the port, both modes
+  alike, from ``make insertion`` with run release6's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - slow
+     - fast
+   * - ``clk_core`` clock
+     - 5169
+     - 1.538, 2.089, 0.551
+     - 0.686, 0.961, 0.275
+   * - ``clk_lnka`` clock
+     - 10410
+     - 1.890, 2.240, 0.350
+     - 0.818, 0.993, 0.175
+   * - ``clk_lnkb`` clock
+     - 10410
+     - 1.902, 2.204, 0.302
+     - 0.838, 1.000, 0.162
+   * - ``clk_reg`` clock
+     - 463
+     - 0.487, 0.510, 0.023
+     - 0.215, 0.225, 0.010
+
+- The reset trees' delays, from the driving register's clock pin in ``func``
+  and from the reset port in ``shift``, at the slow corner: core 2.356 and
+  2.973 ns (budget 3.0 ns), link A 1.545 and 2.360 ns, link B 1.734 and
+  2.601 ns, register 0.831 and 0.954 ns (budget 2.7 ns).
+- The worst setup and hold slack are +0.127 ns and +0.124 ns (release 1.1:
+  +0.375 and +0.100 ns), by domain in runs/release6.rst.

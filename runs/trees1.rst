@@ -1,5 +1,5 @@
 Runs trees1 to trees4: the flow's extraction, the core clock's skew and the core reset tree
-==========================================================================================
+===========================================================================================
 
 Run final4 (runs/final4.rst) left three own-check items open on release 2.0's
 layout: the core clock's skew (0.618 ns against 0.6 ns) and the core reset
