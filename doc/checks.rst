@@ -697,6 +697,17 @@ On the layout of run release2 (commit bfd1daf)::
     reset nets: 1443 routed, 9149 of 20982 fF coupled to neighbours, 6 over 100 fF, 0 detoured
     reset-wires: PASS
 
+On release 2.0's layout (run release6, commit 532c160) it fails::
+
+    reset_tree_clk_core_1_34_net                 sg13g2_buf_16           1229     534   211.6   144.0  net19630 9.5  DETOUR
+    reset_tree_clk_core_1_repeater_4_net         sg13g2_buf_16            897     361   103.5    42.5  net32706 18.3  DETOUR
+    reset-wires: FAIL, 2 reset nets detour
+
+The first net's upright run left the crowded column beside link B's stack
+for one 200 um further west and came back, the second's ran round a crowded
+strip below link A's bank 0. Both stand in ``signoff/pending`` (runs
+trees1 to trees4).
+
 Limits. The check finds detours and reports couplings; it computes no noise
 voltage or delay, so it does not show the reset nets' noise margin.
 
