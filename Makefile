@@ -15,8 +15,9 @@ include tests/equiv/crc.mk
 include eco/eco.mk
 
 # landing checks
+# CI's checks after the flow read the routed layout, which does not exist yet when make starts
 ci:
-	scripts/ci.sh
+	$(RELEASED_CHECKS) scripts/ci.sh
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench

@@ -72,7 +72,11 @@ The layout is ``CHECK_DEF``. It defaults to ``build/edprx/final.def``, then
 expanded, and every check prints the file that it read. ``make signoff`` names
 the final DEF and GDS for the checks after sign-off, because from an empty
 ``build/`` the top make expands that default before the flow has written them:
-run release4 read ``place.def`` that way (Runs release4 and release5). Any
+run release4 read ``place.def`` that way (Runs release4 and release5).
+``make ci`` names them too. Before it did, CI's scan shift simulation and
+layout equivalence read ``place.def`` from its empty ``build/``, as a local
+run of ``make ci`` on commit 2913552 showed (``equiv/layout: layout
+build/edprx/place.def``), while the sign-off runs checked the routed layout. Any
 check can be pointed at another layout, for example ``make scan-sim
 CHECK_DEF=build/edprx/route.def``. The netlists of a layout are written from
 its DEF by ``scripts/write_netlist.tcl``. Every tool runs on four threads
