@@ -585,6 +585,87 @@ A 24-bit beat takes 24 bits per lane, so three words give four beats; 30-bit
 beats take 15 words for 16. At the sustained 5K rate of 938 Mpixel/s the
 output is busy 73% of cycles, and reads run at 55% (24-bit) or 69% (30-bit).
 
+Core clock gates
+^^^^^^^^^^^^^^^^
+
+The word FIFO and the output FIFO hold their data in flip-flops that load
+only when a word or beat arrives or the head moves. Each of their entries and
+each head register is clocked through a clock gate behind the clock gate
+wrapper, so that these flip-flops are not clocked in the cycles in which they
+hold. There are twelve such gates on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flops
+     - Gates
+     - Enable
+   * - word FIFO entries, 7 of 272 bits
+     - 7
+     - ``push`` and the write index at the entry
+   * - word FIFO head, 272 bits
+     - 1
+     - head free (``word_valid`` low, or ``pop``)
+   * - output FIFO entries, 3 of 244 bits
+     - 3
+     - ``beat_valid`` and the write index at the entry
+   * - pixel port registers (data and flags), 244 bits
+     - 1
+     - head free (``pix_valid`` low, or ``pix_ready``), and a beat to load
+       (``beat_valid`` or a stored beat) or ``pix_valid`` high
+
+An entry loads at every push or beat, also one that passes straight to an
+empty FIFO's head and so does not advance the write index. The entry at the
+write index holds no word that is still to be read when a push comes, so the
+extra load changes nothing that is read. Two rules give this, and both are
+assertions in the RTL.
+
+- The reader holds one credit for each of the eight places (seven entries and
+  the head) and spends one for each read it issues, so a push never comes to
+  a full FIFO whose head stays. When the FIFO is full and the head moves, the
+  entry at the write index is the read index, and its word moves into the
+  head at the same edge at which the push replaces it.
+- ``room`` is registered from the occupancy after this edge plus a beat that
+  the gearbox may make at the next edge, because the gearbox sees ``room`` a
+  cycle late. A beat therefore never comes to a full output FIFO whose head
+  stays.
+
+A flush sets the word FIFO's indices and count to zero, and the next push
+loads entry 0. The entry gates' enables therefore stay clear of the pop and
+``pix_ready`` paths.
+
+The port registers hold zeros whenever ``pix_valid`` is low (reset clears
+them, and they load zeros when the last beat leaves), so they load only for a
+beat or for the fall of ``pix_valid``, and the same values reach the ports in
+every cycle. The word FIFO head keeps the released enable, head free, so it
+is clocked in empty cycles too, and ``word_data`` follows the released
+multiplexer in every cycle. ``pix_valid`` and ``word_valid`` keep their own
+enables on the ungated clock.
+
+The gates' latches close at the rising edge at the gate's clock pin, which
+the clock tree places ahead of the flip-flops behind it, so the enable paths
+are checked as clock-gating setup and hold in both modes. Every enable starts
+at a register, except the head enables, which take ``pop`` (from registers in
+the gearbox) and ``pix_ready`` (3.1 ns input delay). The port registers'
+clock must arrive within about 2.6 ns at the slow corner for the 2.8 ns output
+delay, which their gate's subtree must allow. In ``shift`` ``scan_mode`` opens
+every gate. A gate's flip-flops are kept on one scan chain, as for the
+aligner entries.
+
+In run power1 the word FIFO drew 13.2 mW, the output stage 7.7 mW and the
+core clock network 16.3 mW. Their data flip-flops, about 3,080 after
+synthesis removes the constant marker bits, were clocked in every cycle at
+5.85 uW each, 12.3 and 5.7 mW. Reads run at 55 to 69% of cycles, so a word
+FIFO entry loads at about one cycle in ten, while the head is clocked in most
+cycles. The output is busy 73% of cycles, so an output entry loads at about
+one in four and the port registers at about three in four. Gated, the
+entries' D pins follow the push and beat buses (about 0.02 pJ for each D
+transition, as in the aligner estimate), which adds about 1.6 and 0.6 mW. The
+two units then keep about 4.2 and 2.7 mW, about 11 mW less. The core tree's
+leaves clock about 2,900 sinks a cycle instead of 5,169, which bounds its
+saving at about 7 mW, since the trunk and the branches to the gates still
+switch in every cycle. The measured figures are in the run records.
+
 Link control and lock loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -924,8 +1005,9 @@ only 64 fF, so each capture flip-flop sits at its pin, and each macro's read
 clock is planned 0.3 to 0.4 ns ahead of its channel registers, which brings the
 DOUT margin to about 0.45 ns and covers part of the macro's 0.8 to 1.0 ns input
 hold at the slow corner. Each lead stays inside its domain's 0.6 ns skew
-target: no channel register may lag the domain's earliest clock pin by more
-than 0.5 ns when the tree is built. The write ports' registers, spread wider,
+target: no channel register may lag the domain's earliest flip-flop or SRAM
+clock pin by more than 0.5 ns when the tree is built (a clock gate's pin is
+not counted, since it leads its flip-flops by design). The write ports' registers, spread wider,
 keep leads of about 0.2 ns, and their input hold is met with delay cells.
 
 The link data window is held at the pin. With a link tree of about 2.2 ns at

@@ -259,6 +259,7 @@ module edprx
   edprx_word_fifo u_word_fifo (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
     .flush      (flush),
     .push       (wf_push),
     .push_data  ({wf_marker, wf_data}),
@@ -287,6 +288,7 @@ module edprx
   edprx_output u_output (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
     .beat_sof   (beat_sof),

@@ -1,6 +1,7 @@
 module edprx_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         beat_valid,
   input  logic [239:0] beat_data,
   input  logic         beat_sof,
@@ -35,6 +36,9 @@ module edprx_output (
   logic [2:0]         used;
   logic [2:0]         used_next;
   logic [ENTRY_W-1:0] store_head;
+  logic [STORE-1:0]   entry_load;
+  logic               head_load;
+  logic               head_clk;
 
   assign beat_entry = {beat_sof, beat_sol, beat_eol, beat_eof, beat_data};
 
@@ -66,9 +70,26 @@ module edprx_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
-      {pix_sof, pix_sol, pix_eol, pix_eof, pix_data} <= '0;
     end else if (head_free) begin
       pix_valid <= !store_empty || beat_valid;
+    end
+  end
+
+  // the port registers hold zeros while pix_valid is low, so they load only for a beat or
+  // for the fall of pix_valid
+  assign head_load = head_free && (pix_valid || beat_valid || !store_empty);
+
+  edprx_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_mode),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {pix_sof, pix_sol, pix_eol, pix_eof, pix_data} <= '0;
+    end else begin
       {pix_sof, pix_sol, pix_eol, pix_eof, pix_data} <= head_next;
     end
   end
@@ -90,10 +111,26 @@ module edprx_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      store[write_index] <= beat_entry;
+  // Every offered beat loads the entry at the write index, which is free whenever a beat comes,
+  // so that the port's ready stays out of the gate enables.
+  for (genvar e = 0; e < STORE; e++) begin : g_entry
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] data_q;
+
+    assign entry_load[e] = beat_valid && write_index == 2'(e);
+
+    edprx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= beat_entry;
     end
+
+    assign store[e] = data_q;
   end
 
   // room must also cover the beat that the gearbox may produce at this edge

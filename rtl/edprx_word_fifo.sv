@@ -1,6 +1,7 @@
 module edprx_word_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         flush,
   input  logic         push,
   input  logic [271:0] push_data,
@@ -21,6 +22,8 @@ module edprx_word_fifo (
   logic         store_write;
   logic         store_read;
   logic [271:0] store_head;
+  logic [STORE-1:0] entry_load;
+  logic         head_clk;
 
   assign head_free = !word_valid || pop;
   assign store_empty = store_count == 3'd0;
@@ -47,13 +50,18 @@ module edprx_word_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      if (!store_empty) begin
-        word_data <= store_head;
-      end else begin
-        word_data <= push_data;
-      end
+  edprx_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_mode),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!store_empty) begin
+      word_data <= store_head;
+    end else begin
+      word_data <= push_data;
     end
   end
 
@@ -78,10 +86,26 @@ module edprx_word_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_write) begin
-      store[write_index] <= push_data;
+  // Every push loads the entry at the write index, also one that goes straight to the head.
+  // That entry is free whenever a push comes, and the gate enables stay clear of the pop path.
+  for (genvar e = 0; e < STORE; e++) begin : g_entry
+    logic         entry_clk;
+    logic [271:0] data_q;
+
+    assign entry_load[e] = push && write_index == 3'(e);
+
+    edprx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= push_data;
     end
+
+    assign store[e] = data_q;
   end
 
   // the reset only disables the checks below

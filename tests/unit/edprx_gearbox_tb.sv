@@ -40,6 +40,7 @@ module edprx_gearbox_tb;
   edprx_word_fifo u_word_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (1'b0),
     .flush     (flush),
     .push      (push),
     .push_data (push_data),
@@ -68,6 +69,7 @@ module edprx_gearbox_tb;
   edprx_output u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (1'b0),
     .beat_valid(beat_valid),
     .beat_data (beat_data),
     .beat_sof  (beat_sof),
