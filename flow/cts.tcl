@@ -491,6 +491,20 @@ dict for {name root} $roots {
     $source setLocation [$box xMin] [$box yMin]
     $source setPlacementStatus PLACED
     puts [format "%s: moved %.0f um to %s, %d buffers behind it removed" [$source getName] $moved [$mux getName] [llength $repeaters]]
+
+    # A synchronizer's first stage follows its last, so that the two stay side by side and the
+    # reset port reaches both at one time. Left behind in run fifo3, link A's first stage ended
+    # 1.1 mm from its second, 0.72 ns apart on the port's tree in shift mode.
+    set net [[$source findITerm D] getNet]
+    while {[set driver [driver_of $net]] ne "" && [is_repeater [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
+        set first [$driver getInst]
+        $first setLocation [$box xMin] [$box yMin]
+        $first setPlacementStatus PLACED
+        puts "[$first getName]: moved beside [$source getName]"
+    }
 }
 
 set tree_count {}
@@ -847,9 +861,9 @@ dict for {prefix tree} $reset_trees {
         lappend over $prefix
     }
 }
-# depth of the clock gates that have no gate behind them (the aligner entries): the arrival at
-# each gate's clock pin, its own subtree's latency, and its flip-flops' arrivals against the
-# domain's other clock pins
+# depth of the clock gates that have no gate behind them (the aligner entries, the core's FIFO
+# entries and head registers): the arrival at each gate's clock pin, its own subtree's latency,
+# and its flip-flops' arrivals against the domain's other clock pins
 proc gate_sinks {net} {
     set sinks {}
     set pending [list $net]
@@ -876,7 +890,7 @@ proc span {values} {
     format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 puts [format "%-10s %6s %17s %17s %17s %17s" clock gates "gate pins (ns)" "subtrees (ns)" "gated pins (ns)" "other pins (ns)"]
-foreach clock {clk_lnka clk_lnkb} {
+foreach clock {clk_core clk_lnka clk_lnkb} {
     set gate_arrivals {}
     set subtrees {}
     set gated {}

@@ -272,7 +272,7 @@ proc area_of {insts} {
 }
 
 set gap [expr {round(5.0 * $dbu)}]
-set lane [expr {round(40.0 * $dbu)}]
+set lane [expr {round(60.0 * $dbu)}]
 set entry_cells {}
 set tie_count 0
 foreach link {a b} {
@@ -306,7 +306,8 @@ foreach link {a b} {
     set area [area_of $members]
 
     # between the stack and the middle of the die, clear of a lane along the stack's edge that
-    # the nets into its channels run in; without it Metal2 overflowed beside link B's stack
+    # the nets into its channels run in; without it Metal2 overflowed beside link B's stack, and
+    # at 40 um the lane was still the die's most crowded column, where reset nets detoured
     set stack_left [$core xMax]
     set stack_right [$core xMin]
     foreach macro [$block getInsts] {
