@@ -959,3 +959,42 @@ mutants). The third is in the new storage:
        bit 3 set in four bits), 32 copies, each failed on seeds 1 to 3,
        first on ``sym_valid``. The top-level testbench closes too few groups
        on link B to meet the two pointer values
+
+Core clock gates against release 1.1
+------------------------------------
+
+``tests/unit/edprx_core_gates_tb`` runs the word FIFO and the output stage
+beside release 1.1's, kept in ``tests/unit/edprx_word_fifo_release11.sv``
+and ``tests/unit/edprx_output_release11.sv``, and compares every output in
+every cycle, also while ``word_valid`` or ``pix_valid`` is low
+(tests/unit/README.rst, Core clock gates). On the RTL of commit b845779 it
+passed on seeds 1 to 60 in the open simulator, about 117,000 cycles a seed,
+and on seeds 1 to 3 in the four-state simulator. With too few stretches to
+reach its cases, its coverage list failed the run. The gearbox testbench
+passed with the gates in.
+
+Of 33 hand-made mutants of the changed lines, the new testbench caught 29
+(the gearbox testbench 24). The four others cannot change an output and are
+listed as equivalent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no output changes
+   * - an entry enable of either FIFO from the released write condition
+       instead of the push or beat (two mutants)
+     - It skips only the load of a push or beat that passes straight to an
+       empty FIFO's head, and the next stored word writes that entry before
+       it is read.
+   * - the word FIFO's entry enable also open at a flush
+     - A flush sets every index and the count to zero, so every entry is
+       written again before it is read.
+   * - ``pix_valid`` moved behind the head gate with its reset kept
+     - ``pix_valid`` loads only while the head is free. There the gate is
+       closed only with ``pix_valid`` low, no beat and no stored beat, when
+       the register would load a low again.
+
+The sign-off mutant check on this RTL caught 27 of 30 general and 20 of 20
+control mutants, the same three survivors as on release 2.0's aligner RTL
+(above).

@@ -634,3 +634,69 @@ registers, so none changed the design.
        outcome of a link reset after a take, which it did not name.
      - ``edprx_align_irq_tb``, which sweeps both resets across the take on
        both links and requires every timing class.
+
+Review of the core clock gates
+------------------------------
+
+The clock gates of the word FIFO and the output stage (specification, Core
+clock gates) were reviewed against the requirements and the specification
+alone, before the layout was built. No finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The port registers' gate was enabled while the head was free (not
+       ``pix_valid``, or ``pix_ready``). In the sustained workload
+       ``pix_ready`` is always high, so the gate stayed open in every cycle
+       and saved nothing. The word FIFO head's gate is open in empty cycles
+       too.
+     - minor
+     - The port registers load only for a beat to load or while
+       ``pix_valid`` is high, which keeps the ports' values in every cycle,
+       because the registers hold zeros whenever ``pix_valid`` is low. The
+       word FIFO head keeps the released enable, so that ``word_data`` stays
+       as released in every cycle, and the specification says it is clocked
+       in empty cycles.
+     - ``edprx_core_gates_tb`` compares every output with release 1.1's in
+       every cycle; the mutant that drops the ``pix_valid`` term is killed.
+       Sign-off's power check (run fifo3).
+   * - C2
+     - The power estimate counted 3,152 gated flip-flops, more than the
+       3,090 flip-flops of the two units, left out the entries' D pins that
+       now follow the push and beat buses (about 2 mW), and gave the clock
+       tree's saving as if every branch scaled with its sinks.
+     - minor
+     - The estimate counts the flip-flops after synthesis, adds the D pin
+       term and gives the tree's figure as a bound.
+     - Sign-off's power check, by unit and by clock domain (run fifo3).
+   * - C3
+     - The argument that the entry at the write index is free when a push
+       comes rested on rules that the specification did not state: the
+       credit count, the ``room`` rule with its lag, and the flush. A full
+       FIFO whose head moves does take a push into the entry being read.
+     - medium
+     - The specification states the credit and ``room`` rules and the flush,
+       and the case of a full FIFO whose head moves, in which the entry's
+       word reaches the head at the same edge. Both rules were already
+       assertions in the RTL.
+     - ``edprx_core_gates_tb``: pushes at the limit of the rule (7,694
+       cycles of a full FIFO whose head moves with seed 1), flushes at every
+       level, and a stop on any stimulus that breaks a rule.
+   * - C4
+     - The SRAM clock lead's cap is stated against the domain's earliest
+       clock pin, and a gate's pin leads its flip-flops by 0.7 to 1.0 ns,
+       so read literally the rule fails. The port registers' latency for the
+       2.8 ns output delay was not stated.
+     - minor
+     - The cap is stated over flip-flop and SRAM clock pins, which is what
+       the flow measures, and the port registers' latency limit (about
+       2.6 ns at the slow corner) is stated.
+     - ``make insertion`` over every core sink, gated or not; sign-off's
+       port budgets at both corners.

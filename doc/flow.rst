@@ -343,20 +343,24 @@ density of 0.62, the same bound as for the other regions.
      - 882,589
 
 The block spans the width between the link's stack and the middle of the die,
-less a lane of 40 um along the stack for the nets into its channels and 5 um
-at the middle, about 610 um. It stands on the lane receivers' band, which is
-as tall as their cells need at 0.62 over the span of the link's data pins
-(about 166,000 um2 over 840 um, so the band ends at y = 329 um), and it rises
-until its rows hold the cells at 0.62, less the registers already set at the
-channel mouths inside it. That gives 0.888 mm2 for link A (x 752.9 to
-1,363.0 um, y 328.9 to 1,784.2 um) and 0.890 mm2 for link B (x 1,373.0 to
-1,982.7 um).
+less a lane of 60 um along the stack for the nets into its channels and 5 um
+at the middle, about 590 um. Every net of the writer and the reader into the
+stack's channels runs in that lane. At 40 um it was the die's most crowded
+column: global routing overflowed there once the core's FIFO gates moved the
+placement (run fifo1), and reset nets detoured round it (runs release6 and
+trees1). The block stands on the lane receivers' band, which is as tall as
+their cells need at 0.62 over the span of the link's data pins (about
+166,000 um2 over 840 um, so the band ends at y = 329 um), and it rises until
+its rows hold the cells at 0.62, less the registers already set at the channel
+mouths inside it. That gives 0.888 mm2 for link A (x 772.9 to 1,363.0 um,
+y 328.9 to 1,833.3 um) and 0.889 mm2 for link B (x 1,373.0 to 1,962.7 um,
+y 328.9 to 1,837.1 um), in run fifo4.
 
 Inside the block the entries form a grid. Each gate's 160 flip-flops are one
 column and each bit is one row, so that a gate's clock subtree and its scan
 chain run straight up its column, while each bit's write broadcast and its
-read mux run along its row. The 47 columns stand 13 um apart, closer than a
-flip-flop is wide (16.8 um), so each bit takes two rows and neighbouring
+read mux run along its row. The 47 columns stand 12.55 um apart, closer than
+a flip-flop is wide (16.8 um), so each bit takes two rows and neighbouring
 columns alternate between them. Each gate stands in its column's free place in
 the middle bit. Bits are ordered by the lane register that they come from, so
 each lane's 40 bits are neighbours and a select register's 40 loads lie in a
@@ -519,7 +523,12 @@ also leave the synchronizer's last stage far from the multiplexer: link B's
 domain reset register stood 1,134 um away, behind eleven repair buffers that
 took 2.1 ns. The stage therefore moves the register beside the multiplexer and
 takes out the buffers between them; the repairs after the tree buffer the
-register's other loads (its scan successor) where they are far.
+register's other loads (its scan successor) where they are far. Where that
+register is a synchronizer's last stage, the first stage moves beside it too,
+so that the two stay together and the reset port reaches both at one time. In
+run fifo3, before this, link A's first stage stood 1.1 mm from its second, and
+the port's wire to the two stages spread 0.72 ns in shift mode against the
+0.6 ns skew target (runs/fifo1.rst).
 
 The loads are first grouped into clusters of up to eight neighbours, each
 driven by a ``sg13g2_buf_8`` at its centre. A tree of fanout 8 is then grown
@@ -639,7 +648,9 @@ reached earlier than the other sinks by that subtree's latency, so that the
 7,520 gated flip-flops of a link and its 2,890 other sinks arrive together. The
 ungated sinks are not delayed for this, because the 320 link input registers'
 hold is met by the delay cells ahead of them at their present arrival. The
-stage's log gives the gate depth on placement parasitics at the slow corner:
+The core's twelve FIFO gates (specification, Core clock gates) are balanced the
+same way. The stage's log gives the gate depth on placement parasitics at the
+slow corner in run fifo4:
 
 .. list-table::
    :header-rows: 1
@@ -649,21 +660,26 @@ stage's log gives the gate depth on placement parasitics at the slow corner:
      - Gate subtrees (ns)
      - Gated flip-flops (ns)
      - Other clock pins (ns)
+   * - ``clk_core``
+     - 0.756 to 0.829
+     - 0.745 to 0.877
+     - 1.571 to 1.639
+     - 1.400 to 2.041
    * - ``clk_lnka``
-     - 1.286 to 1.328
-     - 0.684 to 0.760
-     - 2.008 to 2.064
-     - 1.492 to 2.084
+     - 1.212 to 1.279
+     - 0.639 to 0.725
+     - 1.900 to 1.974
+     - 1.423 to 1.946
    * - ``clk_lnkb``
-     - 1.125 to 1.195
-     - 0.658 to 0.761
-     - 1.835 to 1.922
-     - 1.508 to 1.959
+     - 1.505 to 1.573
+     - 0.624 to 0.742
+     - 2.193 to 2.258
+     - 1.400 to 2.249
 
 The stage stops when a clock's latest register arrival at the slow corner
-exceeds its insertion budget. The table gives the stage's own figures on
-placement parasitics with both corners loaded; the routed figures are in the
-insertion check, which reads every sink of each domain, gated or not, and
+exceeds its insertion budget. The table gives the stage's own figures in run
+fifo4 on placement parasitics with both corners loaded; the routed figures are
+in the insertion check, which reads every sink of each domain, gated or not, and
 gives the registers by the number of clock gates ahead of them.
 
 .. list-table::
@@ -674,20 +690,20 @@ gives the registers by the number of clock gates ahead of them.
      - Latest (ns)
      - Budget (ns)
    * - ``clk_core``
-     - 1.75
-     - 1.91
+     - 1.62
+     - 2.04
      - 3.0
    * - ``clk_lnka``
-     - 2.03
-     - 2.08
+     - 1.92
+     - 1.97
      - 2.7
    * - ``clk_lnkb``
-     - 1.86
-     - 1.96
+     - 2.23
+     - 2.26
      - 2.7
    * - ``clk_reg``
-     - 0.55
-     - 0.56
+     - 0.62
+     - 0.63
      - 2.7
 
 With the entry gates taken off while the tree was built and hung on a tree of
@@ -695,8 +711,8 @@ their own from the root gate's output, which was tried, the link tree's other
 sinks arrived at 1.56 to 2.08 ns (``clk_lnka``), as they do with the gates in
 the tree, so the builder does not delay them for the gates. That own tree put
 the gates' flip-flops 0.19 to 0.38 ns after the other sinks and the skew over
-0.6 ns, so the builder's own balancing is kept. The link data inputs need 1,187
-delay cells (release 1.1: 1,114). The place of the tree's cells follows the
+0.6 ns, so the builder's own balancing is kept. The link data inputs need 1,373
+delay cells in run fifo4 (release 1.1: 1,114). The place of the tree's cells follows the
 placement, and earlier layouts of the same flow had link trees up to 0.4 ns
 later.
 

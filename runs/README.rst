@@ -289,6 +289,42 @@ of the core.
      - 0
      - 64.2
      - release6.rst
+   * - fifo1
+     - word FIFO and output stage clock gates; stopped at global route
+     - +0.27
+     - 0
+     - +0.10
+     - 3 tracks
+     - not routed
+     - not routed
+     - fifo1.rst
+   * - fifo2
+     - fifo1 with a 60 um lane beside each stack
+     - +0.38
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 63.1
+     - fifo1.rst
+   * - fifo3
+     - fifo2 with the port registers loaded only for a beat; sign-off timing and power at 200.18 mW
+     - +0.349
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 63.0
+     - fifo1.rst
+   * - fifo4
+     - fifo3 with reset synchronizer stages kept together (kept)
+     - +0.27
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 63.0
+     - fifo1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
