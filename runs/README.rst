@@ -325,6 +325,15 @@ of the core.
      - 0
      - 63.0
      - fifo1.rst
+   * - release7
+     - release 2.0 with the core clock gates from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
+     - +0.264
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 63.0
+     - release7.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
