@@ -594,9 +594,11 @@ layout may end a few tenths over 62%. There the die area goal of the limits
 keeps growth from going unseen. The layout of run release2 (commit bfd1daf)
 is at 62.01% routed (3.347 of 5.398 mm2), as was release1's, which measured
 59.63% placed; with the 62% bound the routed figure failed the check.
-Release 2.0's layout (commit 5c2ce91) measures 60.64% placed and 64.06%
-routed, over the bound, at release 1.1's outline, and the miss stands in
-``signoff/pending`` with its cause.
+Release 2.0's first layout (commit 5c2ce91) measures 60.64% placed and
+64.06% routed, over the bound, at release 1.1's outline. With the core clock
+gates, release 2.0's layout (run release7, commit 44c15f7) measures 59.37%
+placed and 62.98% routed (3.400 of 5.398 mm2), still over, and the miss
+stands in ``signoff/pending`` with its cause.
 
 TopMetal2 spacing
 -----------------
@@ -709,8 +711,21 @@ On release 2.0's layout (run release6, commit 532c160) it fails::
 
 The first net's upright run left the crowded column beside link B's stack
 for one 200 um further west and came back, the second's ran round a crowded
-strip below link A's bank 0. Both stand in ``signoff/pending`` (runs
-trees1 to trees4).
+strip below link A's bank 0 (runs trees1 to trees4).
+
+With the lane beside each stack widened to 60 um it passed on run fifo2's
+layout and failed again on release 2.0's final layout (run release7, commit
+44c15f7), from the same placement as run fifo4::
+
+    reset_tree_clk_lnkb_2_repeater_201_net       sg13g2_buf_8             651     265   121.2    82.8  scan_en_tree_4_6_net 10.2  DETOUR
+    reset_tree_clk_lnkb_2_repeater_200_net       sg13g2_buf_8             733     263   117.1    78.4  clknet_2_0_0_u_link_b_u_rx_u_align__00050_ 7.2  DETOUR
+    reset nets: 1872 routed, 14542 of 27785 fF coupled to neighbours, 25 over 100 fF, 2 detoured
+    reset-wires: FAIL, 2 reset nets detour
+
+Both legs run from repeaters at the mouth of the channel between link B's
+banks 2 and 3 up the lane beside bank 3 to the marker bank's channel, and the
+router took them up to 220 um west into the entry block. They stand in
+``signoff/pending`` (runs/fifo1.rst).
 
 Limits. The check finds detours and reports couplings; it computes no noise
 voltage or delay, so it does not show the reset nets' noise margin.

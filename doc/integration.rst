@@ -481,7 +481,7 @@ For the chip, the differences are these:
 Release 2.0
 -----------
 
-Release 2.0 (commit 532c160, run release6) keeps release 1.1's function at
+Release 2.0 (commit 44c15f7, run release7) keeps release 1.1's function at
 the ports and registers, cycle for cycle, and its outline, ports, pin order
 and pin shapes: the ``DIEAREA`` and ``PINS`` sections of its final DEF equal
 those of release 1.1's build line for line, so the abstract's footprint and
@@ -491,12 +491,12 @@ the same files as above.
 
 For the chip, the differences are these:
 
-- Power in the sustained workload is 219.04 mW at the typical corner, against
-  316.4 mW (runs/release6.rst, by unit and clock domain).
+- Power in the sustained workload is 199.17 mW at the typical corner, against
+  316.4 mW (runs/release7.rst, by unit and clock domain).
 - The clock trees are built again and arrive later; the tables under
   ``insertion/`` of release 2.0's views replace those above. Earliest, latest
   and skew at every clock pin of each domain, in ns from the port, both modes
-  alike, from ``make insertion`` with run release6's parasitics:
+  alike, from ``make insertion`` with run release7's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -507,24 +507,24 @@ For the chip, the differences are these:
      - fast
    * - ``clk_core`` clock
      - 5169
-     - 1.538, 2.089, 0.551
-     - 0.686, 0.961, 0.275
+     - 1.401, 1.943, 0.542
+     - 0.626, 0.859, 0.232
    * - ``clk_lnka`` clock
      - 10410
-     - 1.890, 2.240, 0.350
-     - 0.818, 0.993, 0.175
+     - 1.678, 2.123, 0.445
+     - 0.705, 0.934, 0.230
    * - ``clk_lnkb`` clock
      - 10410
-     - 1.902, 2.204, 0.302
-     - 0.838, 1.000, 0.162
+     - 2.072, 2.560, 0.489
+     - 0.916, 1.076, 0.160
    * - ``clk_reg`` clock
      - 463
-     - 0.487, 0.510, 0.023
-     - 0.215, 0.225, 0.010
+     - 0.569, 0.588, 0.019
+     - 0.251, 0.272, 0.021
 
 - The reset trees' delays, from the driving register's clock pin in ``func``
-  and from the reset port in ``shift``, at the slow corner: core 2.356 and
-  2.973 ns (budget 3.0 ns), link A 1.545 and 2.360 ns, link B 1.734 and
-  2.601 ns, register 0.831 and 0.954 ns (budget 2.7 ns).
-- The worst setup and hold slack are +0.127 ns and +0.124 ns (release 1.1:
-  +0.375 and +0.100 ns), by domain in runs/release6.rst.
+  and from the reset port in ``shift``, at the slow corner: core 2.128 and
+  2.729 ns (budget 3.0 ns), link A 2.021 and 2.394 ns, link B 1.872 and
+  2.530 ns, register 0.980 and 1.186 ns (budget 2.7 ns).
+- The worst setup and hold slack are +0.264 ns and +0.119 ns (release 1.1:
+  +0.375 and +0.100 ns), by domain in runs/release7.rst.

@@ -897,10 +897,13 @@ aligner grows from 15,206 cells and 456,563 um2 to 16,706 cells and
 more write broadcast buffers, and its AND-OR multiplexer offsets nothing,
 because release 1.1's tap multiplexer was already built of AND-OR cells. The
 routed layout of run gates4 holds 117,288 cells (fill, decap and antenna
-cells and the SRAMs left out), 5% over the estimate, and release 2.0's, of
-run release6, 116,939 by sign-off's count (4.4% over). The depth stays 48,
-because the testbench's skew run gives link B lane 1 a tap of 46, which only
-a depth of 48 holds.
+cells and the SRAMs left out), 5% over the estimate, and release 2.0's first
+build, of run release6, 116,939 by sign-off's count (4.4% over). The core
+clock gates then take 2,636 hold multiplexers out, and the design synthesizes
+to 81,125 cells. Release 2.0's layout, of run release7, holds 109,728 placed
+cells by sign-off's count (2.0% under). The depth stays 48, the value nearest
+the estimate, and the testbench's skew run gives link B lane 1 a tap of 46,
+which only a depth of 48 holds.
 
 Floorplan
 ---------
