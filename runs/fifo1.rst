@@ -98,6 +98,13 @@ in the marker bank's channel::
     reset_tree_clk_lnkb_2_repeater_200_net  sg13g2_buf_8   733   263  DETOUR
     reset-wires: FAIL, 2 reset nets detour
 
+The placed layout of runs fifo3 and fifo4, drawn by ``make picture`` from the
+placement DEF and copied here, shows the two entry grids in the centre column
+above the lane receivers, with the 60 um lanes between them and the stacks:
+
+.. image:: entries_fifo4.png
+   :width: 480
+
 The routed utilization is 62.98% (3.400 of 5.398 mm2) and the placed
 utilization 59.37%. The layout holds 109,737 cells (fill, decap and antenna
 cells left out). Run fifo4's flow is the one that commit 44c15f7 builds.
