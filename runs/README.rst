@@ -325,6 +325,15 @@ of the core.
      - 0
      - 63.0
      - fifo1.rst
+   * - fifo5
+     - fifo4 with groups of exactly eight and the smallest scan enable leaves; stopped at global route (not kept)
+     - +0.27
+     - 0
+     - +0.10
+     - 2 tracks
+     - not routed
+     - not routed
+     - fifo1.rst
    * - release7
      - release 2.0 with the core clock gates from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
      - +0.264

@@ -1,4 +1,4 @@
-Runs fifo1 to fifo4: clock gates in the word FIFO and output stage
+Runs fifo1 to fifo5: clock gates in the word FIFO and output stage
 ==================================================================
 
 Run power1 (runs/power1.rst, Consumers and their causes, items 4, 5 and 7)
@@ -154,6 +154,23 @@ cells left out). Run fifo4's flow is the one that commit 44c15f7 builds.
      - 62.98
 
 Release6's figures are sign-off's parasitics for the clock and reset rows.
+
+Run fifo5: groups of exactly eight (not kept)
+---------------------------------------------
+
+The scan enable tree, the tie cells and the reset tree clusters group their
+loads by halving the die's loads until a group holds at most eight, so groups
+end with five to eight loads: 4,096 scan enable leaves for 26,432 flip-flops,
+where 3,304 would do, and 2,097 tie cells for 10,729 tied pins, where 1,342
+would do. From fifo4's floorplan this run cut each group at a whole number of
+groups of eight, and the scan enable leaves used ``sg13g2_buf_1``, since
+``scan_en`` is constant in both modes. Placement went to 3,304 leaves and
+1,342 tie cells, and the placed utilization from 59.37% to 59.00%, about
+20,000 um2 less, which would leave the routed utilization near 62.6%, still
+over 62.5%. The first global route then ended with two gcell edges one track
+over, at the keep-out's corner and at the west edge beside link A's bank 3,
+the places where run fifo1 overflowed, and the stage stopped. The change was
+not kept for release 2.0, and it is listed as a way to recover area.
 
 Not done: the lane beside the stacks is still the die's most crowded column,
 and which reset legs detour there follows the placement. The reset nets are
