@@ -48,8 +48,9 @@ proc split_groups {items size} {
     set ys [lmap item $items {lindex $item 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+    # the cut falls on a whole number of groups, so that every group but one is full
+    set cut [expr {([llength $sorted] + $size - 1) / $size / 2 * $size}]
+    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_groups [lrange $sorted $cut end] $size]
 }
 
 # reset release trees: placement left each synchronized reset as a chain of buffers and

@@ -651,7 +651,8 @@ if {$chained != $swapped} {
 }
 
 # scan enable: a buffer tree of fanout 8, from groups of neighbouring flip-flops upward; it is
-# kept from the repairs, which would otherwise rebuild it as long chains
+# kept from the repairs, which would otherwise rebuild it as long chains. Each mode holds
+# scan_en constant, so the tree is never timed, and its leaves are the smallest buffer.
 proc split_groups {items size} {
     if {[llength $items] <= $size} {
         return [list $items]
@@ -660,8 +661,9 @@ proc split_groups {items size} {
     set ys [lmap item $items {lindex $item 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+    # the cut falls on a whole number of groups, so that every group but one is full
+    set cut [expr {([llength $sorted] + $size - 1) / $size / 2 * $size}]
+    concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_groups [lrange $sorted $cut end] $size]
 }
 
 set loads {}
@@ -676,7 +678,7 @@ set level 0
 set tree {}
 while {[llength $loads] > 1} {
     incr level
-    set buffer [$db findMaster [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3) - 1}]]]
+    set buffer [$db findMaster [lindex {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3) - 1}]]]
     set next {}
     set index 0
     foreach group [split_groups $loads 8] {
@@ -745,10 +747,17 @@ foreach inst [$block getInsts] {
         continue
     }
     lappend constant_cells $inst {*}$repeaters
+    # Pins are grouped where they stand. An SRAM's tied pins all lie on its pin edge, and taken
+    # at the macro's centre they put their tie cells on its far side, whose nets then ran round
+    # the stack and overflowed global routing at its ends (runs fifo1 and fifo5).
     foreach sink $sinks {
         lassign $sink iterm level
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [location [$iterm getInst]] x y
+        }
         $iterm disconnect
-        dict lappend tied $level [concat [location [$iterm getInst]] [list $iterm]]
+        dict lappend tied $level [list $x $y $iterm]
     }
 }
 foreach inst $constant_cells {
