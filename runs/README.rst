@@ -325,15 +325,6 @@ of the core.
      - 0
      - 63.0
      - fifo1.rst
-   * - fifo5
-     - fifo4 with groups of exactly eight and the smallest scan enable leaves; stopped at global route (not kept)
-     - +0.27
-     - 0
-     - +0.10
-     - 2 tracks
-     - not routed
-     - not routed
-     - fifo1.rst
    * - release7
      - release 2.0 with the core clock gates from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
      - +0.264
@@ -343,6 +334,33 @@ of the core.
      - 0
      - 63.0
      - release7.rst
+   * - fifo5
+     - fifo4 with groups of exactly eight and the smallest scan enable leaves; stopped at global route
+     - +0.27
+     - 0
+     - +0.10
+     - 2 tracks
+     - not routed
+     - not routed
+     - fifo1.rst
+   * - fifo6
+     - fifo5 with tie groups at the pins' own places (kept)
+     - +0.22
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 62.5
+     - fifo1.rst
+   * - release8
+     - release 2.0 with fifo6's flow from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 9 of 10
+     - +0.206
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 62.5
+     - release8.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38

@@ -1,4 +1,4 @@
-Runs fifo1 to fifo5: clock gates in the word FIFO and output stage
+Runs fifo1 to fifo6: clock gates in the word FIFO and output stage
 ==================================================================
 
 Run power1 (runs/power1.rst, Consumers and their causes, items 4, 5 and 7)
@@ -98,13 +98,6 @@ in the marker bank's channel::
     reset_tree_clk_lnkb_2_repeater_200_net  sg13g2_buf_8   733   263  DETOUR
     reset-wires: FAIL, 2 reset nets detour
 
-The placed layout of runs fifo3 and fifo4, drawn by ``make picture`` from the
-placement DEF and copied here, shows the two entry grids in the centre column
-above the lane receivers, with the 60 um lanes between them and the stacks:
-
-.. image:: entries_fifo4.png
-   :width: 480
-
 The routed utilization is 62.98% (3.400 of 5.398 mm2) and the placed
 utilization 59.37%. The layout holds 109,737 cells (fill, decap and antenna
 cells left out). Run fifo4's flow is the one that commit 44c15f7 builds.
@@ -170,7 +163,40 @@ groups of eight, and the scan enable leaves used ``sg13g2_buf_1``, since
 over 62.5%. The first global route then ended with two gcell edges one track
 over, at the keep-out's corner and at the west edge beside link A's bank 3,
 the places where run fifo1 overflowed, and the stage stopped. The change was
-not kept for release 2.0, and it is listed as a way to recover area.
+not kept as it stood, and run fifo6 found the cause of the overflow.
+
+Run fifo6: tie groups at the pins
+---------------------------------
+
+Fifo5's overflowing edges, like fifo1's, were crossed by tie nets. Each net
+tied SRAM pins, for example ``tie_3093_net`` eight pins of link A's bank 3
+(``B_DIN[6]``, ``A_BIST_DIN[7]`` and others on the bank's lower edge at
+y = 941 um), from a tie cell at (370, 1085) um above the bank. The tie step
+took every pin at its cell's centre, so a macro's tied pins were grouped at the
+macro's centre, and the legalizer moved the tie cell off the macro to whichever
+side was nearest. The nets then ran round the stack, past the keep-out's
+corner and in the column at the die's west edge beside the stack. The step now
+takes each pin where it stands, with fifo5's groups of eight (commit c398c49).
+
+The global route ended without overflow (tightest area 118%), the flow's
+timing closed at +0.22 ns setup and +0.13 ns hold, and the router left no
+violation. The routed utilization is 62.48% (3.373 of 5.398 mm2), within the
+specification's 62.5%, and the placed 59.00%. The placed layout, drawn by
+``flow/picture.tcl`` from the placement DEF and copied here, shows the two
+entry grids in the centre column above the lane receivers, with the 60 um
+lanes between them and the stacks:
+
+.. image:: entries_fifo6.png
+   :width: 480
+
+The insertion check passes in both modes at both corners on the flow's
+extraction (core 2.108 ns, skew 0.490 ns, slow; core shift reset tree
+2.531 ns). Three reset legs detour in
+the same lane beside link B's stack::
+
+    reset_tree_clk_lnkb_2_499_net          sg13g2_buf_16  1398  579  DETOUR
+    reset_tree_clk_core_1_repeater_92_net  sg13g2_buf_16   679  281  DETOUR
+    reset_tree_clk_lnkb_2_repeater_228_net sg13g2_buf_8    686  219  DETOUR
 
 Not done: the lane beside the stacks is still the die's most crowded column,
 and which reset legs detour there follows the placement. The reset nets are
