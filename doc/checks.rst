@@ -596,9 +596,11 @@ is at 62.01% routed (3.347 of 5.398 mm2), as was release1's, which measured
 59.63% placed; with the 62% bound the routed figure failed the check.
 Release 2.0's first layout (commit 5c2ce91) measures 60.64% placed and
 64.06% routed, over the bound, at release 1.1's outline. With the core clock
-gates, release 2.0's layout (run release7, commit 44c15f7) measures 59.37%
-placed and 62.98% routed (3.400 of 5.398 mm2), still over, and the miss
-stands in ``signoff/pending`` with its cause.
+gates, the layout of run release7 (commit 44c15f7) measures 59.37% placed and
+62.98% routed (3.400 of 5.398 mm2), still over. With the tie cells grouped at
+their pins and every grouping cut at whole groups of eight, release 2.0's
+layout (run release8, commit c398c49) measures 59.00% placed and 62.48%
+routed (3.373 of 5.398 mm2), and the check passes.
 
 TopMetal2 spacing
 -----------------
@@ -714,8 +716,8 @@ for one 200 um further west and came back, the second's ran round a crowded
 strip below link A's bank 0 (runs trees1 to trees4).
 
 With the lane beside each stack widened to 60 um it passed on run fifo2's
-layout and failed again on release 2.0's final layout (run release7, commit
-44c15f7), from the same placement as run fifo4::
+layout and failed again on the layout of run release7 (commit 44c15f7), from
+the same placement as run fifo4::
 
     reset_tree_clk_lnkb_2_repeater_201_net       sg13g2_buf_8             651     265   121.2    82.8  scan_en_tree_4_6_net 10.2  DETOUR
     reset_tree_clk_lnkb_2_repeater_200_net       sg13g2_buf_8             733     263   117.1    78.4  clknet_2_0_0_u_link_b_u_rx_u_align__00050_ 7.2  DETOUR
@@ -724,8 +726,18 @@ layout and failed again on release 2.0's final layout (run release7, commit
 
 Both legs run from repeaters at the mouth of the channel between link B's
 banks 2 and 3 up the lane beside bank 3 to the marker bank's channel, and the
-router took them up to 220 um west into the entry block. They stand in
-``signoff/pending`` (runs/fifo1.rst).
+router took them up to 220 um west into the entry block. On release 2.0's
+layout (run release8, commit c398c49) three legs detour in the same lane::
+
+    reset_tree_clk_lnkb_2_499_net                sg13g2_buf_16           1398     579   214.0   120.6  u_link_b.u_rx.u_align._02474_ 10.7  DETOUR
+    reset_tree_clk_core_1_repeater_92_net        sg13g2_buf_16            679     281   108.0    68.5  u_link_b._097_ 5.8  DETOUR
+    reset_tree_clk_lnkb_2_repeater_228_net       sg13g2_buf_8             686     219    97.7    54.1  u_link_b.u_rx.u_align._03227_ 8.0  DETOUR
+    reset nets: 1271 routed, 13022 of 26049 fF coupled to neighbours, 20 over 100 fF, 3 detoured
+    reset-wires: FAIL, 3 reset nets detour
+
+The first global route already takes such detours, before any repair: on
+run fifo4's clock tree database it routed the two legs above over 799 and
+727 um. They stand in ``signoff/pending`` (runs/fifo1.rst).
 
 Limits. The check finds detours and reports couplings; it computes no noise
 voltage or delay, so it does not show the reset nets' noise margin.

@@ -425,17 +425,30 @@ The placement stage runs these steps in order.
 4. Global placement, timing and routability driven, at a target density of
    0.62. The regions are then removed.
 5. Scan stitching, described below.
-6. The scan enable tree: flip-flops in neighbouring groups of at most 8 get a
-   buffer, and the buffers are grouped again, up to the port.
+6. The scan enable tree: flip-flops in neighbouring groups of 8 get a
+   ``sg13g2_buf_1``, and the buffers are grouped again, up to the port
+   (3,304 leaves). ``scan_en`` is constant in each mode, so the tree is never
+   timed and only its slew and load count.
 7. Tied pins. Global placement buffers the tie nets of the flip-flops without
-   reset (about 1,950 a link besides the entries) into trees across the die,
-   one of which reached 3.5 ns of slew at sign-off. Each such tree is taken
-   out, and its pins are tied again in groups of at most eight neighbours,
-   each from a tie cell at the group's centre that the repairs leave alone
-   (2,097 tie cells, 2,330 tree cells removed).
+   reset (about 1,950 a link besides the entries) and of the SRAMs' tied
+   inputs into trees across the die, one of which reached 3.5 ns of slew at
+   sign-off. Each such tree is taken out, and its pins are tied again in
+   groups of eight neighbours, each from a tie cell at the group's centre
+   that the repairs leave alone (1,342 tie cells, 2,335 tree cells removed).
+   Each pin is taken where it stands: an SRAM's tied pins lie along its pin
+   edge, and grouped at the macro's centre their tie cells had landed on the
+   far side, with nets round the stack that overflowed global routing (runs
+   fifo1 and fifo5).
+
 8. Port buffers, one tie cell per remaining tied pin, electrical repair,
    detailed placement, setup repair against ideal clocks and detailed
    placement.
+
+Every grouping of loads in the flow (scan enable, tie cells, reset tree
+clusters) halves the loads along the longer side of their box, cutting at a
+whole number of groups of eight, so that every group but one holds eight, the
+kit's fanout limit. Halving down to at most eight, as before, left groups of
+five to eight and about 20,000 um2 more cells (run fifo5).
 
 Scan chains
 ~~~~~~~~~~~
@@ -530,7 +543,7 @@ run fifo3, before this, link A's first stage stood 1.1 mm from its second, and
 the port's wire to the two stages spread 0.72 ns in shift mode against the
 0.6 ns skew target (runs/fifo1.rst).
 
-The loads are first grouped into clusters of up to eight neighbours, each
+The loads are first grouped into clusters of eight neighbours, each
 driven by a ``sg13g2_buf_8`` at its centre. A tree of fanout 8 is then grown
 from a buffer beside the driver toward the clusters. Each of its buffers
 stands at the corner of its part of the die nearest to its parent, so that no

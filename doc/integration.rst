@@ -481,7 +481,7 @@ For the chip, the differences are these:
 Release 2.0
 -----------
 
-Release 2.0 (commit 44c15f7, run release7) keeps release 1.1's function at
+Release 2.0 (commit c398c49, run release8) keeps release 1.1's function at
 the ports and registers, cycle for cycle, and its outline, ports, pin order
 and pin shapes: the ``DIEAREA`` and ``PINS`` sections of its final DEF equal
 those of release 1.1's build line for line, so the abstract's footprint and
@@ -491,12 +491,12 @@ the same files as above.
 
 For the chip, the differences are these:
 
-- Power in the sustained workload is 199.17 mW at the typical corner, against
-  316.4 mW (runs/release7.rst, by unit and clock domain).
+- Power in the sustained workload is 199.66 mW at the typical corner, against
+  316.4 mW (runs/release8.rst, by unit and clock domain).
 - The clock trees are built again and arrive later; the tables under
   ``insertion/`` of release 2.0's views replace those above. Earliest, latest
   and skew at every clock pin of each domain, in ns from the port, both modes
-  alike, from ``make insertion`` with run release7's parasitics:
+  alike, from ``make insertion`` with run release8's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -507,24 +507,24 @@ For the chip, the differences are these:
      - fast
    * - ``clk_core`` clock
      - 5169
-     - 1.401, 1.943, 0.542
-     - 0.626, 0.859, 0.232
+     - 1.619, 2.115, 0.496
+     - 0.713, 0.961, 0.248
    * - ``clk_lnka`` clock
      - 10410
-     - 1.678, 2.123, 0.445
-     - 0.705, 0.934, 0.230
+     - 1.798, 2.214, 0.416
+     - 0.794, 0.990, 0.196
    * - ``clk_lnkb`` clock
      - 10410
-     - 2.072, 2.560, 0.489
-     - 0.916, 1.076, 0.160
+     - 1.717, 2.140, 0.423
+     - 0.752, 0.939, 0.187
    * - ``clk_reg`` clock
      - 463
-     - 0.569, 0.588, 0.019
-     - 0.251, 0.272, 0.021
+     - 0.481, 0.498, 0.017
+     - 0.212, 0.225, 0.013
 
 - The reset trees' delays, from the driving register's clock pin in ``func``
-  and from the reset port in ``shift``, at the slow corner: core 2.128 and
-  2.729 ns (budget 3.0 ns), link A 2.021 and 2.394 ns, link B 1.872 and
-  2.530 ns, register 0.980 and 1.186 ns (budget 2.7 ns).
-- The worst setup and hold slack are +0.264 ns and +0.119 ns (release 1.1:
-  +0.375 and +0.100 ns), by domain in runs/release7.rst.
+  and from the reset port in ``shift``, at the slow corner: core 1.932 and
+  2.540 ns (budget 3.0 ns), link A 1.713 and 2.369 ns, link B 1.760 and
+  2.359 ns, register 0.843 and 1.053 ns (budget 2.7 ns).
+- The worst setup and hold slack are +0.206 ns and +0.091 ns (release 1.1:
+  +0.375 and +0.100 ns), by domain in runs/release8.rst.
