@@ -1,7 +1,8 @@
 Run release6: release 2.0 from a clean checkout
 ===============================================
 
-Release 2.0 is commit 532c160. One ``make signoff SIGNOFF_ARGS=--record`` ran
+Release 2.0's first build was commit 532c160, which runs release7 and release8
+later replaced. One ``make signoff SIGNOFF_ARGS=--record`` ran
 on a clean clone of that commit with an empty ``build/``, at the flow's pinned
 ``FLOW_THREADS=8``: synthesis, the flow, the whole sign-off run with its
 figures recorded, then the own checks, the views and the link A loss netlist

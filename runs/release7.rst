@@ -1,9 +1,10 @@
 Run release7: release 2.0 with the core clock gates, from a clean checkout
 ==========================================================================
 
-Release 2.0 is commit 44c15f7: the aligner storage of the first build (commit
-532c160, run release6) and the word FIFO and output stage clock gates (runs
-fifo1 to fifo4). One ``make signoff SIGNOFF_ARGS=--record`` ran on a clean
+Commit 44c15f7 was release 2.0's second build: the aligner storage of the
+first build (commit 532c160, run release6) and the word FIFO and output stage
+clock gates (runs fifo1 to fifo4). Run release8 (commit c398c49) then replaced
+it as release 2.0, with the utilization within its bound. One ``make signoff SIGNOFF_ARGS=--record`` ran on a clean
 clone of that commit with an empty ``build/``, at the flow's pinned
 ``FLOW_THREADS=8``: synthesis, the flow, the whole sign-off run with its
 figures recorded, then the own checks, the views and the link A loss netlist
