@@ -578,7 +578,7 @@ figures in the review were estimates from the typical Liberty and release
      - Shift-mode hold on the crossing hops at both corners; the scan shift
        simulation through every chain.
 
-On release 2.0's layout, commit 532c160 (run release6, from a clean
+On release 2.0's first build, commit 532c160 (run release6, from a clean
 checkout, with runs gates1 to gates4 and trees1 to trees4 before it), the
 findings' tests gave:
 
@@ -595,8 +595,8 @@ findings' tests gave:
   power rises by 19.5 mW on the broadcast and the read multiplexers.
 - P3: each aligner synthesizes to 478,670 um2 against 456,563 um2 (4.8%
   more), because release 1.1's tap multiplexer was already built of AND-OR
-  cells. The routed utilization is 64.17% against the bound of 62.5%, listed
-  in ``signoff/pending``.
+  cells. The routed utilization was 64.17% against the bound of 62.5%, then
+  listed in ``signoff/pending``.
 - P4: the unpacker and link testbench passes unchanged at every depth from 4
   to 48.
 - P5: the route stage reports shift-mode hold on the hops between clock
