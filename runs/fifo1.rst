@@ -198,6 +198,10 @@ the same lane beside link B's stack::
     reset_tree_clk_core_1_repeater_92_net  sg13g2_buf_16   679  281  DETOUR
     reset_tree_clk_lnkb_2_repeater_228_net sg13g2_buf_8    686  219  DETOUR
 
+The routing stage's first global route on fifo6's clock tree database already
+takes the three detours (1,555, 727 and 799 um), before any repair or
+incremental route, as it took fifo4's two (799 and 727 um).
+
 Not done: the lane beside the stacks is still the die's most crowded column,
 and which reset legs detour there follows the placement. The reset nets are
 not routed ahead of the signal nets, since the global router takes no order or
