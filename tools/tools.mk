@@ -9,6 +9,7 @@ synth_run = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
 pnr_run = $(PNR_TOOL) -exit $(1)
+export ROUTE_FIRST_HOOK := tools/route_first.tcl
 
 # simulation and equivalence
 SIM_TOOL := poppy
