@@ -61,9 +61,11 @@ export RESET_SKEW_LIMIT := 0.6
 export RESET_STRONG_TREES ?= clk_core
 export HOLD_MARGIN ?= 0.1
 
-# routing: global route reserve by layer, setup slack kept in hand on the extracted wires,
+# routing: global route reserve by layer, the span from which reset legs route first, setup
+# slack kept in hand on the extracted wires,
 # and fill without decap cells
 export ROUTE_ADJUSTMENTS ?= Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0
+export ROUTE_FIRST_SPAN ?= 200
 export SETUP_MARGIN ?= 0.4
 # skew limit of the specification over every clock pin of a domain, and the margin that the
 # routing stage keeps below it at SRAM clock pins
@@ -150,8 +152,8 @@ $(CTS_DEF): $(FLOW_DIR)/cts.key
 	$(call run_logged,cts,$(call pnr_run,flow/cts.tcl))
 	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
 
-$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py FORCE
-	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(CLOCK_SKEW_LIMIT) $(CLOCK_TRIM_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT) $(RESET_STRONG_TREES),$(FLOW_DIR)/cts.key flow/route.tcl flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py)
+$(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl $(ROUTE_FIRST_HOOK) flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py FORCE
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(ROUTE_FIRST_SPAN) $(SETUP_MARGIN) $(CLOCK_SKEW_LIMIT) $(CLOCK_TRIM_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT) $(RESET_STRONG_TREES),$(FLOW_DIR)/cts.key flow/route.tcl $(ROUTE_FIRST_HOOK) flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py)
 
 $(ROUTE_DEF): $(FLOW_DIR)/route.key
 	$(call run_logged,route,$(call pnr_run,flow/route.tcl))

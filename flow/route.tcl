@@ -31,6 +31,26 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Reset tree legs whose pins span ROUTE_FIRST_SPAN or more route ahead of the signal nets, at
+# most half as long again as that span. Routed with the rest, legs in the lane beside link B's
+# stack gave way at its channel mouths and ran round the banks at up to 3.1 times their span.
+# The tools' hook sets the limit.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set first_nets {}
+foreach net [$block getNets] {
+    if {![regexp {^reset_(tree|port)_} [$net getName]]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {$span >= $::env(ROUTE_FIRST_SPAN)} {
+        dict set first_nets [$net getName] [format %.1f [expr {1.5 * $span}]]
+    }
+}
+source $::env(ROUTE_FIRST_HOOK)
+puts "[dict size $first_nets] reset nets route first"
+
 # detailed routing starts only from a global route without overflow; the router writes its
 # congestion report only when some gcell edge overflows
 set congestion $::env(FLOW_DIR)/route_congestion.rpt
