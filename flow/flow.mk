@@ -61,9 +61,8 @@ export RESET_SKEW_LIMIT := 0.6
 export RESET_STRONG_TREES ?= clk_core
 export HOLD_MARGIN ?= 0.1
 
-# routing: global route reserve by layer, the span from which reset legs route first, setup
-# slack kept in hand on the extracted wires,
-# and fill without decap cells
+# routing: global route reserve by layer, the span from which clock and reset nets route first,
+# setup slack kept in hand on the extracted wires, and fill without decap cells
 export ROUTE_ADJUSTMENTS ?= Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0
 export ROUTE_FIRST_SPAN ?= 200
 export SETUP_MARGIN ?= 0.4

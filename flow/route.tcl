@@ -31,15 +31,16 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Reset tree legs whose pins span ROUTE_FIRST_SPAN or more route ahead of the signal nets, at
-# most half as long again as that span. Routed with the rest, legs in the lane beside link B's
-# stack gave way at its channel mouths and ran round the banks at up to 3.1 times their span.
-# The tools' hook sets the limit.
+# Clock and reset tree nets whose pins span ROUTE_FIRST_SPAN or more route ahead of the signal
+# nets, at most half as long again as that span; the tools' hook sets the limit. Routed with the
+# rest, reset legs in the lane beside link B's stack gave way at its channel mouths and ran round
+# the banks at up to 3.1 times their span, and with those legs first a clock leaf net across
+# link B's bank 0 went round the stack, 1,584 um for 242, and read 194 ps of slew at its pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set first_nets {}
 foreach net [$block getNets] {
-    if {![regexp {^reset_(tree|port)_} [$net getName]]} {
+    if {[$net getSigType] ne "CLOCK" && ![regexp {^reset_(tree|port)_} [$net getName]]} {
         continue
     }
     set box [$net getTermBBox]
@@ -49,7 +50,7 @@ foreach net [$block getNets] {
     }
 }
 source $::env(ROUTE_FIRST_HOOK)
-puts "[dict size $first_nets] reset nets route first"
+puts "[dict size $first_nets] clock and reset nets route first"
 
 # detailed routing starts only from a global route without overflow; the router writes its
 # congestion report only when some gcell edge overflows
