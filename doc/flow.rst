@@ -348,8 +348,9 @@ at the middle, about 590 um. Every net of the writer and the reader into the
 stack's channels runs in that lane. At 40 um it was the die's most crowded
 column: global routing overflowed there once the core's FIFO gates moved the
 placement (run fifo1), and reset nets detoured round it (runs release6 and
-trees1). The block stands on the lane receivers' band, which is as tall as
-their cells need at 0.62 over the span of the link's data pins (about
+trees1) until the long clock and reset nets were routed first (Routing).
+The block stands on the lane receivers' band, which is as tall as their cells
+need at 0.62 over the span of the link's data pins (about
 166,000 um2 over 840 um, so the band ends at y = 329 um), and it rises until
 its rows hold the cells at 0.62, less the registers already set at the channel
 mouths inside it. That gives 0.888 mm2 for link A (x 772.9 to 1,363.0 um,
@@ -828,6 +829,23 @@ search route the present placement without overflow, but this margin is thin:
 a change of the placement can bring one track back. The whole route is 12.7 m
 on the global routes (release 1.1: 9.3 m), and the detailed router ends
 without violations.
+
+Clock and reset tree nets whose pins span 200 um or more
+(``ROUTE_FIRST_SPAN``) route ahead of the signal nets, each with a length limit
+of 1.5 times that span, which the global and detailed routers keep to as far as
+they can (the routing hook, tools folder). Routed together with the signal
+nets, long reset legs in the lane beside link B's stack gave way where its
+gcell edges filled up and ran round the banks at up to 3.1 times their span
+(runs release6, trees1, fifo3, fifo4 and fifo6). With the 333 reset legs of
+200 um and more first, the same placement routed without overflow and no
+reset net detoured (run trees5), but a clock leaf net that crosses link B's
+bank 0 lost the one Metal4 track at the die's east edge and went round the
+stack, so one clock pin read 194 ps of slew against sign-off's 150 ps (run
+release9). With the 931 clock nets of 200 um and more first as well, that net
+routes short again and four clock nets instead of eight run over twice their
+span (run trees6). With all 1,126 reset nets first, one gcell edge in the lane
+overflowed by one track, and the clock tree stage still clusters sinks on
+both sides of a bank onto one net.
 
 On the global routes the stage repairs electrical limits, setup and hold, puts
 antenna diodes (``sg13g2_antennanp``) where needed and routes the changed nets
