@@ -598,9 +598,11 @@ Release 2.0's first layout (commit 5c2ce91) measures 60.64% placed and
 64.06% routed, over the bound, at release 1.1's outline. With the core clock
 gates, the layout of run release7 (commit 44c15f7) measures 59.37% placed and
 62.98% routed (3.400 of 5.398 mm2), still over. With the tie cells grouped at
-their pins and every grouping cut at whole groups of eight, release 2.0's
-layout (run release8, commit c398c49) measures 59.00% placed and 62.48%
-routed (3.373 of 5.398 mm2), and the check passes.
+their pins and every grouping cut at whole groups of eight, the layout of run
+release8 (commit c398c49) measures 59.00% placed and 62.48% routed (3.373 of
+5.398 mm2), and the check passes. Release 2.0's layout (run release10, commit
+5e3e4c4), from the same placement with the long clock and reset nets routed
+first, measures 62.25% routed (3.360 of 5.398 mm2).
 
 TopMetal2 spacing
 -----------------
@@ -705,7 +707,7 @@ On the layout of run release2 (commit bfd1daf)::
     reset nets: 1443 routed, 9149 of 20982 fF coupled to neighbours, 6 over 100 fF, 0 detoured
     reset-wires: PASS
 
-On release 2.0's layout (run release6, commit 532c160) it fails::
+On release 2.0's first layout (run release6, commit 532c160) it fails::
 
     reset_tree_clk_core_1_34_net                 sg13g2_buf_16           1229     534   211.6   144.0  net19630 9.5  DETOUR
     reset_tree_clk_core_1_repeater_4_net         sg13g2_buf_16            897     361   103.5    42.5  net32706 18.3  DETOUR
@@ -726,8 +728,8 @@ the same placement as run fifo4::
 
 Both legs run from repeaters at the mouth of the channel between link B's
 banks 2 and 3 up the lane beside bank 3 to the marker bank's channel, and the
-router took them up to 220 um west into the entry block. On release 2.0's
-layout (run release8, commit c398c49) three legs detour in the same lane::
+router took them up to 220 um west into the entry block. On the layout of run
+release8 (commit c398c49) three legs detoured in the same lane::
 
     reset_tree_clk_lnkb_2_499_net                sg13g2_buf_16           1398     579   214.0   120.6  u_link_b.u_rx.u_align._02474_ 10.7  DETOUR
     reset_tree_clk_core_1_repeater_92_net        sg13g2_buf_16            679     281   108.0    68.5  u_link_b._097_ 5.8  DETOUR
@@ -735,9 +737,14 @@ layout (run release8, commit c398c49) three legs detour in the same lane::
     reset nets: 1271 routed, 13022 of 26049 fF coupled to neighbours, 20 over 100 fF, 3 detoured
     reset-wires: FAIL, 3 reset nets detour
 
-The first global route already takes such detours, before any repair: on
-run fifo4's clock tree database it routed the two legs above over 799 and
-727 um. They stand in ``signoff/pending`` (runs/fifo1.rst).
+The first global route already took such detours, before any repair, since
+the reset legs were routed together with the signal nets (runs/fifo1.rst).
+The routing stage now routes the clock and reset nets of 200 um and more
+first (runs/trees5.rst), and the check passes on release 2.0's layout (run
+release10, commit 5e3e4c4)::
+
+    reset nets: 1263 routed, 12452 of 25305 fF coupled to neighbours, 18 over 100 fF, 0 detoured
+    reset-wires: PASS
 
 Limits. The check finds detours and reports couplings; it computes no noise
 voltage or delay, so it does not show the reset nets' noise margin.

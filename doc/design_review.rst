@@ -606,23 +606,24 @@ findings' tests gave:
   worst, fast corner), and the scan shift simulation passes through all 16
   chains.
 
-On release 2.0's final layout, commit c398c49 (run release8, from a clean
-checkout, with the core clock gates and runs fifo1 to fifo6 before it):
+On release 2.0's final layout, commit 5e3e4c4 (run release10, from a clean
+checkout, with the core clock gates, runs fifo1 to fifo6 and the long clock
+and reset nets routed first, runs trees5 and trees6):
 
 - P1: ``make insertion`` over all 10,410 sinks of each link passes in both
-  modes at both corners on sign-off's parasitics: link A 2.214 ns and
-  0.416 ns of skew, link B 2.140 ns and 0.423 ns (slow corner), 0.990 and
-  0.196 ns, 0.939 and 0.187 ns (fast corner). Sign-off's hold passes at both
-  corners (link A +0.202 and +0.091 ns, link B +0.186 and +0.133 ns,
+  modes at both corners on sign-off's parasitics: link A 2.180 ns and
+  0.373 ns of skew, link B 2.139 ns and 0.416 ns (slow corner), 0.953 and
+  0.157 ns, 0.925 and 0.180 ns (fast corner). Sign-off's hold passes at both
+  corners (link A +0.203 and +0.101 ns, link B +0.173 and +0.139 ns,
   ``func``).
-- P2: 199.66 mW against 316.38 mW; the aligners draw 23.00 and 23.09 mW.
-- P3: the routed utilization is 62.48% against the bound of 62.5%, after the
-  core clock gates and the flow's groups of eight took 1.7 points off the
+- P2: 199.16 mW against 316.38 mW; the aligners draw 22.99 and 23.08 mW.
+- P3: the routed utilization is 62.25% against the bound of 62.5%, after the
+  core clock gates and the flow's groups of eight took 1.9 points off the
   first build's 64.17%.
-- P5: shift-mode hold on the hops between clock subtrees is +0.414 and
-  +0.141 ns (link A, 63 hops), +0.413 and +0.141 ns (link B, 67 hops) and
-  +0.450 and +0.148 ns (core, 12 hops), slow and fast, on the flow's scaled
-  extraction; sign-off's shift-mode hold passes at every corner (+0.091 ns
+- P5: shift-mode hold on the hops between clock subtrees is +0.415 and
+  +0.142 ns (link A, 63 hops), +0.412 and +0.143 ns (link B, 67 hops) and
+  +0.459 and +0.148 ns (core, 12 hops), slow and fast, on the flow's scaled
+  extraction; sign-off's shift-mode hold passes at every corner (+0.101 ns
   worst, fast corner), and the scan shift simulation passes through all 16
   chains.
 
@@ -696,7 +697,7 @@ alone, before the layout was built. No finding was serious.
      - The estimate counts the flip-flops after synthesis, adds the D pin
        term and gives the tree's figure as a bound.
      - Sign-off's power check, by unit and by clock domain (runs fifo3,
-       release7 and release8).
+       release7, release8 and release10).
    * - C3
      - The argument that the entry at the write index is free when a push
        comes rested on rules that the specification did not state: the
@@ -722,10 +723,10 @@ alone, before the layout was built. No finding was serious.
      - ``make insertion`` over every core sink, gated or not; sign-off's
        port budgets at both corners.
 
-On release 2.0's final layout (run release8), the word FIFO draws 7.04 mW,
-the output stage 5.11 mW and the core clock network 10.98 mW, against 13.77,
+On release 2.0's final layout (run release10), the word FIFO draws 7.02 mW,
+the output stage 5.12 mW and the core clock network 11.02 mW, against 13.77,
 7.84 and 15.64 mW on the first build (run release6), 14.1 mW less in all. The
 insertion check passes over all 5,169 core sinks in both modes at both
-corners (latest 2.115 ns, skew 0.496 ns at the slow corner), and sign-off's
+corners (latest 2.188 ns, skew 0.542 ns at the slow corner), and sign-off's
 port budgets, clock-gating checks and slack pass at every corner, the clock
-gates' setup at +0.618 ns (slow corner).
+gates' setup at +0.629 ns (slow corner).

@@ -481,7 +481,7 @@ For the chip, the differences are these:
 Release 2.0
 -----------
 
-Release 2.0 (commit c398c49, run release8) keeps release 1.1's function at
+Release 2.0 (commit 5e3e4c4, run release10) keeps release 1.1's function at
 the ports and registers, cycle for cycle, and its outline, ports, pin order
 and pin shapes: the ``DIEAREA`` and ``PINS`` sections of its final DEF equal
 those of release 1.1's build line for line, so the abstract's footprint and
@@ -491,12 +491,12 @@ the same files as above.
 
 For the chip, the differences are these:
 
-- Power in the sustained workload is 199.66 mW at the typical corner, against
-  316.4 mW (runs/release8.rst, by unit and clock domain).
+- Power in the sustained workload is 199.16 mW at the typical corner, against
+  316.4 mW (runs/release10.rst, by unit and clock domain).
 - The clock trees are built again and arrive later; the tables under
   ``insertion/`` of release 2.0's views replace those above. Earliest, latest
   and skew at every clock pin of each domain, in ns from the port, both modes
-  alike, from ``make insertion`` with run release8's parasitics:
+  alike, from ``make insertion`` with run release10's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -507,24 +507,24 @@ For the chip, the differences are these:
      - fast
    * - ``clk_core`` clock
      - 5169
-     - 1.619, 2.115, 0.496
-     - 0.713, 0.961, 0.248
+     - 1.646, 2.188, 0.542
+     - 0.715, 0.966, 0.251
    * - ``clk_lnka`` clock
      - 10410
-     - 1.798, 2.214, 0.416
-     - 0.794, 0.990, 0.196
+     - 1.806, 2.180, 0.373
+     - 0.796, 0.953, 0.157
    * - ``clk_lnkb`` clock
      - 10410
-     - 1.717, 2.140, 0.423
-     - 0.752, 0.939, 0.187
+     - 1.723, 2.139, 0.416
+     - 0.746, 0.925, 0.180
    * - ``clk_reg`` clock
      - 463
-     - 0.481, 0.498, 0.017
+     - 0.481, 0.496, 0.015
      - 0.212, 0.225, 0.013
 
 - The reset trees' delays, from the driving register's clock pin in ``func``
-  and from the reset port in ``shift``, at the slow corner: core 1.932 and
-  2.540 ns (budget 3.0 ns), link A 1.713 and 2.369 ns, link B 1.760 and
-  2.359 ns, register 0.843 and 1.053 ns (budget 2.7 ns).
-- The worst setup and hold slack are +0.206 ns and +0.091 ns (release 1.1:
-  +0.375 and +0.100 ns), by domain in runs/release8.rst.
+  and from the reset port in ``shift``, at the slow corner: core 1.899 and
+  2.497 ns (budget 3.0 ns), link A 1.736 and 2.349 ns, link B 1.678 and
+  2.311 ns, register 0.842 and 1.050 ns (budget 2.7 ns).
+- The worst setup and hold slack are +0.221 ns and +0.101 ns (release 1.1:
+  +0.375 and +0.100 ns), by domain in runs/release10.rst.

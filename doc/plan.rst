@@ -900,8 +900,8 @@ routed layout of run gates4 holds 117,288 cells (fill, decap and antenna
 cells and the SRAMs left out), 5% over the estimate, and release 2.0's first
 build, of run release6, 116,939 by sign-off's count (4.4% over). The core
 clock gates then take 2,636 hold multiplexers out, and the design synthesizes
-to 81,125 cells. Release 2.0's layout, of run release8, holds 108,172 placed
-cells by sign-off's count (3.4% under). The depth stays 48, the value nearest
+to 81,125 cells. Release 2.0's layout, of run release10, holds 107,081
+placed cells by sign-off's count (4.4% under). The depth stays 48, the value nearest
 the estimate, and the testbench's skew run gives link B lane 1 a tap of 46,
 which only a depth of 48 holds.
 

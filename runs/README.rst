@@ -281,7 +281,7 @@ of the core.
      - not read
      - trees1.rst
    * - release6
-     - release 2.0 from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
+     - release 2.0's first build from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
      - +0.127
      - 0
      - +0.124
@@ -326,7 +326,7 @@ of the core.
      - 63.0
      - fifo1.rst
    * - release7
-     - release 2.0 with the core clock gates from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
+     - release 2.0's second build, with the core clock gates, from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 8 of 10
      - +0.264
      - 0
      - +0.119
@@ -353,7 +353,7 @@ of the core.
      - 62.5
      - fifo1.rst
    * - release8
-     - release 2.0 with fifo6's flow from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 9 of 10
+     - release 2.0's third build, with fifo6's flow, from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 9 of 10
      - +0.206
      - 0
      - +0.091
@@ -361,6 +361,42 @@ of the core.
      - 0
      - 62.5
      - release8.rst
+   * - trees5
+     - fifo6 with the reset legs of 200 um and more routed first (kept)
+     - +0.22
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 62.4
+     - trees5.rst
+   * - release9
+     - trees5's flow from a clean checkout (SIGNOFF FAIL on one clock pin's slew), own checks 10 of 10
+     - +0.214
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 62.4
+     - release9.rst
+   * - trees6
+     - trees5 with the clock nets of 200 um and more routed first as well (kept)
+     - +0.23
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 62.3
+     - trees5.rst
+   * - release10
+     - release 2.0 with trees6's flow from a clean checkout, whole sign-off recorded (SIGNOFF PASS), own checks 10 of 10
+     - +0.221
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 62.3
+     - release10.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -374,10 +410,12 @@ of the core.
 The figures of cts1 to route1 come from the flow's own estimates on placement
 or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
-area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3 and
-derisk, release1 to release6, eco1 and final4 are sign-off's, on its own extraction, one corner at a
-time. Those of gates1 to gates4 and trees1 to trees4 are the flow's final report at the slow corner, with routed
-area (gates2's at the clock tree stage) over the core less the keep-out. The layout
-picture of the routed design of release6 is ``edprx.png``. The sign-off
-figures of release6 are recorded in ``signoff.csv``, which the sign-off
-command's record check compares with each later run.
+area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3,
+derisk, release1 to release10, eco1 and final4 are sign-off's, on its own
+extraction, one corner at a time. Those of gates1 to gates4, trees1 to trees6
+and fifo1 to fifo6 are the flow's final report at the slow corner, with routed
+area (gates2's at the clock tree stage) over the core less the keep-out, but
+fifo3's slack, which is sign-off's. The layout picture of the routed design of
+release10 is ``edprx.png``. The sign-off figures of release10 are recorded in
+``signoff.csv``, which the sign-off command's record check compares with each
+later run.

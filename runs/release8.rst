@@ -1,15 +1,18 @@
-Run release8: release 2.0 from a clean checkout, own checks 9 of 10
-===================================================================
+Run release8: release 2.0's third build, own checks 9 of 10
+===========================================================
 
-Release 2.0 is commit c398c49: the aligner storage, the word FIFO and output
-stage clock gates, and the flow of run fifo6 (tie groups at the pins, groups
-of exactly eight). One ``make signoff SIGNOFF_ARGS=--record`` ran on a clean
-clone of that commit with an empty ``build/``, at the flow's pinned
+Commit c398c49 was release 2.0's third build: the aligner storage, the word
+FIFO and output stage clock gates, and the flow of run fifo6 (tie groups at the
+pins, groups of exactly eight). Run release10 (commit 5e3e4c4) then replaced it
+as release 2.0, with the long clock and reset nets routed first and every own
+check passing (runs/release10.rst). One ``make signoff SIGNOFF_ARGS=--record``
+ran on a clean clone of that commit with an empty ``build/``, at the flow's pinned
 ``FLOW_THREADS=8``: synthesis, the flow, the whole sign-off run with its
 figures recorded, then the own checks, the views and the link A loss netlist
 simulation on the run's parasitics. It took 90 minutes on this machine (05:10
 to 06:40), 88 of them to the sign-off verdict, DRC 83 minutes of those.
-``runs/signoff.csv`` is that run's record.
+Its figures were recorded in ``runs/signoff.csv``, which now holds run
+release10's.
 
 The verdict::
 
@@ -40,16 +43,15 @@ of the gate netlists, the TopMetal2 spacing and the supply current density.
 The clean build's ``final.def`` is run fifo6's byte for byte (SHA-256
 b6ca701f...). Its ``DIEAREA`` and its ``PINS`` section equal those of the
 build of commit fbab271 (release 1.1, run release5), so the outline, pins and
-abstract footprint are release 1.1's. The routed layout is
-``runs/edprx.png``.
+abstract footprint are release 1.1's.
 
 Run release7, the same sign-off on commit 44c15f7 with fifo4's flow, also
 gave ``SIGNOFF PASS`` (199.17 mW, setup +0.264 ns, hold +0.119 ns, 109,728
 placed cells), with two own checks failing: the utilization at 62.98% and two
 detoured reset legs (runs/release7.rst).
 
-Release 1.1 against release 2.0
--------------------------------
+Release 1.1 against this build
+------------------------------
 
 Release 1.1's figures are run release5's (configuration ``edprx_eco1``), its
 power split is run power1's, and its insertion figures are its own check's on
@@ -62,7 +64,7 @@ release 2.0's first build (run release6), the last this run's.
    * - Figure
      - Release 1.1
      - First build (release6)
-     - Release 2.0 (release8)
+     - Third build (release8)
    * - power, sustained workload, ``func``, typical corner
      - 316.38 mW
      - 219.04 mW
@@ -128,7 +130,7 @@ Power by group (the check's groups, and its internal and switching split):
    * - Group
      - Release 1.1 (mW)
      - First build (mW)
-     - Release 2.0 (mW)
+     - Third build (mW)
    * - clock
      - 56.67
      - 34.10
@@ -170,7 +172,7 @@ domain:
    * - Unit
      - Release 1.1 (mW)
      - First build (mW)
-     - Release 2.0 (mW)
+     - Third build (mW)
    * - link A aligner
      - 68.74
      - 23.53
@@ -342,9 +344,9 @@ this run's parasitics):
 
    * - Domain
      - Release 1.1, slow
-     - Release 2.0, slow
+     - Third build, slow
      - Release 1.1, fast
-     - Release 2.0, fast
+     - Third build, fast
    * - ``clk_core``
      - 1.521, skew 0.441
      - 2.115, skew 0.496
