@@ -94,7 +94,7 @@ min = 938.0
 figure = "die_area_um2"
 max = 5620000
 
-# release 2.0: sustained workload power in the sign-off power check, a quarter below release 1.1's 317.5 mW
+# sustained workload power in the sign-off power check, from release 2.0 on: a quarter below release 1.1's 317.5 mW
 [[goal]]
 figure = "power_mw"
 max = 240.0
