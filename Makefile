@@ -58,7 +58,7 @@ signoff-released: $(FINAL_GDS)
 	exit $$status
 
 # own checks, beside sign-off
-.PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv current-density reset-wires
+.PHONY: own-checks scan-sim xprop-sim insertion tm2-spacing equiv current-density reset-wires spare-cells
 
 CHECK_DIR := build/checks
 export CHECK_THREADS := 4
@@ -152,7 +152,7 @@ IR_DIR ?= build/signoff/edprx/ir
 current-density:
 	@python3 scripts/current_density.py $(TECH_LEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
 
-# reset nets against detours round the macros, with the couplings of the flow's extraction
+# clock and reset nets against detours round the macros, with the couplings of the flow's extraction
 RESET_WIRES_SPEF ?= $(FLOW_DIR)/final.spef
 reset-wires:
 	@test -f $(CHECK_DEF) || { echo "reset-wires: FAIL, no layout $(CHECK_DEF)"; exit 1; }
@@ -162,4 +162,19 @@ reset-wires:
 	@RESET_WIRES_DEF=$(CHECK_DEF) RESET_WIRES_SPEF=$(RESET_WIRES_SPEF) RESET_WIRES_REPORT=$(CHECK_DIR)/reset_wires.txt \
 		$(call pnr_run,scripts/reset_wires.tcl) > $(CHECK_DIR)/reset_wires.log 2>&1; status=$$?; \
 	cat $(CHECK_DIR)/reset_wires.txt 2>/dev/null || { tail -20 $(CHECK_DIR)/reset_wires.log; echo "reset-wires: FAIL, no report"; exit 1; }; \
+	exit $$status
+
+# spare cell groups, and their distance from the flip-flops of their domain, with the share of
+# flip-flops within SPARE_REACH um
+SPARE_REACH ?= 175
+spare-cells:
+	@test -f $(CHECK_DEF) || { echo "spare-cells: FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/spare_cells.txt $(CHECK_DIR)/spare_reach.txt
+	@echo "spare-cells: layout $(CHECK_DEF)"
+	@SPARE_DEF=$(CHECK_DEF) SPARE_REACH=$(SPARE_REACH) SPARE_LIST=$(CHECK_DIR)/spare_cells.txt \
+		SPARE_REACH_REPORT=$(CHECK_DIR)/spare_reach.txt \
+		$(call pnr_run,scripts/spare_cells.tcl) > $(CHECK_DIR)/spare_cells.log 2>&1; status=$$?; \
+	cat $(CHECK_DIR)/spare_reach.txt 2>/dev/null || { tail -20 $(CHECK_DIR)/spare_cells.log; echo "spare-cells: FAIL, no report"; exit 1; }; \
+	grep -q '^spare-cells: PASS$$' $(CHECK_DIR)/spare_reach.txt || status=1; \
 	exit $$status

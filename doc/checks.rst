@@ -8,10 +8,11 @@ netlist with the RTL, the frame CRC unit register by register, the clock and
 reset insertion delays against the
 targets in the Budgets section of the specification in both modes,
 utilization of the final layout, the TopMetal2 spacing rule of the
-floorplan, the supply grid's current density, detours on the reset nets, a
-lock loss of link A on the routed netlist and the hand-off views. Each check ends
-with a line that names it and says ``PASS`` or ``FAIL``, and exits non-zero
-on a failure. A missing input, a crash or a time-out is a failure.
+floorplan, the supply grid's current density, detours on the clock and reset
+nets, the spare cell groups, a lock loss of link A on the routed netlist and
+the hand-off views. Each check ends with a line that names it and says
+``PASS`` or ``FAIL``, and exits non-zero on a failure. A missing input, a
+crash or a time-out is a failure.
 
 Running the checks
 ------------------
@@ -52,8 +53,11 @@ tools.
      - layout DEF, both modes' constraints, SPEF where given
      - 30 s
    * - ``make reset-wires``
-     - layout DEF, the flow's extracted parasitics
-     - 40 s
+     - layout DEF (its clock and reset nets), the flow's extracted parasitics
+     - 3 s
+   * - ``make spare-cells``
+     - layout DEF, slow Liberty, functional constraints
+     - 2 s
    * - ``make netlist-loss``
      - layout DEF, the flow's or sign-off's slow SPEF
      - 2 min
@@ -688,15 +692,22 @@ Reset net detours
 -----------------
 
 ``scripts/reset_wires.tcl`` reads the layout with the couplings of the flow's
-extraction (``final.spef``) and collects every net from a reset pin back
-through buffers, delay cells and the scan bypass multiplexers, leaving out
-nets that a tie cell holds high. A net fails when its routed wire is longer
-than twice its pins' half perimeter plus 100 um, which is a detour. The
-report lists the 15 largest reset nets with their driver, wire, span,
-capacitance, coupled capacitance and largest neighbour, then every other net
-that detours, and the totals. Before the detoured nets were listed, run trees3
-counted two and showed one, since the other's load was not among the 15
-largest.
+extraction (``final.spef``) and collects two kinds of nets. The reset nets
+are every net from a reset pin back through buffers, delay cells and the scan
+bypass multiplexers, leaving out nets that a tie cell holds high. The clock
+nets are every net of type ``CLOCK`` in the DEF, and any other net that a
+clock tree cell (buffer, inverter, delay cell, multiplexer or clock gate)
+drives to a register clock pin. Nets without a routed wire are left out, and
+the report says how many of each kind were read and left out. A net fails
+when its routed wire is longer than twice its pins' half perimeter plus
+100 um, which is a detour.
+
+The report is one table with a kind column. It lists the 15 largest nets of
+each kind with their driver, wire, span, capacitance, coupled capacitance and
+largest neighbour, then every other net that detours, and ends with a line of
+totals for each kind and the verdict, which names the detoured nets of each
+kind. Before the detoured nets were listed, run trees3 counted two and showed
+one, since the other's load was not among the 15 largest.
 
 The check answers the router's warning that switching neighbours could pull
 reset nets far from the supply: every net that the warning counted was a
@@ -740,14 +751,114 @@ release8 (commit c398c49) three legs detoured in the same lane::
 The first global route already took such detours, before any repair, since
 the reset legs were routed together with the signal nets (runs/fifo1.rst).
 The routing stage now routes the clock and reset nets of 200 um and more
-first (runs/trees5.rst), and the check passes on release 2.0's layout (run
-release10, commit 5e3e4c4)::
+first (runs/trees5.rst), and the check, which then read the reset nets alone,
+passed on release 2.0's layout (run release10, commit 5e3e4c4)::
 
     reset nets: 1263 routed, 12452 of 25305 fF coupled to neighbours, 18 over 100 fF, 0 detoured
     reset-wires: PASS
 
+With the clock nets read too, the same layout fails. All 5,554 clock nets are
+of type ``CLOCK`` and routed, and four of them detour::
+
+    read 1263 reset and 5554 clock nets, left out 0 reset and 0 clock nets without wire
+    clock  clknet_9_17__f_clk_core                      sg13g2_buf_16           1116     494   157.5    66.3  net20929 22.3  DETOUR
+    clock  clknet_11_1__f_clk_core                      sg13g2_buf_8             895     349   149.9   108.4  net28996 22.7  DETOUR
+    clock  clknet_7_42__f__1472_                        sg13g2_buf_16           1026     447   139.5    86.1  clknet_8_7__f_clk_core 27.2  DETOUR
+    clock  clknet_leaf_318__1204_                       sg13g2_buf_16            557     226   119.1    94.0  clknet_8_13_0__1204_ 10.8  DETOUR
+    reset nets: 1263 routed, 12452 of 25305 fF coupled to neighbours, 18 over 100 fF, 0 detoured
+    clock nets: 5554 routed, 34975 of 98570 fF coupled to neighbours, 72 over 100 fF, 4 detoured
+    reset-wires: FAIL, 4 clock nets detour
+
+Each of the four wires runs east of its pins' box, by 135 to 237 um. Two are
+core clock nets, one beside the keep-out (pins at x 351 to 488 um) and one
+among link B's banks (x 2,284 to 2,552 um), and two are leaves of the link
+clocks behind their root gates (``_1204_`` of link A, ``_1472_`` of link B).
+
 Limits. The check finds detours and reports couplings; it computes no noise
-voltage or delay, so it does not show the reset nets' noise margin.
+voltage or delay, so it does not show the noise margin of the clock and reset
+nets.
+
+Spare cells
+-----------
+
+The layout holds groups of spare cells for later metal-only changes, named
+``spare_DOMAIN_INDEX_CELL`` by domain (``lnka``, ``lnkb``, ``core``, ``reg``
+for ``clk_lnka``, ``clk_lnkb``, ``clk_core``, ``clk_reg``). The group's 17
+cells, their masters and ties are given in the flow document (Spare cells).
+Each flip-flop's ``CLK`` is on its domain's clock tree, its ``SCD`` on a scan
+chain and its ``SCE`` on the scan enable tree, and the outputs of the eleven
+logic cells are left open.
+
+``scripts/spare_cells.tcl`` reads the layout with the slow Liberty files and
+the functional constraints. It writes the list of spare cells to
+``build/checks/spare_cells.txt``, one line a cell with its instance, master,
+domain, lower-left corner in um, orientation, every input pin with its net
+(``pin=net``) and the connected outputs, or ``-`` where none is. The same
+list is handed off with the views. The check fails when
+
+- the layout holds no spare cell, or a cell named ``spare_`` does not follow
+  the naming rule,
+- a group lacks a cell or has a cell of another master,
+- a tie net has other loads than its eight pins (two for the tie high),
+- a spare flip-flop's clock pin sees no clock, or another clock than its
+  domain's, in static timing (propagated or ideal),
+- a spare flip-flop's ``SCD`` is not driven by another scan flip-flop or a
+  ``scan_in`` port, or its ``SCE`` does not come from ``scan_en``, in both
+  cases through buffers, delay cells and an even number of inverters,
+- a logic cell's output reaches another pin or a port, or
+- a domain has no group.
+
+The reach report, ``build/checks/spare_reach.txt``, takes every flip-flop
+that is not a spare (clock gates and SRAMs are left out), in the domain of the
+clock that static timing sees at its clock pin. The distance is Manhattan,
+from the flip-flop's centre to the centre of the box around a group's cells.
+For each domain it gives the number of groups and flip-flops, the share of
+flip-flops within ``SPARE_REACH`` (175 um, the plan's figure), the largest
+distance with its flip-flop and group, and then every fault and the verdict.
+The distances are reported and not judged, since the groups' places follow
+from the floorplan and the count per domain, not from where placement puts
+each flip-flop.
+
+On release 2.0's layout the check fails with ``no spare cell in the layout``
+and no group in any of the four domains. On the first placement with spare
+groups (90 groups, 1,530 cells) every group is complete, tied and on its
+clock, scan chain and scan enable tree, but the groups are too few or too far
+from the registers::
+
+    domain clock     groups flip-flops   within 175   largest  flip-flop                                          group
+    lnka   clk_lnka      34      10405        82.9%     512.7  u_link_a.u_rx.u_unpack.held_q\[3\]\[27\]$_DFFE_PP_ spare_lnka_27
+    lnkb   clk_lnkb      34      10405        79.3%     594.0  u_link_b.u_rx.g_lane\[3\].u_lane.decoded_q\[31\]$_DFF_P_ spare_lnkb_30
+    core   clk_core      18       5159        43.5%     773.0  u_realign_count.value\[6\]$_DFF_PP0_               spare_core_17
+    reg    clk_reg        4        463        46.9%     364.5  u_reg_bank.u_linkb_channel.sts\[57\]$_DFFE_PP0P_   spare_reg_2
+    spare-cells: FAIL
+
+Planted faults: a copy of release 2.0's final DEF was given 266 groups by a
+script, each at the centroid of a domain's flip-flops in a square of 170 um.
+It passes with ``SPARE_REACH`` at 250 um, and fails at 200 um with one core
+flip-flop at 222.6 um. Each fault below was planted in a copy of it, and was
+reported beside that reach fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Reported
+   * - an inverter added on a tie net
+     - ``spare_core_2_tielo_0: net spare_core_2_tielo_0_net has 9 loads, not 8, also extra_load/A``
+   * - a group's ``mux2`` removed
+     - ``spare_lnkb_5: no spare_lnkb_5_mux2 (sg13g2_mux2_1)``, and its tie net
+       with 5 loads, not 8
+   * - a link A spare flip-flop clocked from a core clock leaf
+     - ``spare_lnka_3_flop_1/CLK: on clk_core, its name says clk_lnka``
+   * - a group's ``inv_1`` changed to ``sg13g2_inv_1``
+     - ``spare_core_4_inv_1: sg13g2_inv_1, not sg13g2_inv_2``
+   * - a NAND2 output joined to a tie net
+     - ``spare_reg_0_nand2_1/Y: drives spare_reg_0_tielo_2_net, which must be left open``
+
+Limits. The check reads the functional constraints alone, so a spare
+flip-flop's clock is not checked in shift mode. It does not check that a
+group's cells stand close together, and the spare list does not say which
+cells a change has already used.
 
 Link A lock loss on the routed netlist
 --------------------------------------
@@ -890,6 +1001,8 @@ name the block and every port, as follows.
    * - insertion tables
      - a table for each mode at each corner, each naming every clock of the
        constraints
+   * - spare list
+     - names exactly the spare cells of the DEF, and at least one
 
 The LEF is also held to the floorplan. Metal1 to Metal5 must be obstructed
 over the whole die, every layer blockage of the DEF (the keep-out) must lie

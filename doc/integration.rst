@@ -390,6 +390,10 @@ refuses a sign-off run that read another DEF.
      - clock and reset insertion delays by mode and corner
      - copies of the tables of ``make insertion``, run on the sign-off
        parasitics
+   * - ``edprx_spares.txt``
+     - spare cells, one line each: instance, master, clock domain, lower-left
+       corner, orientation, input pins with their nets and the output net
+     - ``scripts/spare_cells.tcl`` on the DEF of the views
    * - ``logs/``
      - one log for each session, and the check's result
      - ``make views``

@@ -11,6 +11,8 @@ CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = "TopMetal2"
+SPARE_NAME = re.compile(r"spare_(lnka|lnkb|core|reg)_\d+_(flop_[01]|nand2_[01]|nor2_[01]|inv_[01]|aoi21|oai21|mux2|xor2"
+                        r"|buf4|tielo_[012]|tiehi)$")
 
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
@@ -139,6 +141,42 @@ def read_lef(path):
     if macro is None or size is None:
         raise Failure(f"{path}: no MACRO with a SIZE")
     return macro, size, {name: tuple(value) for name, value in pins.items()}, obstructions
+
+
+def def_spares(path):
+    """Names of the spare cells among the DEF's components."""
+    names = set()
+    section = False
+    with open(path) as text:
+        for line in text:
+            stripped = line.strip()
+            if stripped.startswith("COMPONENTS "):
+                section = True
+            elif stripped == "END COMPONENTS":
+                break
+            elif section and stripped.startswith("- "):
+                name = stripped.split()[1]
+                if SPARE_NAME.match(name):
+                    names.add(name)
+    return names
+
+
+def check_spares(path, def_path, faults):
+    listed = set()
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words and SPARE_NAME.match(words[0]):
+                listed.add(words[0])
+    placed = def_spares(def_path)
+    if not listed:
+        faults.append(f"{path}: names no spare cell")
+    if listed != placed:
+        missing = sorted(placed - listed)
+        extra = sorted(listed - placed)
+        faults.append(f"{path}: {len(listed)} spare cells, {def_path} holds {len(placed)}"
+                      f"{', without ' + missing[0] if missing else ''}{', with ' + extra[0] if extra else ''}")
+    return len(listed)
 
 
 def edges(shapes, die):
@@ -324,6 +362,7 @@ def check_views(folder, def_path):
     expected += [f"{design}_{corner}.lib" for corner in CORNERS]
     expected += [f"{design}_{corner}.spef" for corner in CORNERS]
     expected += [f"{design}_{mode}.sdc" for mode in MODES]
+    expected.append(f"{design}_spares.txt")
     faults = []
     for name in expected:
         path = folder / name
@@ -359,8 +398,9 @@ def check_views(folder, def_path):
                 faults.append(f"{folder / 'insertion'}: no table of the {mode} mode at the {corner} corner")
     for table in tables:
         check_clock_names(table, design, sorted(clocks), faults)
+    spares = check_spares(folder / f"{design}_spares.txt", def_path, faults)
     print(f"views: {len(expected) + len(tables)} files, {len(ports)} ports of {design} from {def_path}, "
-          f"{lef_pins} LEF pins, clocks {' '.join(sorted(clocks))}")
+          f"{lef_pins} LEF pins, clocks {' '.join(sorted(clocks))}, {spares} spare cells")
     return design, ports, faults
 
 

@@ -54,6 +54,7 @@ step tm2-spacing make --no-print-directory tm2-spacing
 step clock-slew clock_slew
 step current-density make --no-print-directory current-density
 step reset-wires make --no-print-directory reset-wires
+step spare-cells make --no-print-directory spare-cells
 
 echo
 for name in "${failures[@]+"${failures[@]}"}"; do
