@@ -152,6 +152,14 @@ IR_DIR ?= build/signoff/edprx/ir
 current-density:
 	@python3 scripts/current_density.py $(TECH_LEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
 
+# standard cells of a build folder by class and region, beside the own checks
+CLASS_DIR ?= $(FLOW_DIR)
+.PHONY: cell-classes
+cell-classes:
+	@test -d $(CLASS_DIR) || { echo "cell classes: FAIL, no build folder $(CLASS_DIR)"; exit 1; }
+	@python3 scripts/cell_classes.py $(CLASS_DIR) $(SC_LEF) $(SRAM_LEFS) --instances $(CLASS_DIR)/cell_classes.tsv \
+		> $(CLASS_DIR)/cell_classes.txt; status=$$?; cat $(CLASS_DIR)/cell_classes.txt; exit $$status
+
 # clock and reset nets against detours round the macros, with the couplings of the flow's extraction
 RESET_WIRES_SPEF ?= $(FLOW_DIR)/final.spef
 reset-wires:

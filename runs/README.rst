@@ -397,6 +397,15 @@ of the core.
      - 0
      - 62.3
      - release10.rst
+   * - area1
+     - release 2.0's final layout by cell class, with slack through the repair and hold cells; no stage run
+     - +0.23
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 62.3
+     - area1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
