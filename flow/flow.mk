@@ -1,4 +1,4 @@
-.PHONY: synth floorplan pdn place picture check-floorplan cts route final gds route-picture pin-table FORCE
+.PHONY: synth floorplan pdn spares place picture check-floorplan cts route final gds route-picture pin-table FORCE
 
 FLOW_DIR := build/edprx
 FLOW_LOGS := $(FLOW_DIR)/logs
@@ -46,11 +46,19 @@ export AREA_TABLE := $(SYNTH_DIR)/area.txt
 export DIE_WIDTH ?= 2736.0
 export DIE_HEIGHT ?= 2052.0
 
+# spare cells: groups in all, about 1% of the standard-cell area, the register domain's floor,
+# and the grid pitch in um
+export SPARE_GROUPS ?= 90
+export SPARE_REG_GROUPS ?= 4
+export SPARE_PITCH ?= 200
+
 # placement
 export PLACE_DENSITY ?= 0.62
 
 # clock trees and repair
 export CTS_MAX_SKEW ?= 0.3
+# clock arrival window within which a tree driver takes loads that a macro separates from their own
+export SPLIT_WINDOW ?= 0.05
 export SRAM_CLOCK_LEAD ?= 0.35
 export SRAM_LEAD_CAP ?= 0.4
 export RESET_SKEW_WINDOW ?= 0.45
@@ -60,11 +68,18 @@ export RESET_SKEW_LIMIT := 0.6
 # reset trees whose buffers the routing stage makes the strongest, by clock
 export RESET_STRONG_TREES ?= clk_core
 export HOLD_MARGIN ?= 0.1
+# setup slack above which the clock tree stage takes out placement's setup buffers, and the hold
+# slack beyond HOLD_MARGIN that a path must keep without a hold cell for the routing stage to
+# take the cell out
+export REBUFFER_SLACK ?= 2.0
+export HOLD_SPARE ?= 0.05
 
 # routing: global route reserve by layer, the span from which clock and reset nets route first,
 # setup slack kept in hand on the extracted wires, and fill without decap cells
 export ROUTE_ADJUSTMENTS ?= Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0
 export ROUTE_FIRST_SPAN ?= 200
+# longest net that the routing stage's repairs leave without repeaters, in um
+export ROUTE_MAX_WIRE ?= 1200
 export SETUP_MARGIN ?= 0.4
 # skew limit of the specification over every clock pin of a domain, and the margin that the
 # routing stage keeps below it at SRAM clock pins
@@ -74,6 +89,7 @@ export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
 PDN_DEF := $(FLOW_DIR)/pdn.def
+SPARES_DEF := $(FLOW_DIR)/spares.def
 PLACE_DB := $(FLOW_DIR)/place.odb
 PLACE_DEF := $(FLOW_DIR)/place.def
 PICTURE := $(FLOW_DIR)/edprx.png
@@ -99,6 +115,7 @@ endef
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 pdn: $(PDN_DEF)
+spares: $(SPARES_DEF)
 place: $(PLACE_DEF)
 picture: $(PICTURE)
 cts: $(CTS_DEF)
@@ -128,8 +145,15 @@ $(FLOW_DIR)/pdn.key: $(FLOORPLAN_DEF) flow/pdn.tcl FORCE
 $(PDN_DEF): $(FLOW_DIR)/pdn.key
 	$(call run_logged,pdn,$(call pnr_run,flow/pdn.tcl))
 
-$(FLOW_DIR)/place.key: $(PDN_DEF) flow/place.tcl flow/report.tcl $(CONSTRAINTS) FORCE
-	$(call write_key,$(PNR_VERSION) $(PLACE_DENSITY),$(FLOW_DIR)/pdn.key flow/place.tcl flow/report.tcl $(CONSTRAINTS))
+$(FLOW_DIR)/spares.key: $(PDN_DEF) flow/spares.tcl flow/entry_block.tcl $(CONSTRAINTS) FORCE
+	$(call write_key,$(PNR_VERSION) $(SPARE_GROUPS) $(SPARE_REG_GROUPS) $(SPARE_PITCH) $(PLACE_DENSITY),$(FLOW_DIR)/pdn.key flow/spares.tcl flow/entry_block.tcl $(CONSTRAINTS))
+
+$(SPARES_DEF): $(FLOW_DIR)/spares.key
+	$(call run_logged,spares,$(call pnr_run,flow/spares.tcl))
+	@grep -E "^domain|^spare groups" $(FLOW_LOGS)/spares.log
+
+$(FLOW_DIR)/place.key: $(SPARES_DEF) flow/place.tcl flow/entry_block.tcl flow/report.tcl $(CONSTRAINTS) FORCE
+	$(call write_key,$(PNR_VERSION) $(PLACE_DENSITY),$(FLOW_DIR)/spares.key flow/place.tcl flow/entry_block.tcl flow/report.tcl $(CONSTRAINTS))
 
 $(PLACE_DEF): $(FLOW_DIR)/place.key
 	$(call run_logged,place,$(call pnr_run,flow/place.tcl))
@@ -145,14 +169,14 @@ $(PICTURE): $(FLOW_DIR)/picture.key
 	$(call run_logged,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=800 openroad -exit -no_splash flow/picture.tcl)
 
 $(FLOW_DIR)/cts.key: $(PLACE_DEF) flow/cts.tcl flow/reset_pad.tcl $(CONSTRAINTS) $(FAST_FILES) FORCE
-	$(call write_key,$(PNR_VERSION) $(CTS_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(SRAM_LEAD_CAP) $(RESET_SKEW_WINDOW) $(HOLD_MARGIN),$(FLOW_DIR)/place.key flow/cts.tcl flow/reset_pad.tcl $(CONSTRAINTS) $(FAST_FILES))
+	$(call write_key,$(PNR_VERSION) $(CTS_MAX_SKEW) $(SPLIT_WINDOW) $(SRAM_CLOCK_LEAD) $(SRAM_LEAD_CAP) $(RESET_SKEW_WINDOW) $(HOLD_MARGIN) $(REBUFFER_SLACK) $(SETUP_MARGIN),$(FLOW_DIR)/place.key flow/cts.tcl flow/reset_pad.tcl $(CONSTRAINTS) $(FAST_FILES))
 
 $(CTS_DEF): $(FLOW_DIR)/cts.key
 	$(call run_logged,cts,$(call pnr_run,flow/cts.tcl))
 	@sed -n '/^clock .*budget/,/^link data inputs/p' $(FLOW_LOGS)/cts.log
 
 $(FLOW_DIR)/route.key: $(CTS_DEF) flow/route.tcl $(ROUTE_FIRST_HOOK) flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py FORCE
-	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(ROUTE_FIRST_SPAN) $(SETUP_MARGIN) $(CLOCK_SKEW_LIMIT) $(CLOCK_TRIM_MARGIN) $(HOLD_MARGIN) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT) $(RESET_STRONG_TREES),$(FLOW_DIR)/cts.key flow/route.tcl $(ROUTE_FIRST_HOOK) flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py)
+	$(call write_key,$(PNR_VERSION) $(ROUTE_ADJUSTMENTS) $(ROUTE_FIRST_SPAN) $(ROUTE_MAX_WIRE) $(SETUP_MARGIN) $(CLOCK_SKEW_LIMIT) $(CLOCK_TRIM_MARGIN) $(HOLD_MARGIN) $(HOLD_SPARE) $(RESET_ECO_WINDOW) $(RESET_PIN_WINDOW) $(RESET_SKEW_LIMIT) $(RESET_STRONG_TREES),$(FLOW_DIR)/cts.key flow/route.tcl $(ROUTE_FIRST_HOOK) flow/reset_pad.tcl flow/kit_cuts.tcl flow/scale_spef.py)
 
 $(ROUTE_DEF): $(FLOW_DIR)/route.key
 	$(call run_logged,route,$(call pnr_run,flow/route.tcl))

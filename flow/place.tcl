@@ -9,7 +9,7 @@ read_liberty $::env(SLOW_LIB)
 foreach lib $::env(SRAM_SLOW_LIBS) {
     read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/pdn.odb
+read_db $::env(FLOW_DIR)/spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -209,46 +209,7 @@ foreach macro [$block getInsts] {
 # entry blocks: the clock gates of a link's aligner entries, the flip-flops on their outputs and
 # the read mux behind them stand in one region beside that link's lane receivers. The region is
 # as large as its cells need at the placement density, found from their area here.
-proc entry_gates {link} {
-    global block
-    set gates {}
-    foreach gate [$block getInsts] {
-        if {![string match u_link_${link}.u_rx.u_align.* [$gate getName]] || [[$gate getMaster] findMTerm GCLK] eq "NULL"} {
-            continue
-        }
-        set flops [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            $iterm getInst
-        }]
-        dict set gates [$gate getName] $flops
-    }
-    return $gates
-}
-
-# the logic behind the entries' outputs up to the next registers
-proc read_mux {flops} {
-    set seen {}
-    set cells {}
-    set pending [lmap inst $flops {[$inst findITerm Q] getNet}]
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isSequential]} {
-                continue
-            }
-            dict set seen [$inst getName] 1
-            lappend cells $inst
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $cells
-}
+source flow/entry_block.tcl
 
 # the register that a data pin takes its bit from, through synthesis's buffers
 proc bit_source {inst} {
@@ -262,46 +223,16 @@ proc bit_source {inst} {
     [$driver getInst] getName
 }
 
-proc area_of {insts} {
-    global dbu
-    set area 0.0
-    foreach inst $insts {
-        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
-    }
-    expr {$area / $dbu / $dbu}
-}
-
 set gap [expr {round(5.0 * $dbu)}]
 set lane [expr {round(60.0 * $dbu)}]
 set entry_cells {}
 set tie_count 0
 foreach link {a b} {
-    set gates [entry_gates $link]
-    if {![dict size $gates]} {
-        error "link $link: no clock gate in the aligner"
-    }
-    set flops [concat {*}[dict values $gates]]
-    set mux [read_mux $flops]
-
-    # and the registers that select in the read mux, through synthesis's buffers
-    set selects {}
-    foreach cell $mux {
-        foreach iterm [$cell getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set driver [[$iterm getNet] getFirstOutput]
-            while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-            }
-            if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] && [[$driver getInst] findITerm SCD] ne "NULL"} {
-                dict set selects [[$driver getInst] getName] [$driver getInst]
-            }
-        }
-    }
-    foreach inst $flops {
-        dict unset selects [$inst getName]
-    }
+    set block_cells [entry_members $link]
+    set gates [dict get $block_cells gates]
+    set flops [dict get $block_cells flops]
+    set mux [dict get $block_cells mux]
+    set selects [dict get $block_cells selects]
     set members [concat [lmap name [dict keys $gates] {$block findInst $name}] $flops $mux [dict values $selects]]
     set area [area_of $members]
 
@@ -646,8 +577,14 @@ foreach {clock chains} $domains {
         puts "scan chain $chain ($clock): [llength $order] flip-flops"
     }
 }
-if {$chained != $swapped} {
-    error "$chained of $swapped scan flip-flops are on a chain; the rest have no clock of their own domain"
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+if {$chained != $scan_flops} {
+    error "$chained of $scan_flops scan flip-flops are on a chain; the rest have no clock of their own domain"
 }
 
 # scan enable: a buffer tree of fanout 8, from groups of neighbouring flip-flops upward; it is
