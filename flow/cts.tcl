@@ -395,7 +395,10 @@ dict for {name root} $roots {
     # The multiplexer moves toward the middle of its reset pins' box. In shift mode the port
     # drives the tree through it, so it moves only as far from the port as leaves the way from
     # the port to the farthest pin no longer. Placement set the core's one in a corner beside the
-    # output stage, 3.2 ns of tree from the read registers in link A's lowest channel.
+    # output stage, 3.2 ns of tree from the read registers in link A's lowest channel. Where
+    # several places give the same longest way, the one with the shortest mean way to the pins
+    # is taken: with the longest way tied over the whole line, link B's went to the middle of
+    # the box, away from most of its pins, and its tree took 2.815 ns in shift mode (run spares3).
     set points {}
     set pending [list $root]
     while {[llength $pending]} {
@@ -431,10 +434,13 @@ dict for {name root} $roots {
         for {set step 0} {$step <= 10} {incr step} {
             set x [expr {round([lindex $start 0] + ([lindex $centre 0] - [lindex $start 0]) * $step / 10.0)}]
             set y [expr {round([lindex $start 1] + ([lindex $centre 1] - [lindex $start 1]) * $step / 10.0)}]
-            set reach [tcl::mathfunc::max {*}[lmap point $points {expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}}]]
-            set way [expr {$port eq "" ? $reach : $reach + abs([lindex $port 0] - $x) + abs([lindex $port 1] - $y)}]
-            if {$best eq "" || $way <= [lindex $best 0]} {
-                set best [list $way $x $y]
+            set distances [lmap point $points {expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}}]
+            set reach [tcl::mathfunc::max {*}$distances]
+            set lead [expr {$port eq "" ? 0 : abs([lindex $port 0] - $x) + abs([lindex $port 1] - $y)}]
+            set way [expr {$reach + $lead}]
+            set mean [expr {[tcl::mathop::+ {*}$distances] / double([llength $distances]) + $lead}]
+            if {$best eq "" || $way < [lindex $best 0] || ($way == [lindex $best 0] && $mean <= [lindex $best 3])} {
+                set best [list $way $x $y $mean]
             }
         }
         lassign [free_point [lindex $best 1] [lindex $best 2]] x y
@@ -639,6 +645,169 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -no_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder clusters by distance alone, and joined registers in two channels of one stack,
+# or in a channel and the band below it; four such nets ran round the bank between them at over
+# twice their span. A tree net keeps the loads that its driver reaches by one bend without an
+# upright leg over a macro. Each other group of its loads moves to the nearest driver of the
+# same tree (behind the same gate or root) that reaches it so, whose output the clock reaches
+# within SPLIT_WINDOW of this driver's and which has room for the group within eight loads, so
+# that the group keeps its gate, depth and arrival.
+# Where there is none, the group gets a copy of its driver, fed from the driver's input.
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [location [$iterm getInst]] x y
+    }
+    list $iterm {*}[free_point $x $y]
+}
+proc inside_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+proc tree_output {inst} {
+    $inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+}
+proc input_loads {net} {
+    llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+}
+# the net that a tree hangs from: its clock port, root gate or clock gate output
+proc tree_root {net} {
+    while {[set driver [driver_of $net]] ne "" && [string match clkbuf_* [[$driver getInst] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $net getName
+}
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set split_step [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set split_count 0
+set moved_groups 0
+set copied_groups 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    # tree drivers with their place, clock arrival and the kind of their loads
+    set drivers {}
+    foreach net [$block getNets] {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set cell [$driver getInst]
+        set arrival [get_property [get_pins [$cell getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        dict set drivers [$cell getName] [list $net [list {} {*}[location $cell]] $arrival [drives_buffers $net] [tree_root $net]]
+    }
+    set splits 0
+    set removed {}
+    dict for {name entry} $drivers {
+        lassign $entry net source arrival kind root
+        set cell [$block findInst $name]
+        set groups [list {}]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set point [pin_point $iterm]
+            if {[joinable $point $source]} {
+                lset groups 0 [concat [lindex $groups 0] [list $point]]
+                continue
+            }
+            set placed 0
+            for {set index 1} {$index < [llength $groups]} {incr index} {
+                if {[joinable $point [lindex $groups $index 0]]} {
+                    lset groups $index [concat [lindex $groups $index] [list $point]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $point]
+            }
+        }
+        foreach group [lrange $groups 1 end] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+            set centre [list {} $x $y]
+
+            # a neighbour of the same depth with room
+            set best ""
+            dict for {other other_entry} $drivers {
+                lassign $other_entry other_net other_point other_arrival other_kind other_root
+                if {$other eq $name || $other_root ne $root || $other_kind != $kind || abs($other_arrival - $arrival) > $::env(SPLIT_WINDOW)} {
+                    continue
+                }
+                if {[dict exists $removed $other]} {
+                    continue
+                }
+                if {[input_loads $other_net] + [llength $group] > 8 || ![joinable $other_point $centre]} {
+                    continue
+                }
+                if {[lsearch -exact [lmap point $group {joinable $point $other_point}] 0] >= 0} {
+                    continue
+                }
+                set distance [expr {abs([lindex $other_point 1] - $x) + abs([lindex $other_point 2] - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $other_net]
+                }
+            }
+            if {$best ne ""} {
+                set output [lindex $best 1]
+                incr moved_groups
+            } else {
+                # a copy at the group's centre, or nearer the middle of the die where both reach
+                set direction [expr {$x < $middle_x ? 1 : -1}]
+                set spot $centre
+                for {set step 0} {$step < 300} {incr step} {
+                    set px [expr {$x + $direction * $step * $split_step}]
+                    set point [list {} $px $y]
+                    if {![inside_macro $px $y] && [joinable $point $source] && [joinable $point [lindex $group 0]]} {
+                        set spot $point
+                        break
+                    }
+                }
+                set copy [odb::dbInst_create $block [$cell getMaster] ${name}_split_[incr split_count]]
+                [$copy findITerm A] connect [[$cell findITerm A] getNet]
+                set output [odb::dbNet_create $block [$copy getName]_net]
+                $output setSigType CLOCK
+                [tree_output $copy] connect $output
+                $copy setLocation [lindex $spot 1] [lindex $spot 2]
+                $copy setPlacementStatus PLACED
+                incr copied_groups
+            }
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr splits
+        }
+
+        # a driver left without loads goes
+        if {![input_loads $net]} {
+            dict set removed $name 1
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock nets across macros, pass $pass: $splits groups moved"
+    if {!$splits} {
+        break
+    }
+}
+puts "clock nets across macros: $moved_groups groups moved to neighbouring drivers, $copied_groups to copies of their own"
+
+
 # registers at an SRAM port's pins, through any buffers that repair put between them, and
 # their mean clock arrival at the slow corner
 proc port_registers {inst port} {
@@ -799,10 +968,48 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
+# Placement's setup repair timed ideal clocks, and on release 2.0's final layout 2,408 of its
+# buffers stood on paths with over 2 ns of setup slack. Those whose paths keep REBUFFER_SLACK
+# of setup slack at the slow corner and 0.3 ns of hold slack at the fast one with the tree built,
+# and whose removal leaves their driver within the fanout limit, are taken out here; the repairs
+# below put back whatever slew, load or timing still needs.
+set unneeded {}
+set merged {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(rebuffer|split)[0-9]+$} [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [llength [$output getBTerms]] || [dict exists $merged [$input getName]]} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/X]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "" || $hold eq "" || $setup < $::env(REBUFFER_SLACK) || $hold < 0.3} {
+        continue
+    }
+    if {[input_loads $input] - 1 + [input_loads $output] > 8} {
+        continue
+    }
+    dict set merged [$input getName] 1
+    dict set merged [$output getName] 1
+    lappend unneeded [$inst getName]
+}
+if {[llength $unneeded]} {
+    remove_buffers [get_cells $unneeded]
+}
+puts "placement buffers with slack to spare: [llength $unneeded] removed"
+
 # repair at both corners
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# cells that the repairs left larger than their paths need are sized down, keeping the routing
+# stage's setup margin in hand
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $::env(FLOW_DIR)/cts_check.rpt
 

@@ -68,7 +68,7 @@ report_worst_slack -min
 # repair on global routes, then route the changed nets again; a net over 600 um long gets
 # repeaters, since the core's read address nets into the channels ran 1.5 mm from one small
 # driver and read 0.5 ns later at sign-off than here
-repair_design -max_wire_length 600
+repair_design -max_wire_length $::env(ROUTE_MAX_WIRE)
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -218,10 +218,53 @@ puts "reset trees: $early_pins early pins padded with $pin_pad_count cells"
 # extraction, so the last repair keeps setup slack in hand and holds slews to 40% of their
 # limit (1 ns) and loads to 90%, also after the hold cells, which had left two nets 3% over
 # their load limit
-repair_design -max_wire_length 600 -slew_margin 60 -cap_margin 10
+# The clock tree stage repaired hold on placement parasitics, and on release 2.0's final layout
+# 1,117 of its hold cells stood where hold kept the margin without them. A hold cell whose
+# paths keep the margin and HOLD_SPARE more without its own delay, on these extracted wires at
+# either corner, is taken out, and the hold repair below puts back any that a path still needs.
+set spare_hold {}
+set merged {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [llength [$output getBTerms]] || [dict exists $merged [$input getName]]} {
+        continue
+    }
+    set output_pin [get_pins [$inst getName]/X]
+    set input_pin [get_pins [$inst getName]/A]
+    set slack [get_property $output_pin slack_min]
+    if {$slack eq ""} {
+        continue
+    }
+    set delay [expr {max([get_property $output_pin arrival_min_rise] - [get_property $input_pin arrival_min_rise], \
+        [get_property $output_pin arrival_min_fall] - [get_property $input_pin arrival_min_fall])}]
+    if {$slack - $delay < $::env(HOLD_MARGIN) + $::env(HOLD_SPARE)} {
+        continue
+    }
+    set loads [llength [lmap iterm [concat [$input getITerms] [$output getITerms]] {if {![$iterm isInputSignal]} continue; set iterm}]]
+    if {$loads - 1 > 8} {
+        continue
+    }
+    dict set merged [$input getName] 1
+    dict set merged [$output getName] 1
+    lappend spare_hold [$inst getName]
+}
+if {[llength $spare_hold]} {
+    remove_buffers [get_cells $spare_hold]
+}
+puts "hold cells with hold slack to spare: [llength $spare_hold] removed"
+
+repair_design -max_wire_length $::env(ROUTE_MAX_WIRE) -slew_margin 60 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_design -max_wire_length 600 -slew_margin 60 -cap_margin 10
+
+# cells that the repairs left larger than their paths need are sized down, keeping the same
+# setup slack in hand; on release 2.0's routing stage this gave back 6,935 um2
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
+repair_design -max_wire_length $::env(ROUTE_MAX_WIRE) -slew_margin 60 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_DIR)/route_drc.rpt -verbose 1
