@@ -820,23 +820,27 @@ from the floorplan and the count per domain, not from where placement puts
 each flip-flop.
 
 On release 2.0's layout the check fails with ``no spare cell in the layout``
-and no group in any of the four domains. On the first placement with spare
-groups (90 groups, 1,530 cells) every group is complete, tied and on its
-clock, scan chain and scan enable tree, but the groups are too few or too far
-from the registers::
+and no group in any of the four domains. On release 2.1's settings (run
+spares9) every group is complete, tied and on its clock, scan chain and scan
+enable tree, and the reach is::
 
     domain clock     groups flip-flops   within 175   largest  flip-flop                                          group
-    lnka   clk_lnka      34      10405        82.9%     512.7  u_link_a.u_rx.u_unpack.held_q\[3\]\[27\]$_DFFE_PP_ spare_lnka_27
-    lnkb   clk_lnkb      34      10405        79.3%     594.0  u_link_b.u_rx.g_lane\[3\].u_lane.decoded_q\[31\]$_DFF_P_ spare_lnkb_30
-    core   clk_core      18       5159        43.5%     773.0  u_realign_count.value\[6\]$_DFF_PP0_               spare_core_17
-    reg    clk_reg        4        463        46.9%     364.5  u_reg_bank.u_linkb_channel.sts\[57\]$_DFFE_PP0P_   spare_reg_2
-    spare-cells: FAIL
+    lnka   clk_lnka      34      10405        81.3%     354.6  u_link_a.u_rx.g_lane\[3\].u_lane.scr_q\[2\]$_DFF_PP1_ spare_lnka_32
+    lnkb   clk_lnkb      34      10405        79.5%     489.8  u_link_b.u_channel.ctl\[0\]$_DFFE_PP0P_            spare_lnkb_33
+    core   clk_core      18       5159        51.4%     678.9  u_realign_count.value\[6\]$_DFF_PP0_               spare_core_17
+    reg    clk_reg        4        463        60.3%     299.4  u_reg_bank.u_lock_sync.sync_q2\[1\]$_DFF_PP0_      spare_reg_3
+    spare-cells: PASS
+
+The farthest flip-flops are single registers that placement drew toward the
+register port, outside their domain's region: link B's register channel
+control and link A's lane 3 scrambler state between link A's stack and the
+register bank, and the core's realign counter at the west edge
+(runs/spares1.rst).
 
 Planted faults: a copy of release 2.0's final DEF was given 266 groups by a
-script, each at the centroid of a domain's flip-flops in a square of 170 um.
-It passes with ``SPARE_REACH`` at 250 um, and fails at 200 um with one core
-flip-flop at 222.6 um. Each fault below was planted in a copy of it, and was
-reported beside that reach fault.
+script, each at the centroid of a domain's flip-flops in a square of 170 um,
+and passes. Each fault below was planted in a copy of it, and fails the check
+with the line shown.
 
 .. list-table::
    :header-rows: 1

@@ -730,3 +730,54 @@ insertion check passes over all 5,169 core sinks in both modes at both
 corners (latest 2.188 ns, skew 0.542 ns at the slow corner), and sign-off's
 port budgets, clock-gating checks and slack pass at every corner, the clock
 gates' setup at +0.629 ns (slow corner).
+
+Review of the spare cells
+-------------------------
+
+Release 2.1's spare cell groups were reviewed from the requirements and the
+plan before they were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One tie-low cell a group held all 24 spare inputs. The Liberty's
+       fanout limit of 8 applies to the tie output and sign-off's electrical
+       check holds it, so 90 tie nets fail at fanout 24. The tie-high cell
+       was left out of the group's figures.
+     - serious
+     - Three tie-low cells a group with exactly eight loads each, and one
+       tie-high for the two resets: 17 cells and 290.3 um2 a group, 0.48
+       points of the core less the keep-out for 90 groups (the plan's list of
+       13 spare cells; it counted 14 and 18).
+     - ``make spare-cells``, which fails on any tie net with other than its
+       eight loads (seen on a planted ninth load), and sign-off's electrical
+       check with the spares in (runs spares1 and spares9); the group's cell
+       list in the flow document, Spare cells.
+   * - S2
+     - Groups kept off the SRAM channels leave the about 760 registers at the
+       bank pins up to 700 um from a group; a read data capture through a
+       spare would need about 65 fF of wire against the DOUT pin's 64 fF, on
+       a read path with 0.16 to 0.45 ns of slack.
+     - serious
+     - 20 of the 90 groups stand in the channels: a link and a core group at
+       a quarter and three quarters of each data channel, one of each in the
+       middle of each marker channel.
+     - The reach report of ``make spare-cells`` from the layout, by domain
+       with the worst case named (runs spares1 to spares9). Open: the plan's
+       175 um is not reached by every flip-flop; in run spares9 51% to 81% of
+       a domain's flip-flops are within it and the farthest stands 679 um
+       from a core group (runs/spares1.rst).
+   * - S3
+     - About 180 spare flip-flops on their domains' trees draw 0.0216 pJ a
+       cycle each at the typical corner, about 0.6 to 0.7 mW, not 0.3 mW.
+     - minor
+     - Stated as about 0.7 mW; the power goal keeps its margin.
+     - Open: the spares' share from sign-off's power check's instance table,
+       in the release run, which has not been made.

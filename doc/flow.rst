@@ -27,6 +27,9 @@ Running the flow
    * - ``make pdn``
      - ``flow/pdn.tcl``
      - ``pdn.odb``, ``pdn.def``
+   * - ``make spares``
+     - ``flow/spares.tcl``
+     - ``spares.odb``, ``spares.def``
    * - ``make place``
      - ``flow/place.tcl``, ``flow/report.tcl``
      - ``place.odb``, ``place.def``, ``logs/place_func.log``,
@@ -411,14 +414,139 @@ TopMetal2 straps of a pair are 6 um apart and a pair lies 57.6 um from the
 next, so that straps wider than 5 um keep 5 um between them over their whole
 length. The TopMetal2 straps run to the die edge.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a later fix of a few gates
+can be made in the metal layers alone. A group holds 13 spare cells and the
+four tie cells that hold their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Inputs held by
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbp_1``
+     - ``D`` by ``tielo_2``, ``RESET_B`` by ``tiehi``
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - ``tielo_0``
+   * - ``inv_0``, ``inv_1``, ``aoi21``, ``oai21``
+     - ``sg13g2_inv_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - ``tielo_1``
+   * - ``mux2``, ``xor2``, ``buf4``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - ``tielo_2``
+   * - ``tielo_0``, ``tielo_1``, ``tielo_2``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     -
+
+Each tie-low cell holds exactly eight inputs, the kit's fanout limit, and the
+tie-high holds the two resets. The ties stay inside the group, so that a fix
+can free one input without cutting a tie net that another group shares. A
+group is 290.3 um2 in two rows of 38.4 um, the flip-flops and the tie-high
+below, the gates above. Its cells are named ``spare_DOMAIN_INDEX_CELL``
+(``spare_lnka_12_nand2_0``), with the domain ``lnka``, ``lnkb``, ``core`` or
+``reg``, and the index counted per domain.
+
+The spare stage (``flow/spares.tcl``) runs after the power grid and before
+placement. It places 90 groups (``SPARE_GROUPS``), 26,127 um2 in all, about
+1% of release 2.0's standard-cell area of 2,474,715 um2. The groups are shared
+out among the domains in proportion to their cell area, with at least four
+for the register domain (``SPARE_REG_GROUPS``). A domain's area is that of its
+registers and of the logic in front of them, found by walking back from the
+register inputs through the synthesis netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Cell area (um2)
+     - Groups
+     - In the channels
+     - At the register bank
+     - On the grid
+   * - ``clk_lnka``
+     - 709,407
+     - 34
+     - 5
+     - 1
+     - 28
+   * - ``clk_lnkb``
+     - 709,407
+     - 34
+     - 5
+     - 1
+     - 28
+   * - ``clk_core``
+     - 359,850
+     - 18
+     - 10
+     - 1
+     - 7
+   * - ``clk_reg``
+     - 40,485
+     - 4
+     -
+     -
+     - 4
+
+Every place is found from the floorplan. The registers at the SRAM pins lie
+up to 700 um inside a channel, where no group outside would reach them, so
+each data channel gets a link group and a core group at a quarter and at three
+quarters of its length, and each marker channel one of each in its middle,
+the core group above the link group. The register channels of every domain
+end beside the register bank, so the register region at the west edge holds
+one link A, one link B and one core group on its middle line besides its own
+four. The other groups stand on a grid over their domain's region, each box
+of a region taking a share of the domain's groups by its area, in rows about
+as far apart as the groups in a row:
+
+- link A: the south band from the keep-out to the middle of the die, as tall
+  as the lane receivers need at the placement density over the span of the
+  link's data pins; the entry block above it, sized as the placement stage
+  sizes it (Floorplan, Entry blocks); and the stack's upper end, beside the
+  marker bank and up to one grid pitch (``SPARE_PITCH``, 200 um) above the
+  stack,
+- link B: the same, mirrored,
+- core: the north band above the entry blocks, and the box above link B's
+  stack end,
+- register: the west edge above link A's stack end.
+
+A group never stands on the keep-out (no rows there), on a macro, in the 60 um
+lane beside either stack, or within 20 um of the line into the die from a
+clock or reset port. A place that falls on one moves to the nearest free one,
+at least eight sites from any other group. The cells are placed ``FIRM``, so
+that global placement and the detailed placer leave them where they stand,
+and the entry block grid leaves their rows to them.
+
+Each spare flip-flop's clock pin joins the net that drives most of its
+domain's registers, so that the tree builder takes it in as a sink of that
+domain; its scan input and enable are stitched by the placement stage with the
+other flip-flops (Scan chains), and its data and reset pins are tied. The
+gates and tie cells are held with ``setDoNotTouch``, so that no repair resizes
+or removes them; the flip-flops are not, because the scan stitching and the
+tree builder must connect them.
+
+A metal-only change finds its spares by name in the spare list of the views
+(``edprx_spares.txt``): the cells of a domain near the logic to be changed,
+their places and the net on each tied input. To use a gate, its inputs are cut
+from the tie net and wired to the fix, and its output is routed to its loads;
+the other inputs of that tie stay tied. A spare flip-flop keeps its clock and
+scan connections, and gets its data and reset from the fix. The check
+``make spare-cells`` (checks document, Spare cells) reports, for every
+flip-flop, the distance to the nearest group of its own domain.
+
 Placement
 ---------
 
 The placement stage runs these steps in order.
 
 1. Every flip-flop is replaced by the kit's scan twin under its own name. The
-   constraints are read after this, and the test inputs are left free of case
-   analysis.
+   spare flip-flops are scan flip-flops already. The constraints are read
+   after this, and the test inputs are left free of case analysis.
 2. The SRAM pin and transport registers are set, and the channels blocked.
 3. The entry blocks: each link's region is sized and made, the entry
    flip-flops and gates are set in its grid, and their reset pins get their
@@ -532,7 +660,12 @@ channel, over the 3.0 ns budget. The stage therefore moves each multiplexer
 toward the middle of its reset pins' box. In scan shift the reset port drives
 the tree through the multiplexer, so it moves along the line from its port to
 that middle only as far as the way from the port through the multiplexer to the
-farthest pin stays its shortest (in level and upright runs). Placement can
+farthest pin stays its shortest (in level and upright runs). Where several
+places on that line give the same longest way, the one with the shortest mean
+way to the pins is taken: link B's longest way, to its register channel end
+beside the register bank, was the same all along its line, and taking the far
+end put the multiplexer 370 um west of most of its pins, for 2.815 ns of tree
+in shift mode against the 2.7 ns budget (run spares3). Placement can
 also leave the synchronizer's last stage far from the multiplexer: link B's
 domain reset register stood 1,134 um away, behind eleven repair buffers that
 took 2.1 ns. The stage therefore moves the register beside the multiplexer and
@@ -654,6 +787,30 @@ each with 160 flip-flops of its own. No tree is delayed to match another, since
 the four clocks are asynchronous. The root nets get no double-spacing rule,
 because they pass the corners of link B's stack, where a gcell holds only six
 upright tracks.
+
+The tree builder groups sinks by distance alone, and release 2.0's tree joined
+registers in two channels of one stack, or in a channel and the band below it,
+onto one net; four such nets ran round the bank between them at over twice
+their span (clknet_11_1__f_clk_core, clknet_7_42__f__1472_,
+clknet_9_17__f_clk_core and clknet_leaf_318__1204_). After the builder, a tree
+net keeps only the loads that its driver reaches by one bend without an upright
+leg over a macro, as the reset tree clusters do. Every other group of its loads
+gets a copy of the driver, fed from the driver's own input, so that the group
+keeps its depth in the tree. The copy stands at the group's centre, or, where
+the driver cannot reach that, at the nearest point toward the middle of the
+die that both reach, which for a channel is its mouth. Where the driver's
+input net already has eight loads, the copy hangs behind the driver instead.
+A driver left with no load of its own moves to its first group. An SRAM clock
+pin counts at the point just outside its macro. The step runs until no net
+splits, at most four passes.
+
+Placement's setup repair times ideal clocks, and on release 2.0's final layout
+2,408 of its buffers stood on paths with over 2 ns of setup slack (run area1).
+Before its repairs the stage takes out those buffers of placement's setup
+repair (``rebuffer*``, ``split*``) whose output keeps 2 ns of setup slack
+(``REBUFFER_SLACK``) at the slow corner and 0.3 ns of hold slack at the fast
+one with the tree built, and whose removal leaves the driver within eight
+loads. The repairs after it put back whatever slew, load or timing needs.
 
 The builder balances the branches behind every clock gate against the rest of
 its tree. Each entry gate's subtree runs up the gate's grid column, and the
@@ -849,10 +1006,14 @@ both sides of a bank onto one net.
 
 On the global routes the stage repairs electrical limits, setup and hold, puts
 antenna diodes (``sg13g2_antennanp``) where needed and routes the changed nets
-again. Nets longer than 600 um get repeaters in these repairs: the core's read
-address nets run about 1.5 mm from the read controller north of the entry
-blocks into the channels, and from one small driver they read up to 0.5 ns
-later at sign-off than in the stage's own timing. Detailed routing follows. The design is then extracted, and electrical
+again. Nets longer than 1,200 um (``ROUTE_MAX_WIRE``) get repeaters in these
+repairs: the core's read address nets run about 1.5 mm from the read
+controller north of the entry blocks into the channels, and from one small
+driver they read up to 0.5 ns later at sign-off than in the stage's own
+timing. Release 2.0 set the bound at 600 um, which put 2,329 repeaters
+(19,245 um2) on its layout, 74% of them on the entry blocks' nets and 1,601 on
+paths with 2 ns of setup slack or more (run area1); at 1,200 um the read
+address nets keep theirs, and the slew and load repairs serve the rest. Detailed routing follows. The design is then extracted, and electrical
 limits, setup and hold are repaired once more on the extracted wires before
 the changed nets are routed again. This last round is needed because hold at
 the SRAM inputs reads worse on extracted wires than on global routes, and it
@@ -864,6 +1025,16 @@ extraction: the core's read address path into link B's channel
 (``u_read.state_q`` to ``u_half_b.rd_addr_q``) read +0.18 ns here and -0.19 ns at
 sign-off. Note that timing sees an extraction only once it
 has been written as SPEF and read back, which both stages do.
+
+Two steps of this last round give back area that the earlier repairs left. A
+hold cell of the clock tree stage (``hold*``) whose output keeps 0.3 ns
+(``HOLD_SPARE``) beyond the hold margin at the fast corner is taken out before
+the round's hold repair, which puts back any that a path still needs; on
+release 2.0's final layout 1,117 hold cells stood where hold kept its margin
+without them (run area1). After the hold repair, cells that the repairs left
+larger than their paths need are sized down with the same setup slack in hand
+(``repair_timing -recover_power``), which gave back 6,935 um2 on release 2.0's
+routing stage.
 
 Those margins alone left the same path at -0.169 ns at sign-off while the
 stage read +0.15 ns. Sign-off extracts with the kit's nominal rules and reads

@@ -338,6 +338,27 @@ mode ``scan_mode`` and ``scan_en`` must be 0, and each ``scan_out`` is then
 held low. The block has no compression and no test points; capture uses the
 functional clocks at the shift rate.
 
+Spare cells
+-----------
+
+From release 2.1 the block carries 90 groups of spare cells (1,530 cells,
+26,127 um2) for later changes in the metal layers alone. Each group holds two
+scan flip-flops with reset, two each of NAND2, NOR2 and inverter, and one each
+of AOI21, OAI21, MUX2, XOR2 and BUF4, with their inputs tied low by three
+tie-low cells of eight loads each and the flip-flops' resets tied high. The
+flip-flops are clocked by their domain's tree and stitched into its scan
+chains, so a change keeps their clock and scan wiring and rewires only data,
+reset and outputs. The groups are shared among the four clock domains by
+cell area and stand in each domain's region, 20 of them in the SRAM channels
+(flow document, Spare cells). Their instance names are
+``spare_DOMAIN_INDEX_CELL``; the views' ``edprx_spares.txt`` lists every
+spare cell with its master, domain, place and the net on each input, and
+``make spare-cells`` writes the same list and the distance from every
+flip-flop to the nearest group of its domain. The spare gates' outputs are
+open, so the netlist has no constant net of theirs; the spare flip-flops are
+extra registers that the functional mode never loads, which equivalence with
+the RTL takes as unmatched.
+
 Left to the chip
 ----------------
 

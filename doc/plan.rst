@@ -972,6 +972,35 @@ Signals use Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and
 TopMetal2, with the block's supply pins on TopMetal2. TopMetal2 straps wider
 than 5 um keep 5 um apart where they run side by side for over 50 um.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the layout carries spare cells, so that a small fix can be
+made in the metal layers alone. A group holds two ``sg13g2_sdfrbp_1``, two
+each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_inv_2``, and one
+each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1`` and ``sg13g2_buf_4``: 13 spare cells with 24 inputs. Three
+tie-low cells hold exactly eight inputs each, since the kit's Liberty limits
+every output to a fanout of 8, and one tie-high holds both flip-flops'
+resets. A group is thus 17 cells and 290.3 um2, and 90 groups (1,530 cells,
+26,127 um2) take about 1% of the standard-cell area and 0.48 points of the
+core less the keep-out. The groups are shared out among the four clock
+domains in proportion to their cell area, at least four for ``clk_reg``, and
+stand in their own domain's region: 20 in the SRAM channels, three at the
+register bank for the far ends of the other domains' register channels, and
+the rest on a grid of about 200 um. Each spare flip-flop is a sink of its
+domain's clock tree and a link of one of its domain's scan chains, whose
+lengths stay balanced with the spares counted. The places and rules are given
+in the flow document (Spare cells).
+
+The routed utilization of the core less the keep-out, spares included, must
+stay within 62.5% at release 2.0's outline, ports and pin positions, so the
+implementation must give back at least 0.3 points of the area that its
+repairs and trees added (run area1). The distance from every flip-flop to the
+nearest group of its own domain is reported from the final layout
+(``make spare-cells``); the plan expected about 175 um at most, and the
+figures reached stand in the run records.
+
 Budgets
 -------
 
