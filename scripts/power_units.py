@@ -21,6 +21,7 @@ UNITS = [
     (r"u_frame_crc\.", lambda m: "frame CRC"),
     (r"(u_reg_bank|u_reg_rst_sync)\.", lambda m: "register bank"),
     (r"(u_core_channel|u_core_rst_sync|u_realign_count|u_mismatch_count)\.", lambda m: "core control and status"),
+    (r"spare_(lnka|lnkb|core|reg)_\d+_", lambda m: "spare cells"),
 ]
 ADDED = [
     (r"^(reset_tree_|reset_port_|reset_pin_pad|eco1_reset_leaf)", "reset trees"),
