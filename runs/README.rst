@@ -406,6 +406,96 @@ of the core.
      - 0
      - 62.3
      - area1.rst
+   * - spares1
+     - routed, first spare groups; copied tree drivers
+     - -0.11
+     - -2.23
+     - +0.17
+     - 0
+     - 0
+     - 63.1
+     - spares1.rst
+   * - spares2
+     - clock trees, stopped over link B's insertion budget
+     - -
+     - -
+     - -
+     - not routed
+     - not routed
+     - -
+     - spares1.rst
+   * - spares3
+     - routed, tree loads moved to neighbouring drivers
+     - +0.30
+     - 0
+     - +0.22
+     - 0
+     - 0
+     - 62.7
+     - spares1.rst
+   * - spares4
+     - routed, placement buffers taken out down to 1 ns
+     - +0.28
+     - 0
+     - +0.25
+     - 0
+     - 0
+     - 62.9
+     - spares1.rst
+   * - spares5
+     - clock trees, stopped over core and link B budgets
+     - -
+     - -
+     - -
+     - not routed
+     - not routed
+     - -
+     - spares1.rst
+   * - spares6
+     - routed, clock tree stage sizes down as well
+     - +0.30
+     - 0
+     - +0.20
+     - 0
+     - 0
+     - 62.7
+     - spares1.rst
+   * - spares7
+     - routed, reset multiplexer rule, repeaters over 1,000 um
+     - +0.24
+     - 0
+     - +0.20
+     - 0
+     - 0
+     - 62.5
+     - spares1.rst
+   * - spares8
+     - routed, reset multiplexer rule alone
+     - +0.19
+     - 0
+     - +0.20
+     - 0
+     - 0
+     - 62.7
+     - spares1.rst
+   * - spares9
+     - routed, repeaters over 1,200 um
+     - +0.23
+     - 0
+     - +0.22
+     - 0
+     - 0
+     - 62.5
+     - spares1.rst
+   * - spares10
+     - routed, spares7 without hold cell removal
+     - +0.24
+     - 0
+     - +0.24
+     - 0
+     - 0
+     - 62.5
+     - spares1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
