@@ -530,6 +530,15 @@ gates and tie cells are held with ``setDoNotTouch``, so that no repair resizes
 or removes them; the flip-flops are not, because the scan stitching and the
 tree builder must connect them.
 
+Sign-off takes the spares as they are built. Equivalence and the RTL match
+pass with the spare flip-flops as unmatched registers, since in ``func``
+``scan_en`` holds their scan inputs off and nothing reads their outputs but
+the next scan input. The structure check finds no constant output: the spare
+gates' outputs have no net, and the check judges nets, so there is nothing of
+theirs to list, and an ``[[allow]]`` entry naming them fails as matching no
+finding (run spares1). The electrical check holds each tie net to its eight
+loads.
+
 A metal-only change finds its spares by name in the spare list of the views
 (``edprx_spares.txt``): the cells of a domain near the logic to be changed,
 their places and the net on each tied input. To use a gate, its inputs are cut

@@ -98,7 +98,17 @@ for the core and 4 for the register domain, by the domains' cell area (38.9%,
 the north band and the register region. Every group was complete, tied and
 on its clock, scan chain and scan enable tree, and sign-off's structure and
 electrical checks passed with the spares in (tie nets of exactly eight
-loads). The reach from the final layout was far from the plan's 175 um:
+loads). The structure check reported no constant output, because the spare
+gates' outputs have no net; a configuration that listed ``spare_*`` under
+``[[allow]] what = "constant_output"`` failed it::
+
+    FAIL  structure    6 of 7 items passed, 42 s
+            fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
+
+so the configuration lists nothing for the spares. Sign-off's structure,
+equivalence and RTL checks passed on spares7's layout, the RTL check with
+19 of 82,593 compare points (the frame CRC's) resting on random cycles, where
+release 2.0's run release10 left 18. The reach from the final layout was far from the plan's 175 um:
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +190,23 @@ with one trim buffer in the routing stage. A first version of this step moved
 loads between trees behind different clock gates, which changes their gating;
 it was caught by its timing (-5.84 ns) and the tree root now bounds the move.
 
-On the final layout of spares3 the reset net check, reading clock nets too,
-found none detoured (1,337 reset and 5,731 clock nets), against four clock nets
-on release 2.0's layout. Sign-off's timing checks on spares3's layout
+The reset net check now reads the clock nets too. On release 2.0's layout
+(run release10's build) it fails on exactly the four clock nets that run round
+a bank::
+
+    read 1263 reset and 5554 clock nets, left out 0 reset and 0 clock nets without wire
+    clock  clknet_9_17__f_clk_core        sg13g2_buf_16   1116   494   DETOUR
+    clock  clknet_11_1__f_clk_core        sg13g2_buf_8     895   349   DETOUR
+    clock  clknet_7_42__f__1472_          sg13g2_buf_16   1026   447   DETOUR
+    clock  clknet_leaf_318__1204_         sg13g2_buf_16    557   226   DETOUR
+    clock nets: 5554 routed, 34975 of 98570 fF coupled to neighbours, 72 over 100 fF, 4 detoured
+    reset-wires: FAIL, 4 clock nets detour
+
+On the final layout of spares3 it found none detoured (1,337 reset and 5,731
+clock nets), and on spares9 none (1,542 reset and 5,326 clock nets). In
+spares1 it left out 20 clock nets without wire: tree buffers whose loads had
+all gone to copies, which drove nothing; from spares3 on such a driver is
+removed. Sign-off's timing checks on spares3's layout
 (electrical, parasitics, corners, slack, clocks, exceptions, constrained and
 sdc) passed, with setup +0.288 ns, hold +0.124 ns, clock skew 0.434 ns and
 clock slew 60 ps. The scan shift simulation passed through all 16 chains with
