@@ -2,8 +2,8 @@ Boxer-EDPRX implementation flow
 ===============================
 
 The flow takes the RTL of ``edprx`` through synthesis, floorplan, power grid,
-placement, clock trees and routing to a routed database and its GDS, one script
-a stage, driven by make.
+spare cells, placement, clock trees and routing to a routed database and its
+GDS, one script a stage, driven by make.
 Every stage writes its database and a DEF under ``build/edprx``, so that the
 next stage, the layout picture, sign-off's early run and the floorplan check
 can read it. The tools behind each step and their versions are listed in the
