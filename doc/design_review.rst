@@ -779,5 +779,6 @@ plan before they were built.
        cycle each at the typical corner, about 0.6 to 0.7 mW, not 0.3 mW.
      - minor
      - Stated as about 0.7 mW; the power goal keeps its margin.
-     - Open: the spares' share from sign-off's power check's instance table,
-       in the release run, which has not been made.
+     - The spares' share from sign-off's power check's instance table: 1.11
+       mW in run release11, about twice the plan's figure, against a total of
+       199.95 mW and the goal of at most 240 mW.

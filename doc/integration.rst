@@ -553,3 +553,54 @@ For the chip, the differences are these:
   2.311 ns, register 0.842 and 1.050 ns (budget 2.7 ns).
 - The worst setup and hold slack are +0.221 ns and +0.101 ns (release 1.1:
   +0.375 and +0.100 ns), by domain in runs/release10.rst.
+
+Release 2.1
+-----------
+
+Release 2.1 (commit d7167db, run release11) is release 2.0 with the spare
+cells above. Its outline, ports, pin order and pin shapes are release 2.0's:
+the ``DIEAREA`` and ``PINS`` sections of its final DEF equal those of
+release 2.0's build line for line. Its views are built by ``make views`` (and
+by ``make signoff``) under ``build/views`` from its layout and sign-off run,
+with the spare list added.
+
+For the chip, the differences are these:
+
+- Power in the sustained workload is 199.95 mW at the typical corner, of which
+  the spare cells draw 1.11 mW (runs/release11.rst).
+- The clock trees are built again; the tables under ``insertion/`` of release
+  2.1's views replace those above. Earliest, latest and skew at every clock
+  pin of each domain, spare flip-flops included, in ns from the port, both
+  modes alike, from ``make insertion`` with run release11's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - slow
+     - fast
+   * - ``clk_core`` clock
+     - 5205
+     - 1.471, 2.032, 0.560
+     - 0.657, 0.911, 0.254
+   * - ``clk_lnka`` clock
+     - 10478
+     - 1.709, 2.129, 0.420
+     - 0.752, 0.905, 0.153
+   * - ``clk_lnkb`` clock
+     - 10478
+     - 1.782, 2.266, 0.484
+     - 0.771, 0.976, 0.205
+   * - ``clk_reg`` clock
+     - 471
+     - 0.532, 0.548, 0.016
+     - 0.222, 0.235, 0.013
+
+- The reset trees' delays, from the driving register's clock pin in ``func``
+  and from the reset port in ``shift``, at the slow corner, the longer of each
+  domain's trees: core 2.523 and 2.603 ns (budget 3.0 ns), link A 2.174 and
+  2.250 ns, link B 2.401 and 2.472 ns, register 0.874 and 1.044 ns (budget
+  2.7 ns).
+- The worst setup and hold slack are +0.230 ns and +0.110 ns, by domain in
+  runs/release11.rst.

@@ -901,7 +901,8 @@ cells and the SRAMs left out), 5% over the estimate, and release 2.0's first
 build, of run release6, 116,939 by sign-off's count (4.4% over). The core
 clock gates then take 2,636 hold multiplexers out, and the design synthesizes
 to 81,125 cells. Release 2.0's layout, of run release10, holds 107,081
-placed cells by sign-off's count (4.4% under). The depth stays 48, the value nearest
+placed cells by sign-off's count (4.4% under), and release 2.1's, of run
+release11, 106,234 with its 1,530 spare cells. The depth stays 48, the value nearest
 the estimate, and the testbench's skew run gives link B lane 1 a tap of 46,
 which only a depth of 48 holds.
 

@@ -496,6 +496,15 @@ of the core.
      - 0
      - 62.5
      - spares1.rst
+   * - release11
+     - sign-off, release 2.1 from a clean checkout
+     - +0.23
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 62.5
+     - release11.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
