@@ -802,24 +802,31 @@ registers in two channels of one stack, or in a channel and the band below it,
 onto one net; four such nets ran round the bank between them at over twice
 their span (clknet_11_1__f_clk_core, clknet_7_42__f__1472_,
 clknet_9_17__f_clk_core and clknet_leaf_318__1204_). After the builder, a tree
-net keeps only the loads that its driver reaches by one bend without an upright
-leg over a macro, as the reset tree clusters do. Every other group of its loads
-gets a copy of the driver, fed from the driver's own input, so that the group
-keeps its depth in the tree. The copy stands at the group's centre, or, where
-the driver cannot reach that, at the nearest point toward the middle of the
-die that both reach, which for a channel is its mouth. Where the driver's
-input net already has eight loads, the copy hangs behind the driver instead.
-A driver left with no load of its own moves to its first group. An SRAM clock
-pin counts at the point just outside its macro. The step runs until no net
-splits, at most four passes.
+net keeps only the loads that its driver reaches by one bend without an
+upright leg over a macro, as the reset tree clusters do; an SRAM clock pin
+counts at the point just outside its macro. Every other group of its loads
+moves to the nearest driver of the same tree, behind the same gate or root,
+that reaches the whole group so, whose output the clock reaches within
+0.05 ns (``SPLIT_WINDOW``) of the first driver's, and that has room for the
+group within eight loads, so that the group keeps its gating, depth and
+arrival. Only where no driver qualifies does the group get a copy of its
+driver, fed from the driver's own input and placed at the group's centre, or
+nearer the middle of the die where the input's other pins reach it. A driver
+left with no load is removed. The step runs until no net splits, at most four
+passes. On release 2.1's layout 32 groups moved and 2 got copies, in two
+passes. Copies alone, placed at the channel mouths, had spread the core tree
+to 0.698 ns, and the read capture into link A's bank 1 missed setup by
+0.11 ns (run spares1).
 
-Placement's setup repair times ideal clocks, and on release 2.0's final layout
-2,408 of its buffers stood on paths with over 2 ns of setup slack (run area1).
-Before its repairs the stage takes out those buffers of placement's setup
-repair (``rebuffer*``, ``split*``) whose output keeps 2 ns of setup slack
-(``REBUFFER_SLACK``) at the slow corner and 0.3 ns of hold slack at the fast
-one with the tree built, and whose removal leaves the driver within eight
-loads. The repairs after it put back whatever slew, load or timing needs.
+Placement buffers for timing against ideal clocks (global placement in its
+timing mode and the setup repair after it, ``rebuffer*`` and ``split*``
+cells), and on release 2.0's final layout 2,408 of those buffers stood on
+paths with over 2 ns of setup slack (run area1). Before its repairs the stage
+takes out those whose output keeps 2 ns of setup slack (``REBUFFER_SLACK``) at
+the slow corner and 0.3 ns of hold slack at the fast one with the tree built,
+and whose removal leaves the driver within eight loads (850 on release 2.1's
+layout). The repairs after it put back whatever slew, load or timing needs;
+at 1 ns they put back more than was taken (run spares4).
 
 The builder balances the branches behind every clock gate against the rest of
 its tree. Each entry gate's subtree runs up the gate's grid column, and the
@@ -1036,14 +1043,17 @@ sign-off. Note that timing sees an extraction only once it
 has been written as SPEF and read back, which both stages do.
 
 Two steps of this last round give back area that the earlier repairs left. A
-hold cell of the clock tree stage (``hold*``) whose output keeps 0.3 ns
-(``HOLD_SPARE``) beyond the hold margin at the fast corner is taken out before
-the round's hold repair, which puts back any that a path still needs; on
-release 2.0's final layout 1,117 hold cells stood where hold kept its margin
-without them (run area1). After the hold repair, cells that the repairs left
+hold cell of the clock tree stage (``hold*``) whose paths would keep the hold
+margin and 0.05 ns more (``HOLD_SPARE``) without its own delay, at either
+corner, is taken out before the round's hold repair, which puts back any that
+a path still needs; on release 2.0's final layout 1,117 hold cells stood where
+hold kept its margin without them (run area1). That repair puts back nearly
+as much: the step took out 226 cells on release 2.1's layout and saved
+234 um2 in run spares10. After the hold repair, cells that the repairs left
 larger than their paths need are sized down with the same setup slack in hand
 (``repair_timing -recover_power``), which gave back 6,935 um2 on release 2.0's
-routing stage.
+routing stage. The clock tree stage sizes down the same way after its own
+repairs, which changed run spares6's layout by 75 um2.
 
 Those margins alone left the same path at -0.169 ns at sign-off while the
 stage read +0.15 ns. Sign-off extracts with the kit's nominal rules and reads
