@@ -124,7 +124,7 @@ Ports
      - 32
      - ``clk_reg``
      - west
-     - read data, valid with ``reg_ack``, zero otherwise
+     - read data, valid with the acknowledge of a read, zero otherwise
    * - ``reg_irq``
      - out
      - 1
@@ -246,12 +246,13 @@ Each address holds one 32-bit register. Bits not listed read zero.
      - CLEAR
      - WO
      - 
-     - writing 1 to bit 0 clears every counter
+     - writing 1 to bit 0 clears every counter, and the register reads zero
    * - 0x08
      - ERRORS_A
      - RO
      - 0
-     - 15:0 code and disparity errors; 31:16 lane-vote and unexpected symbols
+     - 15:0 symbols with a code or disparity error; 31:16 slots with a
+       lane-vote error or an unexpected symbol, one count a slot
    * - 0x09
      - ERRORS_B
      - RO
@@ -271,7 +272,8 @@ Each address holds one 32-bit register. Bits not listed read zero.
      - REALIGN
      - RO
      - 0
-     - 15:0 realignments requested; 31:16 marker mismatches
+     - 15:0 realignments started, the first and each ENABLE 0 to 1
+       included; 31:16 marker mismatches
    * - 0x0D
      - FRAMES
      - RO
@@ -290,8 +292,9 @@ Each address holds one 32-bit register. Bits not listed read zero.
 
 Field meanings:
 
-- ENABLE: 0 holds both writers and stops output at the next beat boundary. A
-  change from 0 to 1 starts a realignment.
+- ENABLE: 0 holds both writers and stops output at the next beat boundary,
+  but beats already in the output FIFO, up to four, still leave. A change from
+  0 to 1 starts a realignment.
 - FORMAT: the pixel format of the reinterleaver and the CRC. It must be
   changed only with ENABLE at 0; a change while enabled takes effect at an
   undefined beat.
@@ -302,6 +305,8 @@ Field meanings:
   paired one frame apart without an error.
 - SCRAMBLE: 1 descrambles the link's data symbols.
 - INVERT: inverts every bit of a lane's input before the comma search.
+- SCRAMBLE and INVERT: a change while the link runs takes effect at an
+  undefined symbol, and the link's data are undefined until its next SR.
 - LOCK_x: ``lnkX_lock`` through a synchronizer.
 - READY_x, RUN: link ready and core in RUN, from the latest snapshot.
 - COPY_CORE, COPY_A, COPY_B: the domain has completed a channel round since
@@ -309,7 +314,8 @@ Field meanings:
 - CLEAR reaches each domain through its channel and clears its counters
   once. A register reset does not clear them.
 - Counters are 16 bits and saturate. The link counters restart at zero after
-  a link reset, the core counters after a core reset.
+  a link reset and keep their counts through a lock loss. The core counters
+  restart at zero after a core reset.
 - CRC_RG, CRC_B and FRAMES come from one snapshot of the core, so they belong
   to the same frame.
 
@@ -336,7 +342,8 @@ Requests that meet
    * - a domain reset while a write is on its way
      - the domain leaves reset with the register's value at its first round
    * - a register reset while a write is on its way
-     - the domains receive the defaults
+     - the domains receive the defaults. A CLEAR that a domain has not yet
+       taken is lost there
    * - IRQ_STATUS write of 1 to a bit whose event is seen at the same edge
      - the bit stays set
    * - CLEAR and a counted event in the same cycle of the counting domain
@@ -427,7 +434,7 @@ Ports during reset
        ``pix_ready`` ignored; first beat no earlier than a realignment after
        release
    * - ``rst_lnkX_n``
-     - ``lnkX_data`` and ``lnkX_lock`` ignored until release; the link's
-       half is down
+     - ``lnkX_data`` and ``lnkX_lock`` ignored by the link until release,
+       while LOCK_x still follows ``lnkX_lock``; the link's half is down
    * - ``rst_reg_n``
      - no request accepted; ``reg_ack``, ``reg_rdata``, ``reg_irq`` low

@@ -133,13 +133,16 @@ blanking.
 Scrambling
 ~~~~~~~~~~
 
-Data symbols are scrambled and control symbols are not. The scrambler is a
-16-bit linear feedback shift register ``S``. Each of the eight bits of a
-symbol, bit 0 first, is XORed with ``S[15]``, after which ``S`` steps to
-``{S[14:0], S[15]^S[4]^S[3]^S[2]}``. An SR sets ``S`` to 0xFFFF and does not
-step it. Every other symbol, data or control, steps ``S`` eight times. The
-register CTRL_LINKx.SCRAMBLE can turn descrambling off for a link, in which
-case data bytes pass unchanged and the link needs no SR to become ready.
+Data symbols are scrambled and control symbols are not. The scrambler is the
+16-bit linear feedback shift register ``S`` of DisplayPort, with the polynomial
+G(X) = X^16 + X^5 + X^4 + X^3 + 1. Each of the eight bits of a symbol, bit 0
+first, is XORed with ``S[15]``, after which ``S`` steps to
+``{S[14:0], 1'b0} ^ (S[15] ? 16'h0039 : 16'h0000)``, with the ``S[15]`` that
+was just used. An SR sets ``S`` to 0xFFFF and does not step it. Every other
+symbol, data or control, steps ``S`` eight times. After an SR, data bytes of
+zero are sent as FF 17 C0 14 B2 E7 02 82 72 6E 28 A6 BE 6D BF 8D. The register
+CTRL_LINKx.SCRAMBLE can turn descrambling off for a link, in which case data
+bytes pass unchanged and the link needs no SR to become ready.
 
 Pixel bytes on a lane
 ~~~~~~~~~~~~~~~~~~~~~
@@ -242,14 +245,17 @@ disparity is a disparity error and keeps its control flag; any other invalid
 code is a code error. The descrambler restarts only on an SR in slot 0 that
 decoded without a code error.
 
-An invalid code leaves as data byte 0 with its error flag, steps the
-descrambler like any other symbol and sets the running disparity from its own
-count of ones. The first symbol after a lock is not checked for disparity.
+An invalid code leaves as an undefined data byte with its error flag and
+steps the descrambler like any other symbol. It sets the running disparity
+sub-block by sub-block, as a valid code does, so a later symbol can count a
+disparity error too. The first symbol after a lock is not checked for
+disparity.
 
 Each symbol leaves the lane receiver as 10 bits: the byte, a control flag and
 an error flag. The lane is ready once locked, and its descrambler once an SR
-has been seen since lock (or at once with scrambling off). A relock clears
-both.
+has been seen since lock (or at once with scrambling off). The descrambler's
+readiness rises with the word that carries the SR, so it qualifies the
+symbols that leave the lane receiver beside it. A relock clears both.
 
 Lane aligner
 ~~~~~~~~~~~~
@@ -283,8 +289,20 @@ closes. The ages and intervals run on through a restart and are cleared only
 while their lane is not locked, so the next group can close at the next
 marker. A lane
 whose slot 0 carries the error flag counts as either marker or data, so one
-broken BS does not restart the link. The link is ready when all four lanes
-are locked, the aligner reads, and each descrambler is ready.
+broken BS does not restart the link.
+
+The aligner's ``ready`` qualifies the symbols that it reads, which left their
+descramblers t + 1 cycles earlier. It is high when the aligner reads and
+every lane reads symbols that its descrambler had already made ready. The
+aligner keeps each lane's readiness at the lane's last marker. When reading
+starts, a lane's reads are ready if the marker at its tap was, and otherwise
+they become ready with the first SR in slot 0 that the lane reads. This is
+exact because a descrambler becomes ready only at an SR, which is a marker,
+and loses its readiness only with its lock, which restarts the aligner. The
+exception is SCRAMBLE set to 0 while a lane waits for its SR, after which the
+lane's reads are taken as ready only from its next SR. The link is ready when
+the unpacker's symbols are, so the link's READY follows the words that the
+writer sees by the unpacker's stages.
 
 The FIFO holds a lane skew of up to ``LANE_FIFO_DEPTH - 2`` entries. The depth
 is the sizing parameter of the design (4 to 48); throughput does not depend
@@ -369,15 +387,20 @@ some lane holds a control symbol and not all four hold the same one counts a
 vote error. A slot that no control symbol wins is treated as data on each lane,
 and if some lane held a control symbol there the word is marked with ERROR.
 Its states are HUNT (before the first BS or SR), BLANK, ACTIVE and FILL. An
-aligner restart returns it to HUNT, and nothing is counted in HUNT.
+aligner restart returns it to HUNT. Vote errors are counted whenever the
+aligner reads, and unexpected symbols are not counted in HUNT.
 
 - BS or SR in slot 0 ends the current line. VB-ID in slot 1 gives the vertical
-  blanking flag; a set flag ends the frame and arms the next frame start.
+  blanking flag. A set flag ends the frame and arms the next frame start, if
+  the symbols are ready (see Lane aligner). While they are not, the arm is
+  cleared, so that no flag from before the SR can mark a frame start.
 - BE moves BLANK to ACTIVE. Its line is a new line, and the first line after
   an armed frame start is a frame start.
 - FS moves ACTIVE to FILL and FE moves FILL to ACTIVE.
-- Data bytes in ACTIVE are kept. Everything else is dropped. An unexpected
-  symbol (for example BE in ACTIVE) is counted and dropped.
+- Data bytes in ACTIVE are kept. Everything else is dropped. A control symbol
+  is unexpected unless it is BS or SR in slot 0, BE in BLANK, FS in ACTIVE or
+  FE in FILL. Each is counted and dropped, except in the slots behind a BS or
+  SR in slot 0, which are not examined for unexpected symbols.
 
 Kept bytes are packed into one 32-bit word per lane. A completed word is held
 until the next kept byte, or the end of its line, shows whether it is the last
@@ -475,7 +498,7 @@ FLUSH, ARM, START, RUN, HALF_REQUEST and HALF_FLUSH. Each writer has its own
    FIFO has room. Each read compares the two markers' bits 3:0 and 15:8.
 
 Any of these starts a new REQUEST from RUN, START or ARM, and counts a
-realignment error (in ARM and START the skew rule first tries the half
+realignment (in ARM and START the skew rule first tries the half
 realignment below): a marker mismatch; a ``hold`` level raised by a writer
 (overflow); one half holding words while the other has been empty for more
 than CTRL.SKEW core cycles (the skew rule); a half going down. A half that
@@ -531,8 +554,9 @@ after its ``hold`` is seen, so a writer that held on an overflow before the
 request still sees ``realign`` high and leaves HOLD when it falls.
 
 While a half is down the other writer holds, so nothing is stored and nothing
-needs draining. Output stops at the next beat boundary; a frame cut by a
-realignment ends without ``pix_eof``.
+needs draining. Output stops at the next beat boundary, but beats already in
+the output FIFO, up to four, still leave. A frame cut by a realignment ends
+without ``pix_eof``.
 
 Read pipeline
 ~~~~~~~~~~~~~
