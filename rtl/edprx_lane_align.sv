@@ -33,6 +33,8 @@ module edprx_lane_align
   logic [AGE_W-1:0]   age_q [4];
   logic [AGE_W-1:0]   interval_q [4];
   logic [3:0]         seen_q;
+  logic [3:0]         marker_ready_q;
+  logic [3:0]         read_ready_q;
   logic               reading_q;
   logic [3:0]         marker_in;
   logic [AGE_W-1:0]   age [4];
@@ -45,6 +47,8 @@ module edprx_lane_align
   logic [39:0]        read_data [4];
   logic [3:0]         marker_out;
   logic [3:0]         error_out;
+  logic [3:0]         restart_out;
+  logic [3:0]         lane_ready;
   logic               all_locked;
   logic               start;
   logic               mismatch;
@@ -53,6 +57,10 @@ module edprx_lane_align
 
   function automatic logic is_marker(input logic [9:0] symbol);
     return symbol[SYM_CTRL] && (symbol[SYM_BYTE +: 8] == SYM_BS || symbol[SYM_BYTE +: 8] == SYM_SR);
+  endfunction
+
+  function automatic logic is_restart(input logic [9:0] symbol);
+    return symbol[SYM_CTRL] && (symbol[SYM_BYTE +: 8] == SYM_SR);
   endfunction
 
   // write pointer and entry enables
@@ -131,6 +139,7 @@ module edprx_lane_align
         read_data[l] = read_data[l] | ({40{read_q[l][e]}} & entry_q[e][40 * l +: 40]);
       end
       marker_out[l] = is_marker(read_data[l][9:0]);
+      restart_out[l] = is_restart(read_data[l][9:0]);
       error_out[l] = read_data[l][SYM_ERR];
     end
   end
@@ -139,6 +148,7 @@ module edprx_lane_align
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_q <= '0;
+      marker_ready_q <= '0;
       for (int l = 0; l < 4; l++) begin
         age_q[l] <= '0;
         interval_q[l] <= '1;
@@ -147,10 +157,12 @@ module edprx_lane_align
       for (int l = 0; l < 4; l++) begin
         if (!locked[l]) begin
           seen_q[l] <= 1'b0;
+          marker_ready_q[l] <= 1'b0;
           age_q[l] <= '0;
           interval_q[l] <= '1;
         end else if (marker_in[l]) begin
           seen_q[l] <= 1'b1;
+          marker_ready_q[l] <= scr_ready[l];
           age_q[l] <= AGE_W'(1);
           interval_q[l] <= seen_q[l] ? age_q[l] : '1;
         end else if (age_q[l] != '1) begin
@@ -219,6 +231,30 @@ module edprx_lane_align
     end
   end
 
+  // Readiness of the symbols that each lane reads. A descrambler becomes ready at an SR, which
+  // is a marker itself, so a lane's reads are ready from its first read on if the marker at its
+  // tap was, and otherwise from the first SR that it reads. A loss of readiness is a loss of lock,
+  // which restarts the aligner.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_ready[l] = read_ready_q[l] || restart_out[l];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ready_q <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (!reading_q) begin
+          read_ready_q[l] <= marker_in[l] ? scr_ready[l] : marker_ready_q[l];
+        end else begin
+          read_ready_q[l] <= lane_ready[l];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       sym_out[40 * l +: 40] <= read_data[l];
@@ -232,7 +268,7 @@ module edprx_lane_align
       restart <= 1'b0;
     end else begin
       sym_valid <= reading_q && !restart_now;
-      ready <= reading_q && !restart_now && all_locked && (&scr_ready);
+      ready <= reading_q && !restart_now && (&lane_ready);
       restart <= restart_now;
     end
   end

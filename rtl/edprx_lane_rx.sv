@@ -187,12 +187,12 @@ module edprx_lane_rx
     end
   end
 
-  // descrambler
+  // descrambler, G(X) = X^16 + X^5 + X^4 + X^3 + 1
   function automatic logic [15:0] lfsr_step(input logic [15:0] state);
     logic [15:0] next;
     next = state;
     for (int i = 0; i < 8; i++) begin
-      next = {next[14:0], next[15] ^ next[4] ^ next[3] ^ next[2]};
+      next = {next[14:0], 1'b0} ^ (next[15] ? 16'h0039 : 16'h0000);
     end
     return next;
   endfunction
@@ -203,7 +203,7 @@ module edprx_lane_rx
     next = state;
     for (int i = 0; i < 8; i++) begin
       key[i] = next[15];
-      next = {next[14:0], next[15] ^ next[4] ^ next[3] ^ next[2]};
+      next = {next[14:0], 1'b0} ^ (next[15] ? 16'h0039 : 16'h0000);
     end
     return key;
   endfunction

@@ -23,6 +23,7 @@ module edprx_link_rx #(
   logic [2:0]   lane_errors [4];
   logic [159:0] aligned_sym;
   logic         aligned_valid;
+  logic         aligned_ready;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     edprx_lane_rx u_lane (
@@ -49,7 +50,7 @@ module edprx_link_rx #(
     .scr_ready (lane_scr_ready),
     .sym_out   (aligned_sym),
     .sym_valid (aligned_valid),
-    .ready     (ready),
+    .ready     (aligned_ready),
     .restart   (restart)
   );
 
@@ -58,10 +59,12 @@ module edprx_link_rx #(
     .rst_n       (rst_n),
     .sym         (aligned_sym),
     .sym_valid   (aligned_valid),
+    .sym_ready   (aligned_ready),
     .word_valid  (word_valid),
     .word_data   (word_data),
     .word_marker (word_marker),
-    .vote_errors (vote_errors)
+    .vote_errors (vote_errors),
+    .ready       (ready)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,10 +5,12 @@ module edprx_unpack
   input  logic         rst_n,
   input  logic [159:0] sym,
   input  logic         sym_valid,
+  input  logic         sym_ready,
   output logic         word_valid,
   output logic [127:0] word_data,
   output logic [15:0]  word_marker,
-  output logic [2:0]   vote_errors
+  output logic [2:0]   vote_errors,
+  output logic         ready
 );
 
   typedef enum logic [1:0] {
@@ -33,6 +35,7 @@ module edprx_unpack
   logic       blank_flag;
 
   logic       valid_1_q;
+  logic       ready_1_q;
   kind_t      kind_1_q [4];
   logic [3:0] vote_error_1_q;
   logic [3:0] slot_error_1_q;
@@ -50,6 +53,7 @@ module edprx_unpack
   logic [2:0] slot_errors;
 
   logic       valid_2_q;
+  logic       ready_2_q;
   logic [3:0] keep_2_q;
   logic       line_end_2_q;
   logic       frame_end_2_q;
@@ -141,12 +145,14 @@ module edprx_unpack
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1_q <= 1'b0;
+      ready_1_q <= 1'b0;
       vote_error_1_q <= '0;
       for (int s = 0; s < 4; s++) begin
         kind_1_q[s] <= KIND_DATA;
       end
     end else begin
       valid_1_q <= sym_valid;
+      ready_1_q <= sym_ready;
       vote_error_1_q <= sym_valid ? slot_vote_error : 4'd0;
       for (int s = 0; s < 4; s++) begin
         kind_1_q[s] <= kind[s];
@@ -225,6 +231,7 @@ module edprx_unpack
       line_count_q <= '0;
       vote_errors <= '0;
       valid_2_q <= 1'b0;
+      ready_2_q <= 1'b0;
       keep_2_q <= '0;
       line_end_2_q <= 1'b0;
       frame_end_2_q <= 1'b0;
@@ -235,14 +242,16 @@ module edprx_unpack
       state_q <= state_next;
       vote_errors <= slot_errors;
       valid_2_q <= valid_1_q;
+      ready_2_q <= ready_1_q;
       keep_2_q <= keep;
       line_end_2_q <= line_end;
       frame_end_2_q <= line_end && blank_flag_1_q;
       line_start_2_q <= line_start;
       frame_start_2_q <= line_start && armed_q;
 
-      // a set VB-ID flag arms the next frame start
-      if (!valid_1_q) begin
+      // A set VB-ID flag arms the next frame start. Flags from symbols that were descrambled
+      // before the SR are random, so the arm waits for ready symbols.
+      if (!ready_1_q) begin
         armed_q <= 1'b0;
       end else if (kind_1_q[0] == KIND_MARK && blank_flag_1_q) begin
         armed_q <= 1'b1;
@@ -407,6 +416,15 @@ module edprx_unpack
           held_valid_q <= 1'b0;
         end
       end
+    end
+  end
+
+  // readiness of the symbols behind the words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ready_2_q;
     end
   end
 
