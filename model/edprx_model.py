@@ -14,6 +14,9 @@ ERROR = 1 << 6
 COMPARED = 0xFF0F
 TABLE = decode_table()
 
+# PCI Express 1.x scrambler output for zero data after a reset
+KEYSTREAM = bytes.fromhex("ff17c014b2e70282726e28a6be6dbf8d")
+
 
 class Lane:
     def __init__(self, scramble):
@@ -100,10 +103,14 @@ class Link:
             restart |= relock
             groups.append(group)
 
-        # the aligner reads an entry written in an earlier cycle, then writes this one
+        # The aligner reads an entry written in an earlier cycle, then writes this one. Each entry
+        # keeps the readiness of its lane's descrambler, so that readiness leaves with its symbols.
         aligned = None
+        ready = False
         if self.reading:
-            aligned = [fifo.pop(0) for fifo in self.fifos]
+            entries = [fifo.pop(0) for fifo in self.fifos]
+            aligned = [group for group, _ in entries]
+            ready = all(lane_ready for _, lane_ready in entries)
             markers = [is_marker(group[0]) for group in aligned]
             if any(markers) and not all(markers):
                 restart = True
@@ -117,14 +124,12 @@ class Link:
             if not self.started[index] and is_marker(group[0]):
                 self.started[index] = True
             if self.started[index]:
-                self.fifos[index].append(group)
+                self.fifos[index].append((group, self.lanes[index].ready))
         if any(len(fifo) > self.depth for fifo in self.fifos):
             self.restart()
             return None, False
         if all(self.started):
             self.reading = True
-
-        ready = aligned is not None and all(lane.ready for lane in self.lanes)
         return aligned, ready
 
 
@@ -132,6 +137,7 @@ class Unpacker:
     def __init__(self):
         self.state = "hunt"
         self.armed = False
+        self.ready = False
         self.number = 0
         self.line = None
         self.ended = None
@@ -149,7 +155,11 @@ class Unpacker:
         self.ended = None
         self.after_marker = False
 
-    def step(self, cycle, aligned):
+    def step(self, cycle, aligned, ready):
+        # a VB-ID flag descrambled before the SR is random, so only ready symbols arm a frame start
+        self.ready = ready
+        if not ready:
+            self.armed = False
         for slot in range(4):
             symbols = [group[slot] for group in aligned]
             controls = [value for value, is_control, _ in symbols if is_control]
@@ -175,7 +185,7 @@ class Unpacker:
             if sum(value & 1 for value, _, _ in symbols) >= 3:
                 if self.ended is not None:
                     self.ended["frame_end"] = True
-                self.armed = True
+                self.armed = self.ready
             return
 
         if self.state == "hunt":
@@ -242,7 +252,7 @@ def run_link(words_in, scramble, depth):
             unpacker.reset()
         if aligned is not None:
             unpacker.counting = any(ready)
-            unpacker.step(cycle, aligned)
+            unpacker.step(cycle, aligned, is_ready)
     frames = []
     current = None
     for line in unpacker.lines:
@@ -484,10 +494,22 @@ def check(path, stream_a=None, stream_b=None):
     return not failures
 
 
+def check_scrambler():
+    scrambler = Scrambler()
+    scrambler.symbol(SR, True)
+    keystream = bytes(scrambler.symbol(0, False) for _ in KEYSTREAM)
+    print("scrambler:")
+    print(f"  keystream after SR: {keystream.hex(' ')}")
+    if keystream != KEYSTREAM:
+        print(f"  FAIL expected {KEYSTREAM.hex(' ')}")
+        return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="edprx reference model")
     parser.add_argument("--check", nargs="+", type=Path, metavar="CASE",
-                        help="run the model on each case's streams and compare with the case's own pixels")
+                        help="check the scrambler, then run the model on each case's streams and compare with the case's own pixels")
     parser.add_argument("--vectors", nargs="+", type=Path, metavar="CASE",
                         help="write each case's beats and CRC files from its streams")
     parser.add_argument("--linka", type=Path, help="link A stream in place of the case's own")
@@ -506,7 +528,9 @@ def main():
         return 0
 
     if arguments.check:
-        passed = failed = 0
+        good = check_scrambler()
+        passed = int(good)
+        failed = int(not good)
         for path in arguments.check:
             try:
                 good = check(path, arguments.linka, arguments.linkb)

@@ -75,6 +75,7 @@ def decode_table():
     return table
 
 
+# G(X) = X^16 + X^5 + X^4 + X^3 + 1, shifted towards bit 15
 class Scrambler:
     def __init__(self):
         self.state = 0xFFFF
@@ -87,8 +88,7 @@ class Scrambler:
             top = self.state >> 15 & 1
             if not control:
                 value ^= top << bit
-            feedback = top ^ (self.state >> 4 & 1) ^ (self.state >> 3 & 1) ^ (self.state >> 2 & 1)
-            self.state = (self.state << 1 & 0xFFFF) | feedback
+            self.state = (self.state << 1 & 0xFFFF) ^ (0x0039 if top else 0)
         return value
 
 
