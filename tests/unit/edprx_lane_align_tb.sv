@@ -108,6 +108,36 @@ module edprx_lane_align_tb;
     end
   endfunction
 
+  // Readiness travels with the symbols. Each lane's scr_ready passes a shift line beside the
+  // release 1.1 lane and is read at its tap, so every read carries the readiness of the symbols
+  // that it reads.
+  bit   ready_line [4][LENGTH];
+  logic [3:0] read_ready;
+  logic expected_ready;
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      for (int e = LENGTH - 1; e > 0; e--) begin
+        ready_line[l][e] <= ready_line[l][e - 1];
+      end
+      ready_line[l][0] <= scr_ready[l];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ready <= '0;
+      expected_ready <= 1'b0;
+    end else begin
+      logic [3:0] lanes;
+      for (int l = 0; l < 4; l++) begin
+        lanes[l] = ready_line[l][u_reference.count_q[l]];
+      end
+      read_ready <= lanes;
+      expected_ready <= u_reference.reading_q && !u_reference.restart_now && (&lanes);
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
     if (rst_n && since_release <= LENGTH) begin
@@ -135,8 +165,11 @@ module edprx_lane_align_tb;
   always @(negedge clk) begin
     if (armed && !shifted) begin
       compare_bit("sym_valid", reference_valid, sym_valid);
-      compare_bit("ready", reference_ready, ready);
       compare_bit("restart", reference_restart, restart);
+      if (ready !== expected_ready) begin
+        fail($sformatf("ready is %b, the readiness of the symbols read gives %b (lanes %b)", ready, expected_ready,
+                       read_ready));
+      end
       control_compares++;
       if (reference_valid || since_release >= LENGTH) begin
         if (sym_out !== reference_out) begin
@@ -180,6 +213,57 @@ module edprx_lane_align_tb;
     if (reference_restart && !shifted) begin
       restarts++;
     end
+  end
+
+  // readiness cases, taken at the first read of each group and while it reads
+  bit  scrambled;
+  bit  was_valid;
+  bit  was_ready;
+  bit  waiting;
+  bit  lane_relocked;
+  logic [3:0] was_locked;
+  int  ready_before;
+  int  ready_at_group;
+  int  ready_after;
+  int  ready_mixed;
+  int  ready_relock;
+  int  ready_plain;
+  int  ready_late;
+
+  always @(negedge clk) begin
+    if (armed && !shifted) begin
+      if (was_locked == 4'hF && $countones(locked) == 3) begin
+        lane_relocked = 1'b1;
+      end else if ($countones(locked) < 3) begin
+        lane_relocked = 1'b0;
+      end
+      if (reference_valid && !was_valid) begin
+        waiting = !expected_ready;
+        if (expected_ready && !scrambled) begin
+          ready_plain++;
+        end else if (expected_ready && sym_out[9:0] == {2'b01, SYM_SR}) begin
+          ready_at_group++;
+        end else if (expected_ready) begin
+          ready_before++;
+        end
+      end else if (reference_valid && waiting && expected_ready) begin
+        waiting = 1'b0;
+        ready_after++;
+      end
+      if (reference_valid && read_ready != '0 && read_ready != 4'hF) begin
+        ready_mixed++;
+      end
+      if (expected_ready && !was_ready && lane_relocked) begin
+        lane_relocked = 1'b0;
+        ready_relock++;
+      end
+      if (reference_ready && !expected_ready) begin
+        ready_late++;
+      end
+    end
+    was_valid = reference_valid;
+    was_ready = expected_ready;
+    was_locked = locked;
   end
 
   // stream state
@@ -267,10 +351,12 @@ module edprx_lane_align_tb;
       locked[l] = unlock[l] == 0;
     end
     sym_in = next_input();
+
+    // as the lane receiver drives it, with a disparity error on the SR too
     for (int l = 0; l < 4; l++) begin
       if (!locked[l]) begin
         scr_ready[l] = 1'b0;
-      end else if (sym_in[40 * l +: 10] == {2'b01, SYM_SR}) begin
+      end else if (!scrambled || sym_in[40 * l +: 9] == {1'b1, SYM_SR}) begin
         scr_ready[l] = 1'b1;
       end
     end
@@ -326,6 +412,7 @@ module edprx_lane_align_tb;
     if (spacing < 1) begin
       spacing = 1;
     end
+    scrambled = $urandom_range(0, 5) != 0;
     new_stream(skew, spacing, rate);
   endtask
 
@@ -418,6 +505,7 @@ module edprx_lane_align_tb;
     locked = '0;
     scr_ready = '0;
     unlock = '{default: 1000000};
+    scrambled = 1'b1;
     cycle = 0;
     since_release = 0;
     armed = 1'b0;
@@ -534,8 +622,16 @@ module edprx_lane_align_tb;
     if (!complete) begin
       $fatal(1, "FAIL edprx_lane_align_tb: tap coverage incomplete");
     end
+    $display("ready from the first read: %0d groups after an SR, %0d on an SR, %0d unscrambled; %0d groups ready later",
+             ready_before, ready_at_group, ready_plain, ready_after);
+    $display("ready: %0d reads with lanes of mixed readiness, %0d rises after a one-lane relock, %0d cycles where release 1.1 was ready first",
+             ready_mixed, ready_relock, ready_late);
     if (resets_reading == 0 || clock_stops == 0 || restarts == 0) begin
       $fatal(1, "FAIL edprx_lane_align_tb: no reset while reading, clock stop or restart");
+    end
+    if (ready_before == 0 || ready_at_group == 0 || ready_plain == 0 || ready_after == 0 || ready_mixed == 0
+        || ready_relock == 0 || ready_late == 0) begin
+      $fatal(1, "FAIL edprx_lane_align_tb: a readiness case was never reached");
     end
     if (failures != 0) begin
       $fatal(1, "FAIL edprx_lane_align_tb: %0d mismatches", failures);

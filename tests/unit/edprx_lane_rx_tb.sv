@@ -143,6 +143,24 @@ module edprx_lane_rx_tb;
     $display("decoder: %0d codes checked against both disparities", checked);
   endtask
 
+  // PCI Express 1.x scrambler output for zero data after a reset
+  localparam logic [7:0] KEYSTREAM [16] = '{
+    8'hFF, 8'h17, 8'hC0, 8'h14, 8'hB2, 8'hE7, 8'h02, 8'h82, 8'h72, 8'h6E, 8'h28, 8'hA6, 8'hBE, 8'h6D, 8'hBF, 8'h8D
+  };
+
+  task automatic check_keystream();
+    logic [15:0] state;
+    logic [23:0] scrambled;
+    state = 16'hFFFF;
+    for (int i = 0; i < 16; i++) begin
+      scrambled = edprx_lane_tb_pkg::scramble(8'h00, state);
+      state = scrambled[23:8];
+      if (scrambled[7:0] != KEYSTREAM[i]) begin
+        fail($sformatf("scrambler byte %0d after an SR is %h, expected %h", i, scrambled[7:0], KEYSTREAM[i]));
+      end
+    end
+  endtask
+
   // one source symbol and its expected decoder output
   task automatic put(input bit control, input logic [7:0] value, input bit broken = 1'b0);
     logic [7:0]  sent;
@@ -212,6 +230,9 @@ module edprx_lane_rx_tb;
     end
     if (rst_n && scr_ready && !scr_ready_d) begin
       ready_rises++;
+      if (sym[8:0] != {1'b1, K_SR}) begin
+        fail($sformatf("scr_ready rose with %h in slot 0, not with an SR", sym[9:0]));
+      end
     end
     if (rst_n && scr_ready && !locked) begin
       fail("scr_ready without lock");
@@ -266,6 +287,7 @@ module edprx_lane_rx_tb;
     scr_ready_d = 1'b0;
 
     check_decoder();
+    check_keystream();
 
     invert = 1'($urandom);
     scramble = 1'b1;

@@ -90,12 +90,12 @@ package edprx_lane_tb_pkg;
     return rd_after ? wire_order(6'b110001, 4'b0111) : wire_order(6'b001110, 4'b1000);
   endfunction
 
-  // {state after, scrambled byte}
+  // {state after, scrambled byte}, G(X) = X^16 + X^5 + X^4 + X^3 + 1
   function automatic logic [23:0] scramble(input logic [7:0] value, input logic [15:0] state);
     logic [7:0] result;
     for (int i = 0; i < 8; i++) begin
       result[i] = value[i] ^ state[15];
-      state = {state[14:0], state[15] ^ state[4] ^ state[3] ^ state[2]};
+      state = {state[14:0], 1'b0} ^ (state[15] ? 16'h0039 : 16'h0000);
     end
     return {state, result};
   endfunction

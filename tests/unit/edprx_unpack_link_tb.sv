@@ -8,6 +8,7 @@ module edprx_unpack_link_tb;
   localparam int FRAMES = 3;
   localparam int LINES = 5;
   localparam int BLANK_LINES = 3;
+  localparam int CUT_LINES = 20;
 
   logic         clk;
   logic         rst_n;
@@ -167,13 +168,14 @@ module edprx_unpack_link_tb;
 
   // pixel bytes with fill, ending at a slot 0 boundary
   function automatic void active_line(input int frame, input int number, input bit first, input bit last,
-                                      input int error_at, input bit broken_fill, input bit stray_fe);
+                                      input int error_at, input bit broken_fill, input bit stray_fe,
+                                      input int longest = 48);
     logic [7:0] bytes [4][$];
     int         count;
     int         fill_at;
     int         error_byte;
 
-    count = $urandom_range(1, 48);
+    count = $urandom_range(1, longest);
     error_byte = (error_at >= count) ? count - 1 : error_at;
     fill_at = broken_fill ? count / 2 : $urandom_range(0, count + 4);
     put_control(K_BE);
@@ -432,6 +434,42 @@ module edprx_unpack_link_tb;
   int    restarts_after_ready;
   bit    ready_seen;
   bit    counting;
+  int    link_cycle;
+  int    sr_cycle;
+  int    ready_cycle;
+  int    early_flags;
+
+  // The aligner's output before its first SR on all four lanes was descrambled from an unknown
+  // state. VB-ID flags that vote set there are counted, and READY must rise after that SR, or
+  // after the first read with scrambling off.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      link_cycle++;
+      if (dut.aligned_valid && sr_cycle < 0) begin
+        int resets;
+        int markers;
+        int flags;
+        resets = 0;
+        markers = 0;
+        flags = 0;
+        for (int l = 0; l < 4; l++) begin
+          logic [39:0] lane;
+          lane = dut.aligned_sym[40 * l +: 40];
+          resets += int'(lane[SYM_CTRL] && lane[SYM_BYTE +: 8] == K_SR);
+          markers += int'(lane[SYM_CTRL] && lane[SYM_BYTE +: 8] == K_BS);
+          flags += int'(!lane[10 + SYM_CTRL] && lane[10 + SYM_BYTE]);
+        end
+        if (!scramble || resets == 4) begin
+          sr_cycle = link_cycle;
+        end else if (markers == 4 && flags >= 3) begin
+          early_flags++;
+        end
+      end
+      if (ready && ready_cycle < 0) begin
+        ready_cycle = link_cycle;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && word_valid) begin
@@ -462,8 +500,11 @@ module edprx_unpack_link_tb;
     int stream_cycles;
     bit short_lines;
     bit data_bs;
+    bit cut_frame;
+    int frame_starts;
     int aligner_failures;
     int late;
+    int spread;
     int release_cycle;
 
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -478,6 +519,7 @@ module edprx_unpack_link_tb;
     scramble = !$test$plusargs("plain");
     short_lines = $test$plusargs("short");
     data_bs = $test$plusargs("bsdata");
+    cut_frame = $test$plusargs("midframe");
     slot_time = 0;
     line_symbols = 4;
     optional_word = -1;
@@ -488,6 +530,10 @@ module edprx_unpack_link_tb;
     restarts_after_ready = 0;
     ready_seen = 1'b0;
     counting = 1'b0;
+    link_cycle = 0;
+    sr_cycle = -1;
+    ready_cycle = -1;
+    early_flags = 0;
 
     check_aligner(200);
     aligner_failures = failures;
@@ -503,6 +549,18 @@ module edprx_unpack_link_tb;
       blank_length = 16;
       release_cycle = 0;
       delay = '{0, 0, 0, 800};
+    end else if (cut_frame) begin
+      // The link starts inside a frame of short lines whose only SR opens the vertical blanking
+      // after it. The lanes are at most three entries apart.
+      spread = (DEPTH - 2 < 3) ? DEPTH - 2 : 3;
+      blank_length = 8 * spread + 8;
+      release_cycle = 0;
+      for (int l = 0; l < 4; l++) begin
+        delay[l] = $urandom_range(0, 40 * spread);
+      end
+      first = $urandom_range(0, 3);
+      delay[first] = 0;
+      delay[(first + 1 + $urandom_range(0, 2)) % 4] = 40 * spread;
     end else if (short_lines) begin
       // Blanking starts 33 or 34 cycles apart, shorter than the window at DEPTH 40, and one
       // lane 8 to 11 symbols behind the others. The aligner must still pair each lane's
@@ -541,10 +599,24 @@ module edprx_unpack_link_tb;
     $display("link: DEPTH %0d, delays %0d %0d %0d %0d bits, invert %b, scramble %0d", DEPTH, delay[0], delay[1],
              delay[2], delay[3], invert, scramble);
 
-    // vertical blanking before the first frame
-    repeat (3) blank_start(1'b0, 1'b1);
-    blank_start(1'b1, 1'b1);
-    repeat (2) blank_start(1'b0, 1'b1);
+    // vertical blanking before the first frame, or the end of a frame that no word may start
+    if (cut_frame) begin
+      int kept;
+      kept = expected.size();
+      for (int n = 0; n < CUT_LINES; n++) begin
+        blank_start(1'b0, 1'b0);
+        active_line(-1, n, 1'b0, 1'b0, -1, 1'b0, 1'b0, 8);
+      end
+      while (expected.size() > kept) begin
+        expected.pop_back();
+      end
+      blank_start(1'b1, 1'b1);
+      repeat (BLANK_LINES - 1) blank_start(1'b0, 1'b1);
+    end else begin
+      repeat (3) blank_start(1'b0, 1'b1);
+      blank_start(1'b1, 1'b1);
+      repeat (2) blank_start(1'b0, 1'b1);
+    end
 
     for (int f = 0; f < FRAMES; f++) begin
       for (int n = 0; n < LINES; n++) begin
@@ -602,6 +674,22 @@ module edprx_unpack_link_tb;
     data_in = {80{2'b01}};
     repeat (20) @(posedge clk);
 
+    // one frame start for each frame whose VB-ID flag was sent after the SR
+    frame_starts = 0;
+    foreach (seen[i]) begin
+      frame_starts += int'(seen[i].marker[MARK_FRAME_START]);
+    end
+    if (frame_starts != FRAMES) begin
+      fail($sformatf("%0d words marked FRAME_START, expected %0d", frame_starts, FRAMES));
+    end
+    if (cut_frame && scramble && early_flags == 0) begin
+      fail("no VB-ID flag was set before the SR, so the cut frame tested nothing");
+    end
+    if (ready_cycle >= 0 && (sr_cycle < 0 || ready_cycle <= sr_cycle)) begin
+      fail($sformatf("READY rose in link cycle %0d, not after cycle %0d, in which the first ready symbols left the aligner",
+                     ready_cycle, sr_cycle));
+    end
+
     // words from the first frame start on
     first = -1;
     foreach (seen[i]) begin
@@ -650,6 +738,8 @@ module edprx_unpack_link_tb;
 
     $display("link: %0d cycles, %0d words checked, %0d code errors, %0d vote errors, %0d failures", stream_cycles,
              expected.size(), code_total, vote_total, failures - aligner_failures);
+    $display("link: first ready symbols out of the aligner in cycle %0d, READY in cycle %0d, %0d VB-ID flags set before the SR",
+             sr_cycle, ready_cycle, early_flags);
     if (failures == 0) begin
       $display("PASS edprx_unpack_link_tb");
     end else begin
