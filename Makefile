@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/views.mk
 -include tests/netlist/netlist.mk
 include tests/equiv/crc.mk
+include tb/bench.mk
 include eco/eco.mk
 
 # landing checks

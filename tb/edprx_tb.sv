@@ -1,10 +1,15 @@
 `timescale 1ns/1ps
 
-module edprx_tb;
+module edprx_tb #(
+  parameter int LANE_FIFO_DEPTH = 47
+);
   import edprx_tb_pkg::*;
 
-  localparam int LANE_FIFO_DEPTH = 48;
   localparam real LINK_NS = 7.407;
+  // lane skew that a link must take, and the whole symbols of a random placement, which leave
+  // an entry for the bit offset of up to 39 bits
+  localparam int SKEW_SYMBOLS = 4 * (LANE_FIFO_DEPTH - 2);
+  localparam int PLACE_SYMBOLS = SKEW_SYMBOLS - 4 < 7 ? SKEW_SYMBOLS - 4 : 7;
   // a link leaves reset 16 + 8 link cycles and up to two channel rounds after its reset ends
   localparam real LINK_START_NS = 1000.0;
   // a control write reaches its domain within two channel rounds
@@ -79,6 +84,7 @@ module edprx_tb;
   bit link_running [2];
   bit link_glitch [2];
   bit lock_target [2];
+  real link_edge_t [2];
   longint core_cycles = 0;
   longint core_cycles_start = 0;
   longint reg_cycles = 0;
@@ -171,6 +177,7 @@ module edprx_tb;
       low = (period_ps - period_ps / 2) / 1000.0;
       if (link_running[x])
         clk_lnk[x] = 1'b1;
+      link_edge_t[x] = $realtime;
       word = source[x].step($realtime);
       if (x == 0)
         ->link_tick_a;
@@ -240,6 +247,7 @@ module edprx_tb;
     flags = {pix_sof, pix_sol, pix_eol, pix_eof};
     if (!checking)
       return;
+    chk.sent_watch($realtime);
     if ($isunknown({pix_valid, pix_data, flags, scan_out}))
       fail("unknown value on pix_* or scan_out");
     if (!rst_core_n) begin
@@ -422,8 +430,8 @@ module edprx_tb;
     return period > line_floor ? period : line_floor;
   endfunction
 
-  function automatic void add_frame(int width, int lines, bit wide, int blank_lines, real start);
-    frame_c frame = new(width, lines, wide, rng);
+  function automatic void add_frame(int width, int lines, bit wide, int blank_lines, real start, bit black = 0);
+    frame_c frame = new(width, lines, wide, rng, black);
     real earliest = frame_spacing();
     last_line_period = line_period(width, wide);
     video.add_frame(frame, start > earliest ? start : earliest, last_line_period, blank_lines, video.idle_period);
@@ -442,8 +450,12 @@ module edprx_tb;
 
   task automatic producer();
     forever begin
-      if (producing && horizon() < $realtime + traffic_ahead)
-        add_random_frame($realtime + 400.0 - video.offset);
+      if (producing && horizon() < $realtime + traffic_ahead) begin
+        if (start_traffic)
+          add_start_frame();
+        else
+          add_random_frame($realtime + 400.0 - video.offset);
+      end
       ns_wait(100.0);
     end
   endtask
@@ -577,9 +589,9 @@ module edprx_tb;
     if (late >= 0)
       for (int l = 0; l < 4; l++)
         if (l == late)
-          source[x].place_lane(l, 7, 39);
+          source[x].place_lane(l, PLACE_SYMBOLS, 39);
         else
-          source[x].place_lane(l, place_rng.range(0, 3), place_rng.range(0, 39));
+          source[x].place_lane(l, place_rng.range(0, PLACE_SYMBOLS - 4), place_rng.range(0, 39));
     repeat (cycles)
       if (x == 0)
         @(posedge clk_lnk[0]);
@@ -800,6 +812,235 @@ module edprx_tb;
     chk.disrupt($realtime, 2);
   endtask
 
+  // link start traffic: frames of 24 x 24 pixels, a BE every 24 symbols, and two vertical
+  // blanking lines of which the first opens with the frame's only SR
+  localparam real START_LINE_NS = 6.0 * LINK_NS;
+  localparam int START_LINES = 24;
+  localparam int START_WIDTH = 24;
+  bit start_traffic = 0;
+  real start_next_t = 0.0;
+
+  function automatic void add_start_frame();
+    frame_c frame = new(START_WIDTH, START_LINES, 0, rng);
+    video.add_frame(frame, start_next_t, START_LINE_NS, 2, START_LINE_NS / 2.0);
+    last_frame_t = frame.start_ns - video.offset;
+    start_next_t = last_frame_t + (START_LINES + 2) * START_LINE_NS;
+    chk.register_frame(frame);
+  endfunction
+
+  // video time half a link cycle after an edge of link x, so that no BE of that link waits a cycle
+  function automatic real start_aligned(int x, real after);
+    real edges = $ceil((after - link_edge_t[x]) / LINK_NS);
+    return link_edge_t[x] + (edges + 0.5) * LINK_NS - source[x].offset_ns;
+  endfunction
+
+  // when the SR that closes the first frame of the schedule more than lead + margin ahead goes
+  // out on link x: three or four cycles after the BE of the frame's last line
+  function automatic real next_sr_due(int x, real lead, real margin);
+    real due;
+    real found = -1.0;
+    for (int i = video.frames.size() - 1; i >= 0; i--) begin
+      if (video.frames[i].width != START_WIDTH || video.frames[i].lines != START_LINES)
+        break;
+      due = video.frames[i].start_ns - video.offset + source[x].offset_ns + (START_LINES - 1) * START_LINE_NS + 4.0 * LINK_NS;
+      if (due - lead <= $realtime + margin)
+        break;
+      found = due;
+    end
+    return found;
+  endfunction
+
+  task automatic wait_sr_due(int x, real lead, real margin, output real due);
+    due = next_sr_due(x, lead, margin);
+    while (due < 0.0) begin
+      ns_wait(100.0);
+      due = next_sr_due(x, lead, margin);
+    end
+  endtask
+
+  // lanes placed anew with little skew while the lock is low
+  task automatic retrain(int x);
+    lock_target[x] = 1'b0;
+    chk.disrupt($realtime, 2);
+    link_wait(x, 8);
+    link_running[x] = 0;
+    random_lanes(x, 1);
+    ns_wait(500.0);
+    link_running[x] = 1;
+    link_wait(x, 10);
+    lock_target[x] = 1'b1;
+    link_wait(x, 1);
+    chk.disrupt($realtime + LINK_START_NS, 2);
+  endtask
+
+  int start_errors;
+
+  task automatic start_phase_begin(string name, int x);
+    int srs [2];
+    producing = 0;
+    wait_frames_out();
+    note($sformatf("link start, %s", name));
+    start_errors = error_count;
+
+    // clean links with little lane skew
+    ready_mode = READY_HIGH;
+    link_spread[0] = 0;
+    link_spread[1] = 0;
+    set_link_skew(0.0);
+    chk.disrupt($realtime, 2);
+    if (core_wide)
+      set_format(0);
+    set_link(0, 1, 4'b0000);
+    set_link(1, 1, 4'b0000);
+    fork
+      retrain(0);
+      retrain(1);
+    join
+
+    // an SR on both links after they have started, before the idle lines lose theirs
+    ns_wait(LINK_START_NS);
+    srs[0] = source[0].srs_sent;
+    srs[1] = source[1].srs_sent;
+    while (source[0].srs_sent == srs[0] || source[1].srs_sent == srs[1])
+      ns_wait(100.0);
+    ns_wait(ROUNDS_NS);
+
+    // The blanking lines stand half a line apart and idle lines 0.8 of a line, so that each
+    // frame's first BE falls exactly 26 lines after the one before, with no idle line between.
+    video.idle_sr_every = 1 << 30;
+    video.idle_period = 0.8 * START_LINE_NS;
+    video.frame_lead = 0.0;
+    source[0].bs_lead = 30.0;
+    source[1].bs_lead = 30.0;
+    traffic_ahead = 4000.0;
+    chk.sent_start();
+    start_next_t = start_aligned(x, horizon() + 1000.0);
+    start_traffic = 1;
+    producing = 1;
+    wait_recovered();
+  endtask
+
+  task automatic start_phase_end(string name);
+    producing = 0;
+    start_traffic = 0;
+    video.idle_period = 250.0;
+    video.idle_sr_every = 4;
+    wait_frames_out();
+    chk.sent_finish();
+    note($sformatf("link start, %s: %0d half beats not sent, %0d frames cut, %0d failed checks",
+                   name, chk.halves_unsent, chk.frames_cut, error_count - start_errors));
+  endtask
+
+  // rst_lnkX_n low for three link cycles with the lock high, released lead ns before an SR
+  task automatic start_reset(int x, real lead);
+    real due;
+    real release_t;
+    int srs;
+    real sr_t;
+    int errors_before = error_count;
+    wait_sr_due(x, lead, 100.0, due);
+    ns_wait(due - lead - 4.0 * LINK_NS - $realtime);
+    if (x == 0)
+      @(posedge clk_lnk[0]);
+    else
+      @(posedge clk_lnk[1]);
+    #0.3;
+    rst_lnk_n[x] = 1'b0;
+    chk.link_stop($realtime);
+    chk.disrupt($realtime, 2);
+    repeat (3)
+      if (x == 0)
+        @(posedge clk_lnk[0]);
+      else
+        @(posedge clk_lnk[1]);
+    #0.3;
+    rst_lnk_n[x] = 1'b1;
+    release_t = $realtime;
+    chk.disrupt(release_t, 2);
+    srs = source[x].srs_sent;
+    while (source[x].srs_sent == srs)
+      link_wait(x, 1);
+    sr_t = source[x].sr_sent_t + link_delay[x];
+    wait_recovered();
+    expect_link_counters_zero(x);
+    note($sformatf("link %0d reset released at %0.1f ns, %0.0f ns before the SR, %0d failed checks", x, release_t,
+                   sr_t - release_t, error_count - errors_before));
+  endtask
+
+  // lnkX_lock low for outage ns, the clock stopped from four to eight cycles after the fall until
+  // about ten cycles before the return, which comes lead ns before an SR
+  task automatic start_loss(int x, real lead, real outage, bit glitch);
+    real due;
+    real return_t;
+    int srs;
+    real sr_t;
+    int errors_before = error_count;
+    wait_sr_due(x, lead, outage + 100.0, due);
+    ns_wait(due - lead - outage - $realtime);
+    link_wait(x, 1);
+    lock_target[x] = 1'b0;
+    chk.link_stop($realtime);
+    chk.disrupt($realtime, 2);
+    link_wait(x, rng.range(4, 8));
+    link_running[x] = 0;
+    link_glitch[x] = glitch;
+    ns_wait(due - lead - 12.0 * LINK_NS - $realtime);
+    link_wait(x, 1);
+    link_glitch[x] = 0;
+    link_running[x] = 1;
+    while ($realtime + LINK_NS < due - lead)
+      link_wait(x, 1);
+    lock_target[x] = 1'b1;
+    link_wait(x, 1);
+    return_t = $realtime + link_delay[x];
+    chk.disrupt(return_t, 2);
+    srs = source[x].srs_sent;
+    while (source[x].srs_sent == srs)
+      link_wait(x, 1);
+    sr_t = source[x].sr_sent_t + link_delay[x];
+    wait_recovered();
+    note($sformatf("link %0d lock low for %0.0f ns, back at %0.1f ns, %0.0f ns before the SR, %0d failed checks", x, outage,
+                   return_t, sr_t - return_t, error_count - errors_before));
+  endtask
+
+  // releases and returns swept from 0.4 to 1 us before the SR
+  localparam int START_EVENTS = 12;
+
+  task automatic start_resets();
+    start_phase_begin("link resets of link B", 1);
+    for (int k = 0; k < START_EVENTS; k++)
+      start_reset(1, 400.0 + 600.0 * k / (START_EVENTS - 1));
+    start_phase_end("link resets of link B");
+    start_phase_begin("link resets of link A", 0);
+    for (int k = 0; k < START_EVENTS / 2; k++)
+      start_reset(0, 400.0 + 600.0 * k / (START_EVENTS / 2 - 1));
+    start_phase_end("link resets of link A");
+  endtask
+
+  task automatic start_losses(int x);
+    start_phase_begin($sformatf("lock losses of link %s", x ? "B" : "A"), x);
+    for (int k = 0; k < START_EVENTS; k++)
+      start_loss(x, 400.0 + 600.0 * k / (START_EVENTS - 1), rng.range(300, 2000), k % 2);
+    start_phase_end($sformatf("lock losses of link %s", x ? "B" : "A"));
+  endtask
+
+  // descrambler: frames whose bytes are all 0, so that the lanes carry the bare keystream
+  task automatic black_frames(int count);
+    int errors_before = error_count;
+    int exact_before = chk.frames_exact;
+    producing = 0;
+    wait_frames_out();
+    chk.skip_to(video.frames.size());
+    note($sformatf("descrambler: %0d black frames of 64 x 16 pixels", count));
+    for (int i = 0; i < count; i++)
+      add_frame(64, 16, 0, 1, i == 0 ? $realtime + 500.0 - video.offset : 0.0, 1);
+    wait_frames_out();
+    ns_wait(300.0);
+    check_crc_rest(1);
+    note($sformatf("descrambler: %0d of %0d black frames exact, %0d failed checks", chk.frames_exact - exact_before, count,
+                   error_count - errors_before));
+  endtask
+
   // runs
   task automatic test_workload();
     source[0].tu_data = 42;
@@ -844,9 +1085,9 @@ module edprx_tb;
     // random placement, with the corners of the ranges on two lanes of each link
     for (int x = 0; x < 2; x++) begin
       source[x].tu_data = rng.range(16, 60);
-      random_lanes(x, 7);
+      random_lanes(x, PLACE_SYMBOLS);
       late = rng.range(0, 3);
-      source[x].place_lane(late, 7, 39);
+      source[x].place_lane(late, PLACE_SYMBOLS, 39);
       source[x].place_lane((late + 1 + rng.range(0, 2)) % 4, 0, 0);
     end
     link_spread[1] = 1;
@@ -863,13 +1104,15 @@ module edprx_tb;
     wait_frames_out();
     ns_wait(300.0);
     check_crc_rest(1);
+    if (!wide)
+      black_frames(4);
     expect_no_overflow();
     expect_status_up();
     note($sformatf("%0d frames exact, %0d CRCs checked on the way", chk.frames_exact, crcs_checked));
   endtask
 
   task automatic test_skew();
-    int limit = 4 * (LANE_FIFO_DEPTH - 2);
+    int limit = SKEW_SYMBOLS;
     int offset;
     offset = rng.range(0, 39);
     for (int l = 0; l < 4; l++)
@@ -912,7 +1155,7 @@ module edprx_tb;
     int first;
     for (int x = 0; x < 2; x++) begin
       source[x].tu_data = 32;
-      random_lanes(x, 7);
+      random_lanes(x, PLACE_SYMBOLS);
     end
     traffic_width_min = 128;
     traffic_width_max = 192;
@@ -998,7 +1241,7 @@ module edprx_tb;
     real skew;
     for (int z = 0; z < 2; z++) begin
       source[z].tu_data = rng.range(30, 50);
-      random_lanes(z, 7);
+      random_lanes(z, PLACE_SYMBOLS);
     end
     link_spread[y] = 1;
     ready_mode = READY_RANDOM;
@@ -1055,6 +1298,8 @@ module edprx_tb;
         fail($sformatf("REALIGN set again with the count standing at %0d", realigns[15:0]));
       note($sformatf("drop %0d: link B %0.0f ns after link A, frame gap %0.0f ns, %0d realignments, %0d marker mismatches", i, source[1].offset_ns - source[0].offset_ns, traffic_gap, realigns[15:0] - realigns_before[15:0], realigns[31:16] - realigns_before[31:16]));
     end
+    traffic_gap = 0.0;
+    start_losses(x);
     producing = 0;
     wait_frames_out();
     expect_status_up();
@@ -1238,7 +1483,7 @@ module edprx_tb;
   // With a late lane the blanking starts are just over twice its skew apart, and the other
   // lanes' markers of the line before are still within reach of the taps, which lets a group
   // pair two lines.
-  localparam int BS_LATE_SYMBOLS = 128;
+  localparam int BS_LATE_SYMBOLS = SKEW_SYMBOLS < 128 ? SKEW_SYMBOLS : 128;
 
   task automatic broken_bs(bit late);
     int offset;
@@ -1347,7 +1592,7 @@ module edprx_tb;
     int sweep_register = 16;
     for (int x = 0; x < 2; x++) begin
       source[x].tu_data = rng.range(30, 50);
-      random_lanes(x, 7);
+      random_lanes(x, PLACE_SYMBOLS);
     end
     traffic_width_min = 16;
     traffic_width_max = 96;
@@ -1492,6 +1737,7 @@ module edprx_tb;
       disrupt_scheduled();
       wait_recovered();
     end
+    start_resets();
     producing = 0;
     wait_frames_out();
     expect_status_up();
@@ -2358,6 +2604,7 @@ module edprx_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("fail_limit=%d", error_limit));
     rng = new(seed, 1);
     ready_rng = new(seed, 2);
     glitch_rng = new(seed, 3);
@@ -2379,11 +2626,13 @@ module edprx_tb;
       link_ctrl[x] = 32'h1;
       lnk_data[x] = 160'h0;
     end
-    note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns, lane FIFO depth %0d", test_name, seed, core_period, LANE_FIFO_DEPTH));
+    check_scrambler();
     if (test_name == "overflow")
       watchdog_ns = 2000000.0;
     if (test_name == "registers")
       watchdog_ns = 6000000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     configured = 1;
     case (test_name)
       "workload": test_workload();

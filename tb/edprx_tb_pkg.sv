@@ -233,14 +233,29 @@ package edprx_tb_pkg;
     return 0;
   endfunction
 
-  // scrambler: returns {next state, keystream byte}
+  // scrambler, G(X) = X^16 + X^5 + X^4 + X^3 + 1 in Galois form: returns {next state, keystream byte}
   function automatic logic [23:0] scramble_step(logic [15:0] state);
     logic [7:0] key;
     for (int i = 0; i < 8; i++) begin
       key[i] = state[15];
-      state = {state[14:0], state[15] ^ state[4] ^ state[3] ^ state[2]};
+      state = {state[14:0], 1'b0} ^ (key[i] ? 16'h0039 : 16'h0000);
     end
     return {state, key};
+  endfunction
+
+  // keystream for zero data after an SR
+  localparam logic [7:0] SCRAMBLED_ZEROS [16] = '{8'hFF, 8'h17, 8'hC0, 8'h14, 8'hB2, 8'hE7, 8'h02, 8'h82,
+                                                  8'h72, 8'h6E, 8'h28, 8'hA6, 8'hBE, 8'h6D, 8'hBF, 8'h8D};
+
+  function automatic void check_scrambler();
+    logic [15:0] state = 16'hFFFF;
+    logic [23:0] step;
+    for (int i = 0; i < 16; i++) begin
+      step = scramble_step(state);
+      state = step[23:8];
+      if (step[7:0] !== SCRAMBLED_ZEROS[i])
+        fail($sformatf("scrambler byte %0d after an SR is %02h, expected %02h", i, step[7:0], SCRAMBLED_ZEROS[i]));
+    end
   endfunction
 
   // frame CRC, x^16 + x^15 + x^2 + 1, fed most significant bit first
@@ -273,14 +288,14 @@ package edprx_tb_pkg;
     int unsigned pixel[];
     logic [47:0] crc;
 
-    function new(int width, int lines, bit wide, rng_c rng);
+    function new(int width, int lines, bit wide, rng_c rng, bit black = 0);
       int unsigned value;
       this.width = width;
       this.lines = lines;
       this.wide = wide;
       pixel = new[width * lines];
       foreach (pixel[i]) begin
-        value = rng.next();
+        value = black ? 0 : rng.next();
         if (wide)
           pixel[i] = value & 32'h3FFF_FFFF;
         else
@@ -437,6 +452,7 @@ package edprx_tb_pkg;
     logic [15:0] lfsr = 16'hFFFF;
     int blanking_starts = 0;
     int srs_sent = 0;
+    real sr_sent_t = 0.0;
     // stray control symbols in blanking, one lane and one slot (1 to 3) at a time
     int strays = 0;
     int strays_done = 0;
@@ -520,8 +536,10 @@ package edprx_tb_pkg;
         line_done = 0;
         state = ST_GROUP;
         blanking_starts++;
-        if (current.sr)
+        if (current.sr) begin
           srs_sent++;
+          sr_sent_t = now;
+        end
         mvid = rng.byte_value();
         maud = rng.byte_value();
         if (current.active) begin
@@ -750,6 +768,17 @@ package edprx_tb_pkg;
     // per frame index: time of its first beat, and whether it came out exact
     real first_beat_t[int];
     bit frame_exact[int];
+    // sent data: per half beat, bit f is set for every flag pattern f with which it was sent
+    bit sent_check = 0;
+    logic [15:0] sent_a[logic [119:0]];
+    logic [15:0] sent_b[logic [119:0]];
+    real stop_t[$];
+    bit open = 0;
+    real open_sof_t;
+    real open_last_t;
+    int open_beats;
+    int halves_unsent = 0;
+    int frames_cut = 0;
 
     function new(video_c video);
       this.video = video;
@@ -783,6 +812,97 @@ package edprx_tb_pkg;
       return latest;
     endfunction
 
+    // half beats of pixels 0 to 3 come from link A, 4 to 7 from link B
+    function void register_frame(frame_c frame);
+      logic [239:0] data;
+      logic [3:0] flags;
+      for (int n = 0; n < frame.beats(); n++) begin
+        data = frame.beat(n);
+        flags = frame.flags(n);
+        if (!sent_a.exists(data[119:0]))
+          sent_a[data[119:0]] = 0;
+        if (!sent_b.exists(data[239:120]))
+          sent_b[data[239:120]] = 0;
+        sent_a[data[119:0]][flags] = 1;
+        sent_b[data[239:120]][flags] = 1;
+      end
+    endfunction
+
+    // a link reset or lock loss that may cut the frame on its way out
+    function void link_stop(real t);
+      stop_t.push_back(t);
+    endfunction
+
+    function void half_check(int link, logic [119:0] half, logic [3:0] flags);
+      logic [15:0] patterns = 0;
+      string name = link ? "4 to 7" : "0 to 3";
+      if (link ? sent_b.exists(half) : sent_a.exists(half))
+        patterns = link ? sent_b[half] : sent_a[half];
+      if (patterns[flags])
+        return;
+      halves_unsent++;
+      if (patterns == 0)
+        fail($sformatf("beat %0d of the output frame from %0.1f ns, flags %b: pixels %s are no data that link %s sent",
+                       open_beats, open_sof_t, flags, name, link ? "B" : "A"));
+      else
+        fail($sformatf("beat %0d of the output frame from %0.1f ns: pixels %s were sent, but not with flags %b",
+                       open_beats, open_sof_t, name, flags));
+      for (int i = 0; i < 4; i++)
+        fail($sformatf("  pixel %0d is %08h", 4 * link + i, half[30 * i +: 30]));
+    endfunction
+
+    // Frames that the output opened shortly before a link stop, or that were still on their way
+    // when it came, may end without pix_eof.
+    localparam real STOP_MARGIN_NS = 200.0;
+    localparam real CUT_NS = 400.0;
+
+    function void close_open(string reason);
+      bit excused = 0;
+      if (!open)
+        return;
+      foreach (stop_t[i])
+        if (stop_t[i] >= open_sof_t - STOP_MARGIN_NS && stop_t[i] <= open_last_t + STOP_MARGIN_NS)
+          excused = 1;
+      if (!excused) begin
+        frames_cut++;
+        fail($sformatf("output frame from %0.1f ns ends after %0d beats without pix_eof (%s), last beat at %0.1f ns",
+                       open_sof_t, open_beats, reason, open_last_t));
+      end
+      open = 0;
+    endfunction
+
+    function void sent_watch(real now);
+      if (sent_check && open && now - open_last_t > CUT_NS)
+        close_open($sformatf("no beat for %0.0f ns", CUT_NS));
+    endfunction
+
+    function void sent_beat(logic [239:0] data, logic [3:0] flags, real now);
+      if (flags[3]) begin
+        close_open("a new frame starts");
+        open = 1;
+        open_sof_t = now;
+        open_beats = 0;
+      end else if (!open)
+        fail($sformatf("beat with flags %b outside an output frame", flags));
+      half_check(0, data[119:0], flags);
+      half_check(1, data[239:120], flags);
+      open_beats++;
+      open_last_t = now;
+      if (flags[0])
+        open = 0;
+    endfunction
+
+    function void sent_start();
+      sent_check = 1;
+      halves_unsent = 0;
+      frames_cut = 0;
+    endfunction
+
+    function void sent_finish();
+      close_open("at the end of the phase");
+      sent_check = 0;
+    endfunction
+
     function void core_reset();
       completions = 0;
       completion_crc.delete();
@@ -811,6 +931,8 @@ package edprx_tb_pkg;
       int found = -1;
       logic [3:0] expected_flags;
       beats_seen++;
+      if (sent_check)
+        sent_beat(data, flags, now);
       if (forbid)
         fail("beat while the output must be stopped");
       if (flags[3] && !flags[2])
