@@ -637,10 +637,35 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 global_connect
 detailed_placement
 
+# Each SRAM clock pin gets a buffer of its own at the pin before the trees are built. Taken as
+# sinks themselves, the pins were joined across the die, one height of both stacks under one
+# driver, and reached 0.6 to 1.0 ns after their channel registers; a buffer input is clustered
+# and balanced as a register is.
+set sram_clock_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_[[$iterm getMTerm] getName]_buffer
+        lappend sram_clock_buffers [insert_buffer -buffer_cell sg13g2_buf_4 \
+            -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -buffer_name $name -net_name $name]
+    }
+}
+puts "SRAM clock pins: [llength $sram_clock_buffers] buffers at the pins"
+detailed_placement
+
 # clock trees: the kit's fanout limit of 8 holds at every level; the root nets get no
 # double-spacing rule, since they pass the corners of link B's stack where a gcell holds six
-# upright tracks
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -no_tree_balance -apply_ndr none
+# upright tracks. Left to choose its cells, the tree builder built one netlist's trees of
+# buffers alone, 18,000 um2 larger and 0.6 ns later than the same trees of buffers and inverters,
+# so it gets every buffer and inverter of the kit.
+set tree_cells [lsort -unique [lmap cell [get_lib_cells {sg13g2_buf_* sg13g2_inv_*}] {get_name $cell}]]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -no_tree_balance -apply_ndr none \
+    -buf_list $tree_cells
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -806,6 +831,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
 }
 puts "clock nets across macros: $moved_groups groups moved to neighbouring drivers, $copied_groups to copies of their own"
+set_dont_touch $sram_clock_buffers
 
 
 # registers at an SRAM port's pins, through any buffers that repair put between them, and

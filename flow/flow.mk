@@ -32,7 +32,7 @@ SHIFT_SDC := constraints/shift.sdc
 CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl)
 
 # synthesis
-LANE_FIFO_DEPTH ?= 48
+LANE_FIFO_DEPTH ?= 47
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 export RTL_FILES
 export RTL_PARAMS := LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)

@@ -412,6 +412,21 @@ foreach link {a b} {
         [expr {($right - $left) * double($top - $bottom) / $dbu / $dbu / 1e6}] $tiers $columns [expr {$pitch / double($dbu)}] $stagger]
 }
 
+# The gcells along the keep-out's inner edges straddle it and keep only part of their tracks. One
+# at its corner overflowed with a link writer's cells against it, so cells keep one gcell away.
+set die [$block getDieArea]
+set gcell [expr {round(7.2 * $dbu)}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box xMin] != [$die xMin] || [$box yMin] != [$die yMin]} {
+        continue
+    }
+    create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {([$box xMax] + $gcell) / double($dbu)}] [expr {([$box yMax] + $gcell) / double($dbu)}]]
+    puts [format "keep-out margin: cells keep %.1f um from the blockage at %.1f %.1f" [expr {$gcell / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 

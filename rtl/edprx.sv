@@ -1,7 +1,7 @@
 module edprx
   import edprx_pkg::*;
 #(
-  parameter int LANE_FIFO_DEPTH = 48
+  parameter int LANE_FIFO_DEPTH = 47
 ) (
   input  logic         clk_lnka,
   input  logic         rst_lnka_n,
