@@ -308,7 +308,7 @@ corner beside its pins.
 Entry blocks
 ~~~~~~~~~~~~
 
-Each link's lane aligner holds 47 entries of 160 bits, each entry behind a
+Each link's lane aligner holds 46 entries of 160 bits, each entry behind a
 clock gate of its own (``g_entry[e].u_gate``). The entries of a link, their
 gates, the read mux behind them and the registers that select in it stand as
 one block above that link's lane receivers, so that the write broadcast and
@@ -327,23 +327,23 @@ density of 0.62, the same bound as for the other regions.
      - Count
      - Area (um2)
    * - entry flip-flops (``sg13g2_sdfrbpq_1``, 63.50 um2)
-     - 7,520
-     - 477,550
+     - 7,360
+     - 467,360
    * - entry clock gates (``sg13g2_slgcp_1``, 30.84 um2)
-     - 47
-     - 1,450
+     - 46
+     - 1,419
    * - read mux
-     - 5,186
-     - 56,457
+     - 5,033
+     - 55,583
    * - select registers
      - 185
      - 11,748
    * - total
-     - 12,938
-     - 547,205
+     - 12,624
+     - 536,110
    * - at 0.62
      -
-     - 882,589
+     - 864,694
 
 The block spans the width between the link's stack and the middle of the die,
 less a lane of 60 um along the stack for the nets into its channels and 5 um
@@ -356,14 +356,14 @@ The block stands on the lane receivers' band, which is as tall as their cells
 need at 0.62 over the span of the link's data pins (about
 166,000 um2 over 840 um, so the band ends at y = 329 um), and it rises until
 its rows hold the cells at 0.62, less the registers already set at the channel
-mouths inside it. That gives 0.888 mm2 for link A (x 772.9 to 1,363.0 um,
-y 328.9 to 1,833.3 um) and 0.889 mm2 for link B (x 1,373.0 to 1,962.7 um,
-y 328.9 to 1,837.1 um), in run fifo4.
+mouths inside it. That gives 0.874 mm2 for link A (x 772.9 to 1,363.0 um,
+y 328.9 to 1,810.6 um) and 0.876 mm2 for link B (x 1,373.0 to 1,962.7 um,
+y 328.9 to 1,814.4 um), in run descr8.
 
 Inside the block the entries form a grid. Each gate's 160 flip-flops are one
 column and each bit is one row, so that a gate's clock subtree and its scan
 chain run straight up its column, while each bit's write broadcast and its
-read mux run along its row. The 47 columns stand 12.55 um apart, closer than
+read mux run along its row. The 46 columns stand 12.83 um apart, closer than
 a flip-flop is wide (16.8 um), so each bit takes two rows and neighbouring
 columns alternate between them. Each gate stands in its column's free place in
 the middle bit. Bits are ordered by the lane register that they come from, so
@@ -561,7 +561,10 @@ The placement stage runs these steps in order.
    flip-flops and gates are set in its grid, and their reset pins get their
    tie cells (Floorplan, Entry blocks).
 4. Global placement, timing and routability driven, at a target density of
-   0.62. The regions are then removed.
+   0.62. The regions are then removed. Cells keep one gcell (7.2 um) away
+   from the keep-out, whose edge cuts the gcells along it, so that those
+   keep their few tracks for wires. With a link writer's cells against its
+   corner, one gcell edge there overflowed by one track (run descr2).
 5. Scan stitching, described below.
 6. The scan enable tree: flip-flops in neighbouring groups of 8 get a
    ``sg13g2_buf_1``, and the buffers are grouped again, up to the port
@@ -595,7 +598,7 @@ Each clock domain's flip-flops are stitched into its own chains. A clock gate
 that drives scan flip-flops alone keeps them together: its flip-flops form one
 group, stitched consecutively on one chain, so that only the hop into the next
 group crosses from one gated subtree to another. In the link domains these are
-the 47 entry gates with 160 flip-flops each. The groups are taken in order of
+the 46 entry gates with 160 flip-flops each. The groups are taken in order of
 their gates from west to east and shared out evenly, eight or seven to a
 chain, and the domain's other flip-flops fill each chain up to its share of
 the domain, so that the chains stay within one flip-flop of each other.
@@ -791,11 +794,27 @@ The tree builder runs on all four clocks at once, with clusters of at most 8
 sinks and a skew bound of 0.3 ns (``CTS_MAX_SKEW``), half the specification's
 0.6 ns, so that port registers stay within 300 ps of their clock's mean
 arrival. Each link tree has a root part up to the root clock gate, a gated
-part behind it, and behind 47 of the gated part's sinks the entry clock gates,
+part behind it, and behind 46 of the gated part's sinks the entry clock gates,
 each with 160 flip-flops of its own. No tree is delayed to match another, since
 the four clocks are asynchronous. The root nets get no double-spacing rule,
 because they pass the corners of link B's stack, where a gcell holds only six
 upright tracks.
+
+The builder is given every buffer and inverter of the kit. Left to choose its
+cells, it built the trees of release 2.2's first netlist from buffers alone,
+18,000 um2 larger than the same trees with inverters and with the core tree
+0.6 ns later (run descr1).
+
+Each SRAM clock pin is driven by an ``sg13g2_buf_4`` of its own, placed at the
+pin before the trees are built, so that the builder sees a buffer input, which
+it clusters with the registers around it and balances as it does a register.
+As sinks themselves, the pins of one height in both stacks were joined under
+one driver whose net crossed the die, and they took their clock 0.6 to 1.0 ns
+after their channel registers, so the lead buffers were taken back at their
+cap and the read capture missed setup by 0.17 ns (runs descr3 and descr4).
+Moving the late pins to earlier tree drivers after the builder, which was
+tried, loaded the net across the die further and made the other stack's pins
+later still (run descr5).
 
 The tree builder groups sinks by distance alone, and release 2.0's tree joined
 registers in two channels of one stack, or in a channel and the band below it,
@@ -832,7 +851,7 @@ The builder balances the branches behind every clock gate against the rest of
 its tree. Each entry gate's subtree runs up the gate's grid column, and the
 gate is driven from the level of the link tree at which its clock pin is
 reached earlier than the other sinks by that subtree's latency, so that the
-7,520 gated flip-flops of a link and its 2,890 other sinks arrive together. The
+7,360 gated flip-flops of a link and its other sinks arrive together. The
 ungated sinks are not delayed for this, because the 320 link input registers'
 hold is met by the delay cells ahead of them at their present arrival. The
 The core's twelve FIFO gates (specification, Core clock gates) are balanced the
@@ -907,8 +926,9 @@ SRAM clock lead
 ~~~~~~~~~~~~~~~
 
 Each SRAM port's clock should lead the registers at its pins by 0.3 to 0.4 ns
-(``SRAM_CLOCK_LEAD`` is 0.35 ns). The SRAMs stay sinks of the tree, and the
-registers at each port take their clock through buffers of their own. The
+(``SRAM_CLOCK_LEAD`` is 0.35 ns). The SRAM pin buffers stay sinks of the
+tree, and the registers at each port take their clock through buffers of their
+own. The
 registers of one port on one leaf net form a group; a group whose mean lead is
 below 0.30 ns gets one ``sg13g2_buf_2`` between the leaf net and its registers,
 so the leaf nets keep their fanout, and a second and third stage follow while

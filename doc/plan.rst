@@ -926,9 +926,14 @@ build, of run release6, 116,939 by sign-off's count (4.4% over). The core
 clock gates then take 2,636 hold multiplexers out, and the design synthesizes
 to 81,125 cells. Release 2.0's layout, of run release10, holds 107,081
 placed cells by sign-off's count (4.4% under), and release 2.1's, of run
-release11, 106,234 with its 1,530 spare cells. The depth stays 48, the value nearest
-the estimate, and the testbench's skew run gives link B lane 1 a tap of 46,
-which only a depth of 48 holds.
+release11, 106,234 with its 1,530 spare cells, at 62.49% routed utilization
+against the 62.5% bound.
+
+From release 2.2 the depth is 47. The repaired receive path (Lane aligner,
+readiness) adds 11 flip-flops a link, and at depth 48 its layout measured
+62.56% routed (run descr3), over the bound. One entry less takes 17,700 um2
+from the synthesized area (8,852 um2 a link) and leaves a lane skew of up to
+45 entries (180 symbols), which the testbench's skew run takes at its limit.
 
 Floorplan
 ---------
