@@ -505,6 +505,78 @@ of the core.
      - 0
      - 62.5
      - release11.rst
+   * - descr1
+     - global route, overflow at the keep-out's corner
+     - +0.04
+     - 0
+     - +0.10
+     - 1
+     - not routed
+     - 62.3
+     - descr1.rst
+   * - descr2
+     - global route, tree builder given every buffer and inverter
+     - -0.18
+     - -2.35
+     - +0.10
+     - 1
+     - not routed
+     - 61.9
+     - descr1.rst
+   * - descr3
+     - routed, cells kept one gcell from the keep-out
+     - -0.11
+     - -3.14
+     - +0.19
+     - 0
+     - 0
+     - 62.6
+     - descr1.rst
+   * - descr4
+     - routed, depth 47
+     - -0.13
+     - -1.73
+     - +0.08
+     - 0
+     - 0
+     - 62.2
+     - descr1.rst
+   * - descr5
+     - clock trees, SRAM clock pins moved after the builder
+     - -
+     - -
+     - -
+     - not routed
+     - not routed
+     - -
+     - descr1.rst
+   * - descr6
+     - clock trees, descr5 with leaf drivers only
+     - -
+     - -
+     - -
+     - not routed
+     - not routed
+     - -
+     - descr1.rst
+   * - descr7
+     - clock trees, descr5 measured after each move
+     - -
+     - -
+     - -
+     - not routed
+     - not routed
+     - -
+     - descr1.rst
+   * - descr8
+     - routed, SRAM clock pins behind their own buffers
+     - +0.09
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - 62.4
+     - descr1.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -523,7 +595,10 @@ derisk, release1 to release10, eco1 and final4 are sign-off's, on its own
 extraction, one corner at a time. Those of gates1 to gates4, trees1 to trees6
 and fifo1 to fifo6 are the flow's final report at the slow corner, with routed
 area (gates2's at the clock tree stage) over the core less the keep-out, but
-fifo3's slack, which is sign-off's. The layout picture of the routed design of
+fifo3's slack, which is sign-off's. Those of descr3, descr4 and descr8 are
+the flow's final report at the slow corner, and those of descr1 and descr2
+the clock tree stage's on placement parasitics, with the floorplan check's
+utilization, after the trees where the run was not routed. The layout picture of the routed design of
 release10 is ``edprx.png``. The sign-off figures of release10 are recorded in
 ``signoff.csv``, which the sign-off command's record check compares with each
 later run.
