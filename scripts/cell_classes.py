@@ -15,7 +15,7 @@ from pathlib import Path
 
 STAGES = (("place", "placement"), ("cts", "clock tree stage"), ("route", "routing stage"),
           ("final", "finishing stage"))
-REPAIR_PREFIXES = ("rebuffer", "fanout", "max_length", "load_slew", "max_cap", "split", "input",
+REPAIR_PREFIXES = ("rebuffer", "fanout", "max_length", "wire", "load_slew", "max_cap", "split", "input",
                    "output", "remap", "clone")
 SCAN_TWINS = {"sg13g2_dfrbpq": "sg13g2_sdfrbpq", "sg13g2_dfrbp": "sg13g2_sdfrbp"}
 
@@ -217,6 +217,9 @@ def classify(name, master, lef, synth, first_stage):
     # the clock tree stage names an SRAM port's lead buffers after the macro, port and stage
     if first_stage == "cts" and re.search(r"_[AB]_delay_\d+_\d+$", name):
         return "SRAM clock lead buffers"
+    # and the buffer at each SRAM clock pin after the macro and pin, with a number of the tool's
+    if first_stage == "cts" and re.search(r"_[AB]_CLK_buffer\d*$", name):
+        return "SRAM clock pin buffers"
     if re.match(r"hold\d+$", name) or master.startswith("sg13g2_dlygate"):
         return f"hold and delay, {dict(STAGES).get(first_stage, 'synthesis')}"
     if name in synth:
@@ -239,11 +242,13 @@ def classify(name, master, lef, synth, first_stage):
 ORDER = ["registers", "clock gates", "logic", "synthesis buffers", "synthesis inverters"]
 ORDER += [f"repair, {stage}: {prefix}" for _, stage in STAGES for prefix in REPAIR_PREFIXES]
 ORDER += [f"hold and delay, {stage}" for stage in ["synthesis"] + [stage for _, stage in STAGES]]
-ORDER += ["reset tree pads", "clock trees", "SRAM clock lead buffers", "clock trim buffers",
+ORDER += ["reset tree pads", "clock trees", "SRAM clock pin buffers", "SRAM clock lead buffers",
+          "clock trim buffers",
           "reset trees", "scan enable tree", "scan output gates", "tie-high, entry reset pins",
           "tie-high", "tie-low", "antenna diodes", "taps", "spare cells"]
 ALWAYS = {"registers", "clock gates", "logic", "synthesis buffers", "synthesis inverters",
-          "reset tree pads", "clock trees", "SRAM clock lead buffers", "clock trim buffers",
+          "reset tree pads", "clock trees", "SRAM clock pin buffers", "SRAM clock lead buffers",
+          "clock trim buffers",
           "reset trees", "scan enable tree", "scan output gates", "tie-high, entry reset pins",
           "tie-high", "tie-low", "antenna diodes", "taps", "spare cells"}
 
@@ -255,7 +260,8 @@ def group_of(label):
         return "repair"
     if label.startswith("hold"):
         return "hold and delay"
-    if label in ("reset tree pads", "clock trees", "SRAM clock lead buffers", "clock trim buffers",
+    if label in ("reset tree pads", "clock trees", "SRAM clock pin buffers", "SRAM clock lead buffers",
+          "clock trim buffers",
                  "reset trees", "scan enable tree", "scan output gates"):
         return "trees and scan"
     return "ties, diodes, taps, spares"
