@@ -966,6 +966,20 @@ Hanging the SRAM clock pins on an earlier net of the tree, which was tried
 first, breaks the fanout limit of 8, because every net of the tree already
 drives eight pins.
 
+The same reading then trims the registers. A leaf net whose earliest register
+takes the clock before the domain's latest register less the skew limit and
+the margin gets an ``sg13g2_buf_2`` ahead of its driver, unless its latest
+register is within 0.15 ns of the domain's latest, up to four rounds. A tree
+cell of drive 1 on the way from the port to a register later than the
+domain's insertion budget less the margin takes drive 4. On run descr8's
+layout, without these steps, the core clock's registers took the clock
+0.729 ns apart at sign-off and link B's latest register 2.701 ns against its
+2.7 ns budget, because an inverter of drive 1 fed link B's root clock gate
+(0.25 ns of the tree). In run descr9, 259 core leaves got a buffer (16 of
+them in a second round) and the one inverter took drive 4: the core clock's
+registers then read 1.639 to 2.189 ns and link B's latest 2.553 ns in the
+routing stage.
+
 Repair
 ~~~~~~
 

@@ -172,8 +172,120 @@ foreach clock {clk_core clk_lnka clk_lnkb clk_reg} {
         }
     }
 }
+set sram_trim_count $clock_trim_count
+
+# The registers of one leaf net that the tree reaches before the domain's latest register less
+# the skew limit and the margin take their clock through one more buffer ahead of the leaf
+# driver; one round at a time, timed as above. A tree cell of the weakest drive on the way to
+# registers later than the domain's insertion budget less the margin takes drive 4. On run
+# descr8's layout the core clock's registers took the clock from 1.469 ns to 2.198 ns, 0.729 ns
+# apart, while the SRAM pins were within the limit, and link B's latest 2.701 ns against its
+# budget of 2.7 ns: an inverter of drive 1 fed the root clock gate and put 0.25 ns on the tree.
+proc leaf_arrivals {clock} {
+    set leaves {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {$clock ni [lmap pin_clock [get_property $pin clocks] {get_full_name $pin_clock}]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set name [[$driver getInst] getName]
+        if {[dict exists $leaves $name]} {
+            lassign [dict get $leaves $name] low high
+            set arrival_low [expr {min($low, $arrival)}]
+            set arrival_high [expr {max($high, $arrival)}]
+            dict set leaves $name [list $arrival_low $arrival_high]
+        } else {
+            dict set leaves $name [list $arrival $arrival]
+        }
+    }
+    return $leaves
+}
+proc tree_repeater {inst} {
+    regexp {^sg13g2_(buf|inv)_(1|2|4|8|16)$} [[$inst getMaster] getName]
+}
+proc delay_leaf {inst} {
+    set block [ord::get_db_block]
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set buffer_name clock_trim_[incr ::clock_trim_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $buffer_name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    $input connect $output
+    $inst setDoNotTouch $kept
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+proc size_up {inst} {
+    set count 0
+    while {$inst ne "NULL"} {
+        if {[regexp {^(sg13g2_(?:buf|inv))_1$} [[$inst getMaster] getName] -> family]} {
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster ${family}_4]
+            $inst setDoNotTouch $kept
+            incr count
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+            break
+        }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    incr ::leaf_sized $count
+    return $count
+}
+set leaf_delayed 0
+set leaf_sized 0
+foreach {clock budget} {clk_core 3.0 clk_lnka 2.7 clk_lnkb 2.7 clk_reg 2.7} {
+    for {set round 1} {$round <= 4} {incr round} {
+        set leaves [leaf_arrivals $clock]
+        set latest [tcl::mathfunc::max {*}[lmap {name range} $leaves {lindex $range 1}]]
+        set floor [expr {$latest - $::env(CLOCK_SKEW_LIMIT) + $::env(CLOCK_TRIM_MARGIN)}]
+        set ceiling [expr {$budget - $::env(CLOCK_TRIM_MARGIN)}]
+        set changed 0
+        dict for {name range} $leaves {
+            lassign $range low high
+            set inst [[ord::get_db_block] findInst $name]
+            if {![tree_repeater $inst]} {
+                continue
+            }
+            if {$high > $ceiling} {
+                incr changed [size_up $inst]
+            } elseif {$low < $floor && $high < $latest - 0.15} {
+                # a buffer of drive 2 adds about 0.1 ns, so a leaf near the latest keeps its place
+                delay_leaf $inst
+                incr leaf_delayed
+                incr changed
+            }
+        }
+        puts [format "%s round %d: registers %.3f to %.3f ns, %d leaves changed" $clock $round \
+            [tcl::mathfunc::min {*}[lmap {name range} $leaves {lindex $range 0}]] $latest $changed]
+        if {!$changed} {
+            break
+        }
+    }
+}
+puts "clock trim: $leaf_delayed leaves delayed, $leaf_sized tree cells sized up"
 source constraints/boundary.tcl
-puts "clock trim: $clock_trim_count buffers ahead of SRAM clock pins"
+puts "clock trim: $sram_trim_count buffers ahead of SRAM clock pins"
 
 # The core's reset tree shares the core clock's insertion budget of 3.0 ns, and in shift mode
 # it runs from the reset port through the bypass multiplexer; on the extracted wires with the
