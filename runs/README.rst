@@ -577,6 +577,24 @@ of the core.
      - 0
      - 62.4
      - descr1.rst
+   * - release12
+     - sign-off, release 2.2's first candidate; own insertion check fails
+     - +0.09
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 62.4
+     - release12.rst
+   * - descr9
+     - routed, early leaves delayed, drive-1 tree cells sized up
+     - +0.09
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 62.4
+     - release12.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -596,7 +614,8 @@ extraction, one corner at a time. Those of gates1 to gates4, trees1 to trees6
 and fifo1 to fifo6 are the flow's final report at the slow corner, with routed
 area (gates2's at the clock tree stage) over the core less the keep-out, but
 fifo3's slack, which is sign-off's. Those of descr3, descr4 and descr8 are
-the flow's final report at the slow corner, and those of descr1 and descr2
+the flow's final report at the slow corner, as are descr9's, and those of
+descr1 and descr2
 the clock tree stage's on placement parasitics, with the floorplan check's
 utilization, after the trees where the run was not routed. The layout picture of the routed design of
 release10 is ``edprx.png``. The sign-off figures of release10 are recorded in
