@@ -782,3 +782,52 @@ plan before they were built.
      - The spares' share from sign-off's power check's instance table: 1.11
        mW in run release11, about twice the plan's figure, against a total of
        199.95 mW and the goal of at most 240 mW.
+
+Findings on release 2.1
+-----------------------
+
+These faults of the receive path were found on release 2.1 and are mended in
+release 2.2 (specification, Scrambling, Lane aligner and Unpacker). The
+release 2.1 testbench, model and vectors held the same scrambler as the
+RTL, so none of its tests could see the first one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A source that scrambles as eDP does sends black 64 x 16 frames with an
+       SR at each vertical blanking, scrambling on. Every output pixel is
+       non-zero (the first 0x3bcdf388) and the VB-ID flags decode at random,
+       because the descrambler stepped S <= {S[14:0], S[15]^S[4]^S[3]^S[2]},
+       the reciprocal polynomial, which agrees with eDP only in the first
+       byte after an SR.
+     - serious
+     - The Galois form of G(X) = X^16 + X^5 + X^4 + X^3 + 1 in the lane
+       receiver, the model, both testbench packages and the vectors.
+     - The testbench's keystream check at the start of every run and its four
+       black frames in frames24, which fail on release 2.1's RTL; the lane
+       receiver unit bench's keystream check.
+   * - D2
+     - Link B is reset for three cycles in mid-frame, 24-pixel lines and an
+       SR only at vertical blanking. READY rose from the descramblers'
+       readiness at the lane FIFOs' inputs, so the writer left HOLD while the
+       FIFOs and the unpacker still held a line descrambled before the SR,
+       whose flag read FRAME_START. A beat with pix_sof carried pixels that
+       were never sent, in 9 of 10 such resets, and also after lock losses.
+     - serious
+     - Each lane's readiness travels with its symbols through the lane FIFO
+       and the unpacker, READY is the unpacker's, and the unpacker's arm is
+       cleared while its symbols are not ready.
+     - Testbench resets, lossa and lossb (link starts released 0.4 to 1 us
+       before an SR, every beat checked against what was sent and the
+       second frame after the start exact), at LANE_FIFO_DEPTH 47 and in
+       ``bench-depth4`` and ``bench-depth48``; the aligner unit bench against
+       a shadow line of readiness bits; the link unit bench's start in
+       mid-frame. The three testbench runs, the aligner bench and the link
+       bench fail on release 2.1's RTL.
