@@ -3,7 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from edprx_source import BE, BS, FE, FS, SR, Scrambler, decode_table, generate, load_case, stream_path
+from edprx_source import BE, BS, FE, FS, SR, Scrambler, decode_table, encode, generate, load_case, stream_path
 
 COMMAS = (0b1111100, 0b0000011)
 FRAME_START = 1 << 0
@@ -46,16 +46,21 @@ class Lane:
             return None, relock
 
         group = window >> self.position
-        return [self.symbol(group >> 10 * slot & 0x3FF) for slot in range(4)], relock
+        return [self.symbol(group >> 10 * slot & 0x3FF, slot) for slot in range(4)], relock
 
-    def symbol(self, code):
+    def symbol(self, code, slot):
         entry = TABLE.get(code)
         if entry is None:
             # an invalid code is taken as data byte 0, which no case lets reach the output
             value, control, error = 0, False, True
-            ones = 2 * bin(code).count("1")
-            if ones != 10:
-                self.disparity = 1 if ones > 10 else -1
+            six = code & 0x3F
+            four = code >> 6
+            for block, ones, plus, minus in ((six, 3, 0x38, 0x07), (four, 2, 0xC, 0x3)):
+                count = bin(block).count("1")
+                if count > ones or block == plus:
+                    self.disparity = 1
+                elif count < ones or block == minus:
+                    self.disparity = -1
         else:
             value, control, after = entry
             error = False
@@ -66,8 +71,8 @@ class Lane:
                 self.disparity = next(iter(after.values())) if len(after) == 1 else None
 
         if self.scramble:
-            value = self.scrambler.symbol(value, control)
-            if control and value == SR:
+            value = self.scrambler.symbol(value, control, slot)
+            if control and value == SR and slot == 0:
                 self.ready = True
         return value, control, error
 
@@ -502,6 +507,17 @@ def check_scrambler():
     print(f"  keystream after SR: {keystream.hex(' ')}")
     if keystream != KEYSTREAM:
         print(f"  FAIL expected {KEYSTREAM.hex(' ')}")
+        return False
+
+    # an SR outside slot 0 steps the lane's descrambler like any control symbol
+    lane = Lane(True)
+    code, _ = encode(SR, True, -1)
+    lane.symbol(code, 2)
+    stepped = Scrambler()
+    stepped.symbol(BS, True)
+    print(f"  lane state after an SR in slot 2: {lane.scrambler.state:04x}, ready {lane.ready}")
+    if lane.scrambler.state != stepped.state or lane.ready:
+        print(f"  FAIL expected {stepped.state:04x}, not ready")
         return False
     return True
 

@@ -80,8 +80,8 @@ class Scrambler:
     def __init__(self):
         self.state = 0xFFFF
 
-    def symbol(self, value, control):
-        if control and value == SR:
+    def symbol(self, value, control, slot=0):
+        if control and value == SR and slot == 0:
             self.state = 0xFFFF
             return value
         for bit in range(8):
