@@ -302,7 +302,11 @@ and loses its readiness only with its lock, which restarts the aligner. The
 exception is SCRAMBLE set to 0 while a lane waits for its SR, after which the
 lane's reads are taken as ready only from its next SR. The link is ready when
 the unpacker's symbols are, so the link's READY follows the words that the
-writer sees by the unpacker's stages.
+writer sees by the unpacker's stages. The SR that makes the link ready also
+ends the line before it, and the one or two words that close that line leave
+with READY already high, holding bytes descrambled before the SR. A writer
+that leaves HOLD skips them, because it takes only a word with FRAME_START,
+and only ready symbols can arm one.
 
 The FIFO holds a lane skew of up to ``LANE_FIFO_DEPTH - 2`` entries. The depth
 is the sizing parameter of the design (4 to 48); throughput does not depend
@@ -1146,7 +1150,19 @@ Known limits
   its reset is released. From a random start state with a link clock edge
   before the first reset, it can fire before reset has acted. Sign-off's
   bench and netlist runs are not affected, since the first starts from zero
-  and the second has no assertions.
+  and the second has no assertions. The word FIFO's two assertions and the
+  gearbox's one are disabled by a reset that is still unknown in a
+  four-state simulation, and they fired before the resets were driven when
+  the link A loss bench ran on the RTL in the four-state simulator.
+- A lane relock while a writer writes drops the link's READY, but the writer
+  goes on writing. Until that lane's next SR its bytes are descrambled out of
+  step, and the restart cuts the line, so the reader's marker comparison
+  normally starts a realignment before such a word is read. When the restart
+  falls while every lane reads blanking, whole lines are lost and the later
+  lines of the frame can match the other link's markers, so beats can carry
+  bytes that were not sent until the frame ends. Output is exact again from
+  the second frame after the relock, as after the other events. This case was
+  worked through by hand and is not simulated.
 - The protocol models do not include the aligner's group rule, and the
   message model cannot show the need for the half realignment's single try
   or its fall-back on words in the other half (Protocol model).
