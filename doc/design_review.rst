@@ -831,3 +831,79 @@ RTL, so none of its tests could see the first one.
        a shadow line of readiness bits; the link unit bench's start in
        mid-frame. The three testbench runs, the aligner bench and the link
        bench fail on release 2.1's RTL.
+
+Release 2.2 review
+------------------
+
+The mend of D1 and D2 was reviewed by two readers apart, each with no part
+in it, who had the requirements and the repository at the change and ran
+the unit and top testbenches on copies of their own. Neither found a
+serious fault. The findings below changed the
+specification and the reference model, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A link starts in mid-frame. The SR that makes it ready also ends the
+       cut frame's last line, and the one or two words that close that line
+       leave with READY high, holding bytes descrambled before the SR
+       (link unit bench with a monitor, ``+midframe``, seeds 1 to 4).
+     - minor
+     - Stated in the specification (Lane aligner). A writer leaving HOLD
+       takes only a FRAME_START word, and only ready symbols arm one.
+     - Link unit bench ``+midframe`` (exactly three FRAME_START words);
+       testbench resets, lossa and lossb, which hold every beat to data that
+       was sent.
+   * - R2
+     - Frame ends are marked from VB-ID flags read before the link is ready
+       (9, 3 and 6 such words with seeds 1 to 3 of the same run), against
+       the Unpacker's text, which put the readiness condition on both the
+       frame end and the arm.
+     - minor
+     - Stated in the specification (Unpacker): only the arm needs ready
+       symbols.
+     - As R1.
+   * - R3
+     - Disparity errors are counted only from the word after the first word
+       that sets the disparity, so a disparity error in slot 1 of the first
+       word after lock is not counted. The specification said the first
+       symbol (code trace, not simulated).
+     - minor
+     - Stated in the specification (Lane receiver).
+     - None; the statement follows the RTL line that masks the check.
+   * - R4
+     - SCRAMBLE is set to 1 on a lane that locked with it at 0, before any
+       SR: the lane's reads stay ready with an unknown descrambler state
+       (code trace, not simulated).
+     - minor
+     - Stated as a second exception in the specification (Lane aligner) and
+       in the interface's SCRAMBLE text, which already left the data
+       undefined until the next SR.
+     - None.
+   * - R5
+     - A lane relock while a writer writes: READY falls, but the writer goes
+       on writing. When the restart falls while every lane reads blanking,
+       whole lines are lost and later lines can match the other link's
+       markers, so beats can carry bytes that were not sent until the frame
+       ends (worked by hand, not simulated; in the simulated slips the cut
+       line started a realignment first).
+     - minor
+     - Stated in the specification (Known limits). Output is exact again
+       from the second frame after the relock.
+     - Not covered by a test.
+   * - R6
+     - The reference model restarted its descrambler, and made the lane
+       ready, on an SR in any slot, where the RTL and the specification
+       restart only on an SR in slot 0.
+     - minor
+     - The model restarts only in slot 0, and its invalid codes set the
+       disparity sub-block by sub-block as the RTL's do. No vector changes.
+     - The model's check steps a lane with an SR in slot 2 and fails if it
+       restarts (seen to fail with the old rule).

@@ -306,7 +306,8 @@ Field meanings:
 - SCRAMBLE: 1 descrambles the link's data symbols.
 - INVERT: inverts every bit of a lane's input before the comma search.
 - SCRAMBLE and INVERT: a change while the link runs takes effect at an
-  undefined symbol, and the link's data are undefined until its next SR.
+  undefined symbol, and the link's data, frame flags and READY_x are
+  undefined until its next SR.
 - LOCK_x: ``lnkX_lock`` through a synchronizer.
 - READY_x, RUN: link ready and core in RUN, from the latest snapshot.
 - COPY_CORE, COPY_A, COPY_B: the domain has completed a channel round since

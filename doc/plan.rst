@@ -239,8 +239,9 @@ There are eight lane receivers, four per link. Each has five register stages.
 Lock takes effect from the cycle after the second comma, so the BS that
 completed it is not delivered. A relock drops ``locked`` for one cycle, which
 restarts the aligner, and clears the descrambler's readiness until the next
-SR. After a lock the running disparity is unknown, so disparity errors are not
-counted until a symbol has set it. A code that is valid only under the other
+SR. After a lock the running disparity is unknown, so disparity errors are
+counted only from the word after the first word that holds a symbol which
+sets it. A code that is valid only under the other
 disparity is a disparity error and keeps its control flag; any other invalid
 code is a code error. The descrambler restarts only on an SR in slot 0 that
 decoded without a code error.
@@ -248,8 +249,7 @@ decoded without a code error.
 An invalid code leaves as an undefined data byte with its error flag and
 steps the descrambler like any other symbol. It sets the running disparity
 sub-block by sub-block, as a valid code does, so a later symbol can count a
-disparity error too. The first symbol after a lock is not checked for
-disparity.
+disparity error too.
 
 Each symbol leaves the lane receiver as 10 bits: the byte, a control flag and
 an error flag. The lane is ready once locked, and its descrambler once an SR
@@ -299,8 +299,10 @@ starts, a lane's reads are ready if the marker at its tap was, and otherwise
 they become ready with the first SR in slot 0 that the lane reads. This is
 exact because a descrambler becomes ready only at an SR, which is a marker,
 and loses its readiness only with its lock, which restarts the aligner. The
-exception is SCRAMBLE set to 0 while a lane waits for its SR, after which the
-lane's reads are taken as ready only from its next SR. The link is ready when
+exceptions are SCRAMBLE set to 0 while a lane waits for its SR, after which the
+lane's reads are taken as ready only from its next SR, and SCRAMBLE set to 1
+on a lane that locked with it at 0, whose reads stay ready with an unknown
+descrambler state until its next SR. The link is ready when
 the unpacker's symbols are, so the link's READY follows the words that the
 writer sees by the unpacker's stages. The SR that makes the link ready also
 ends the line before it, and the one or two words that close that line leave
@@ -395,9 +397,11 @@ aligner restart returns it to HUNT. Vote errors are counted whenever the
 aligner reads, and unexpected symbols are not counted in HUNT.
 
 - BS or SR in slot 0 ends the current line. VB-ID in slot 1 gives the vertical
-  blanking flag. A set flag ends the frame and arms the next frame start, if
-  the symbols are ready (see Lane aligner). While they are not, the arm is
-  cleared, so that no flag from before the SR can mark a frame start.
+  blanking flag. A set flag ends the frame, and it arms the next frame start
+  if the symbols are ready (see Lane aligner). While they are not, the arm is
+  cleared, so that no flag from before the SR can mark a frame start. Frame
+  ends are marked from unready flags too, and a writer that is not yet
+  writing drops those words.
 - BE moves BLANK to ACTIVE. Its line is a new line, and the first line after
   an armed frame start is a frame start.
 - FS moves ACTIVE to FILL and FE moves FILL to ACTIVE.
