@@ -595,6 +595,15 @@ of the core.
      - 0
      - 62.4
      - release12.rst
+   * - release13
+     - sign-off, release 2.2 from a clean checkout
+     - +0.09
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 62.4
+     - release13.rst
    * - derisk
      - sign-off without the testbench checks, DRC stopped
      - +0.38
@@ -609,15 +618,14 @@ The figures of cts1 to route1 come from the flow's own estimates on placement
 or global routes, with both corners in one session. Those of die1 to die7 are
 the flow's final report at the slow corner on its own extraction, and their
 area is routed, on the die of 2,736 x 2,052 um. Those of final1 to final3,
-derisk, release1 to release10, eco1 and final4 are sign-off's, on its own
+derisk, release1 to release13, eco1 and final4 are sign-off's, on its own
 extraction, one corner at a time. Those of gates1 to gates4, trees1 to trees6
 and fifo1 to fifo6 are the flow's final report at the slow corner, with routed
 area (gates2's at the clock tree stage) over the core less the keep-out, but
-fifo3's slack, which is sign-off's. Those of descr3, descr4 and descr8 are
-the flow's final report at the slow corner, as are descr9's, and those of
-descr1 and descr2
+fifo3's slack, which is sign-off's. Those of descr3, descr4, descr8 and descr9
+are the flow's final report at the slow corner, and those of descr1 and descr2
 the clock tree stage's on placement parasitics, with the floorplan check's
-utilization, after the trees where the run was not routed. The layout picture of the routed design of
-release10 is ``edprx.png``. The sign-off figures of release10 are recorded in
+utilization after the trees. The layout picture of the routed design of
+release13 is ``edprx.png``. The sign-off figures of release13 are recorded in
 ``signoff.csv``, which the sign-off command's record check compares with each
 later run.

@@ -71,16 +71,16 @@ edprx,bench_frame_period_bound_cycles,132
 edprx,bench_frame_period_min_cycles,3519.8
 edprx,bench_overflows_a,262
 edprx,bench_pixel_rate_mps,947.9
-edprx,cell_area_um2,2.48766e+06
+edprx,cell_area_um2,2.48265e+06
 edprx,core_area_um2,5.51277e+06
 edprx,die_area_um2,5.61427e+06
-edprx,excepted_endpoints,7268
+edprx,excepted_endpoints,7292
 edprx,exceptions,12
-edprx,hold_slack_ns,0.110497
+edprx,hold_slack_ns,0.076642
 edprx,max_delays_ns,6
 edprx,period_ns,6.25
-edprx,power_mw,199.95
-edprx,setup_slack_ns,0.229816
-edprx,synth_cells,81125
-edprx,timed_endpoints,113820
-edprx,wire_length_um,8.74747e+06
+edprx,power_mw,200.619
+edprx,setup_slack_ns,0.085764
+edprx,synth_cells,80346
+edprx,timed_endpoints,112608
+edprx,wire_length_um,8.58882e+06
