@@ -604,3 +604,68 @@ For the chip, the differences are these:
   2.7 ns).
 - The worst setup and hold slack are +0.230 ns and +0.110 ns, by domain in
   runs/release11.rst.
+
+Release 2.2
+-----------
+
+Release 2.2 (commit bd360fc, run release13) is release 2.1 with the receive
+path repaired, implemented again from synthesis at LANE_FIFO_DEPTH 47. Its
+outline, ports, pin order and pin shapes are release 2.1's: the ``DIEAREA``
+line and the 686 signal pins of its final DEF, in their order, equal those of
+release 2.1's floorplan, and the supply pins come from the same power grid
+script. Its views are built by ``make views`` (and by ``make signoff``) under
+``build/views`` from its layout and sign-off run, with the same files as
+release 2.1's.
+
+For the chip, the differences are these:
+
+- The lane receivers descramble as eDP does (specification, Scrambling).
+  Release 2.1 and earlier used the reciprocal polynomial, so that with
+  SCRAMBLE at 1 no frame from an eDP source came out right. Registers and
+  their reset values are unchanged.
+- A link's READY (READY_x) rises only once the symbols that leave its lane
+  FIFOs were descrambled after an SR, that is up to the largest lane tap and
+  the unpacker's stages later than in release 2.1. The first frame that the
+  core takes after a link start holds only such symbols.
+- The lane FIFOs hold a lane skew of up to 45 entries (180 symbols), one
+  entry less than release 2.1's 46, since the depth is 47.
+- Power in the sustained workload is 200.62 mW at the typical corner
+  (runs/release13.rst).
+- Each SRAM clock pin is driven by a buffer of its own, and the clock trees
+  are built again; the tables under ``insertion/`` of release 2.2's views
+  replace those above. Earliest, latest and skew at every clock pin of each
+  domain, spare flip-flops included, in ns from the port, both modes alike,
+  from ``make insertion`` with run release13's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - slow
+     - fast
+   * - ``clk_core`` clock
+     - 5205
+     - 1.630, 2.196, 0.566
+     - 0.701, 0.943, 0.241
+   * - ``clk_lnka`` clock
+     - 10324
+     - 1.798, 2.124, 0.326
+     - 0.768, 0.902, 0.134
+   * - ``clk_lnkb`` clock
+     - 10324
+     - 2.160, 2.571, 0.411
+     - 0.892, 1.131, 0.240
+   * - ``clk_reg`` clock
+     - 471
+     - 0.550, 0.563, 0.013
+     - 0.233, 0.247, 0.013
+
+- The reset trees' delays, from the driving register's clock pin in ``func``
+  and from the reset port in ``shift``, at the slow corner, the longer of each
+  domain's trees: core 2.590 and 2.656 ns (budget 3.0 ns), link A 2.188 and
+  2.263 ns, link B 2.413 and 2.506 ns, register 0.964 and 1.030 ns (budget
+  2.7 ns).
+- The worst setup slack is +0.086 ns (``func``, slow corner) and the worst
+  hold slack +0.077 ns (fast corner), by mode and corner in
+  runs/release13.rst.
