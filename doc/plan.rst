@@ -942,6 +942,9 @@ readiness) adds 11 flip-flops a link, and at depth 48 its layout measured
 62.56% routed (run descr3), over the bound. One entry less takes 17,700 um2
 from the synthesized area (8,852 um2 a link) and leaves a lane skew of up to
 45 entries (180 symbols), which the testbench's skew run takes at its limit.
+Release 2.2's layout, of run release13, holds 108,007 placed cells by
+sign-off's count (3.6% under), 1,530 spare cells included, at 62.39% routed
+utilization.
 
 Floorplan
 ---------
