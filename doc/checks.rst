@@ -1091,25 +1091,48 @@ catches it), and an age bound of LENGTH instead of LENGTH - 1 has no effect at
 and link testbench passed unchanged at every ``DEPTH`` from 4 to 48, and in
 ``+bsdata`` from 22 to 48, with seed 1.
 
-The sign-off mutant check on release 2.0's RTL (a ``--only`` run of lock,
-design, bench, coverage and mutants) caught 27 of 30 general and 20 of 20
-control mutants. Two of the survivors are release 1.1's (testbench README,
-mutants). The third is in the new storage:
+On the RTL of release 2.2 (commit bd360fc) it passes the same runs in the
+open simulator, every tap taken on every lane, with 172 to 424 restarts, 92 to
+115 resets and 52 to 76 clock stops a run.
+
+The sign-off mutant check caught 27 of 30 general and 20 of 20 control
+mutants on release 2.0's RTL (a ``--only`` run of lock, design, bench,
+coverage and mutants), and again on release 2.2's in sign-off run release13.
+Two of the survivors are release 1.1's (Top-level testbench, Results on the
+RTL). The third, number 25 of the general draw, is in the new storage. One
+compare of the read position's load in link B, ``back[l] == e`` for one lane l
+and one entry e, has one bit of its constant inverted. The draw follows the
+RTL, so the bit differs between the releases. The position loaded at a group
+close then selects two entries when the pointer less the tap equals the
+mutated constant, and none when it equals e. No run of the top-level
+testbench catches it. For the release 2.0 survivor this was traced to the few
+groups that the testbench closes on link B, which do not meet the two pointer
+values.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Test that catches it
-   * - bit 3 of the entry number inverted in one compare of the read
-       position's load, ``back[l] == e``, in link B (general draw, number
-       25); the position loaded at a group close then selects two entries or
-       none when the pointer less the tap equals e or e - 8
-     - ``edprx_lane_align_tb`` at ``DEPTH`` 48: the mutation made by hand for
-       each lane and each entry from 8 to 15 (the entries whose number has
-       bit 3 set in four bits), 32 copies, each failed on seeds 1 to 3,
-       first on ``sym_valid``. The top-level testbench closes too few groups
-       on link B to meet the two pointer values
+   * - Release 2.2, ``LANE_FIFO_DEPTH`` 47: bit 4 inverted, so the compare
+       takes e XOR 16. The reported constant has five bits, which puts e
+       between 16 and 31.
+     - ``edprx_lane_align_tb`` on release 2.2's RTL at ``DEPTH`` 47, and also
+       at 48. The mutation was made by hand for each lane and each entry from
+       0 to 31, the entries for which e XOR 16 is a position that the pointer
+       less the tap can take (0 to ``DEPTH - 2``), 128 copies at each depth.
+       Every copy failed on seeds 1 to 3, first on ``sym_valid`` in 344 of
+       the 384 runs at ``DEPTH`` 47 and 346 at 48, and on ``sym_out`` in the
+       others. The first mismatch came at cycle 10 to 29,466 at ``DEPTH``
+       47 and 10 to 17,502 at 48, inside the first pass, which closes groups
+       at every tap on every lane and ends near cycle 55,600 and 57,800. The
+       testbench was not changed.
+   * - Release 2.0, ``LANE_FIFO_DEPTH`` 48: bit 3 inverted, so the compare
+       takes e - 8 for an entry from 8 to 15 (the entries whose number has
+       bit 3 set in four bits)
+     - ``edprx_lane_align_tb`` on release 2.0's RTL at ``DEPTH`` 48. The
+       mutation was made by hand for each lane and each entry from 8 to 15,
+       32 copies, and each failed on seeds 1 to 3, first on ``sym_valid``.
 
 Core clock gates against release 1.1
 ------------------------------------
