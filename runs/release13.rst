@@ -168,7 +168,7 @@ by the clock tree stage. Cell area by class (``make cell-classes`` on both layou
      - 2,487,658
      - 2,482,653
 
-Power by group, from sign-off's power check:
+Power by group and clock network, from sign-off's power check:
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +191,34 @@ Power by group, from sign-off's power check:
    * - total
      - 199.95
      - 200.62
+   * - clock network, ``clk_core``
+     - 10.87
+     - 11.79
+   * - clock network, ``clk_lnka``
+     - 8.86
+     - 8.71
+   * - clock network, ``clk_lnkb``
+     - 9.06
+     - 8.98
+   * - clock network, ``clk_reg``
+     - 0.35
+     - 0.44
+   * - spare cells
+     - 1.11
+     - 1.10
+
+The units come from the power check's instance table with
+``scripts/power_units.py`` and the clock network cells of
+``scripts/power_cells.tcl`` on the release's database, as for release 2.1.
+The largest units of release 2.2 are the two aligners (22.59 and 22.48 mW),
+the buffer reader (11.96 mW) and the gearbox (9.70 mW). The core's clock
+network draws 0.92 mW more than in release 2.1, and the routing stage's trims
+put 259 buffers into it (run descr9).
 
 What is left
 ------------
 
 The core's clock skew keeps 34 ps to the specification's 0.6 ns and link B's
 latest clock pin 0.13 ns to its 2.7 ns budget; the utilization keeps 0.11
-points to its bound. The power by unit and clock domain was not split for
-this run. The density rules are not run (no fill), crosstalk is not analysed,
+points to its bound. The density rules are not run (no fill), crosstalk is not analysed,
 and the buffer reader and gearbox are not reworked for power.
